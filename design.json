@@ -44,14 +44,14 @@
       "+test=workload",
       "+test=fullscale",
       "+test=valid_gaps",
-      "+test=reports",
+      "+test=reports,windup",
       "+test=report_ages",
-      "+test=tx_reset",
+      "+test=tx_reset,reset_close",
       "+test=link_reset",
       "+test=collisions",
       "+test=config",
       "+test=capture",
-      "+test=backpressure",
+      "+test=backpressure,link_order",
       "+test=offsets"
     ]
   },

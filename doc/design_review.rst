@@ -39,7 +39,7 @@ plusarg.
      - Three history macros addressed separately, so every report needs one
        read cycle and the engine takes one report per 2 cycles (553 M/s),
        with the delay from link_in to the engine bounded (3.1, 3.2).
-     - test=reports
+     - test=reports,windup
    * - DR-03 History reach below 256
      - A report for word w at positions 0 to 5 also needs word w-1, which
        shares its entry with word w+255, so with the history written at S2
@@ -47,8 +47,8 @@ plusarg.
        DAC register and reports aged 252 to 255 would fail.
      - medium
      - The history records words as sent, in step with the DAC register,
-       and accepts ages 3 to 255 at the engine with A <= N-1, dropping and
-       counting the rest (3.1).
+       and accepts ages at the engine with A <= N-1, dropping and counting
+       the rest (3.1). The range was later moved to 9 to 262 (DR-15).
      - test=report_ages
    * - DR-04 Offsets misaligned between S4 and S6
      - S4 registers word w's offsets at w+4 but S5 held only the sums, so at
@@ -67,7 +67,7 @@ plusarg.
      - Either reset closes the link port first, the pointers on each side
        are cleared only after the other side is closed, release runs in
        reverse, and the close latencies are stated (5.1, 5.2).
-     - test=tx_reset, test=link_reset
+     - test=tx_reset,reset_close, test=link_reset
    * - DR-06 SRAM contents undefined after reset
      - From the all-ones start of gate simulation every accumulator entry
        would read -1, so the first drain would step nearly all 128 offsets
@@ -120,6 +120,77 @@ plusarg.
        10 ns clocks, and the locked limits hold those budgets in both modes
        (8.3).
      - signoff --early in CI, both modes
+
+A second reading of the plan against the requirements gave the cases in the
+table below. Each was worked by hand on the plan. For each case a test was
+written and run on the design as built, and the design was changed only where
+that test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 7 27 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix (as built)
+     - Covered by
+   * - DR-11 Anti-windup could freeze a coefficient
+     - With f(3,0) = 300 and f(3,1) = 211 the entry for levels (+3,+3) is
+       511. If a step were held whenever an entry that it feeds is at its
+       limit, error signs asking both coefficients down would be held too,
+       and the entry would stay at 511 until software rewrote one of them.
+     - medium
+     - Already handled as built. A step is held only when it would move a
+       coefficient or an entry further past its limit, and a step back is
+       always taken (4.2 of the interface definition). The test passed
+       unchanged.
+     - test=reports,windup, model tests of the windup limits
+   * - DR-12 Transmit reset did not wait for the link side
+     - After tx_rst_n fell, the transmit logic was in reset within 3 tx_clk
+       edges while link_in_ready stayed 1 for up to 5 link_clk edges, so
+       words moved on link_in while the logic behind the port was in reset
+       (274 such transfers over 86 phased falls). A 2 ns pulse did not hang
+       the port, because the close request was already held until the link
+       side confirmed.
+     - high
+     - The transmit logic now enters reset only once the link side reports
+       the port closed, stays in reset for at least 8 cycles, and the
+       minimum tx_rst_n width rose to 33 tx_clk cycles, so word numbering
+       after a legal reset is unchanged (5.2).
+     - test=tx_reset,reset_close
+   * - DR-13 The plan's pipeline took 7 cycles
+     - Loading S3 with word w only when word w+1 reached S2 made the DAC
+       register hold w at cycle 7, leaving no spare cycle under the limit
+       of 7.
+     - medium
+     - Already handled as built. S3 registers word w at the edge at which S2
+       registers word w+1, and takes the first level of w+1 from the
+       subtractor that feeds S2 at position 0. The testbench measures
+       exactly 6 cycles and fails at 5 or 7 (2.3).
+     - test=workload (latency search and per-word scoreboard)
+   * - DR-14 Configuration writes could overtake earlier reads
+     - With the capture buffer stopped, READs of it waiting for room on
+       link_out, and a WRITE that arms the next capture behind them, a
+       WRITE queue that executes at once would restart the capture before
+       the READs return the stopped codes.
+     - medium
+     - Already handled as built. Every WRITE and READ entry carries the
+       number of WRITEs accepted before it, and the register file takes the
+       two queues in that order (1). The ordering holds because a READ's
+       pointer crosses before that of a WRITE accepted a link cycle later,
+       with about 0.5 ns to spare under the 903.3 ps crossing bound.
+     - test=backpressure,link_order
+   * - DR-15 History reach below 256 cycles at link_in
+     - A report that reached link_in 256 cycles after its word was matched
+       to the word 256 later, because the age grows by 4 or 5 cycles inside
+       the block and the tag gives the age only modulo 256.
+     - medium
+     - The history write passes a delay line of three pair registers (576
+       flops), the SRAMs trail the DAC register by six more words, and the
+       engine accepts ages 9 to 262, which covers ages 6 to 256 at link_in
+       (3.1, 3.2).
+     - test=report_ages
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

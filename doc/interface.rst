@@ -184,8 +184,10 @@ is stopped (section 5), and with CAPTURE BUSY otherwise.
 
 WRITE, READ and CAPTURE READ packets take effect in the order in which they
 were accepted, so a READ that follows a WRITE returns the written value.
-Reports travel on their own queue, and their order against the other
-packets is free.
+This holds while READs wait for room on link_out, because a WRITE accepted
+after them waits too. A CAPTURE READ accepted before an ARM therefore
+returns the stopped capture. Reports travel on their own queue, and their
+order against the other packets is free.
 
 4 Adaptation
 ============
@@ -199,23 +201,43 @@ when it is 1). The adaptation engine takes one report every second cycle.
 
 The engine reads the levels of the named word around p from the symbol
 history in a read cycle. Read cycles are the cycles in which the word in the
-DAC register has an odd tag T. The age of the report is
-A = (T - tag) mod 256. A report is accepted when all of these hold:
+DAC register has an odd tag T. The tag gives the age of a report only modulo
+256, so the engine takes as the age A the one value from 7 to 262 for which
+A mod 256 = (T - tag) mod 256. Bits 7:0 of LAST_AGE hold A mod 256. A report
+is accepted when all of these hold:
 
 - the position is 47 or less,
-- 3 <= A <= 255,
+- 9 <= A <= 262,
 - A <= N - 1, where N is the number of words sent since the transmit reset
   (the word in the DAC register is word N),
 
 and dropped otherwise. The range follows from the history, which holds
-words T-257 to T-2 in a read cycle, while a report needs the words before
+words N-263 to N-8 in a read cycle, while a report needs the words before
 and after its own. A dropped report changes nothing but the dropped count.
 
-From the rising edge of link_clk at which a report moves on link_in to the
-read cycle, at most 16 transmit cycles pass while no earlier report is
-waiting, plus 2 cycles for each earlier report still waiting. After a
-transmit reset the engine takes no report until it has cleared the
-accumulators (128 cycles), and reports wait in their queue meanwhile.
+The age of a report at link_in is the number of the word in the DAC register
+at the rising edge of link_clk at which the report moves, less the number of
+the named word. From that edge to the read cycle N grows by 3 to 6 while no
+earlier report is waiting, and by up to 2 more for each earlier report still
+waiting. The table below gives the outcome by the age at link_in for a
+report at position 47 or less, with no earlier report waiting and N above
+262.
+
+====================  ==================================================
+Age at link_in        Outcome
+====================  ==================================================
+6 to 256              accepted and matched to the named word
+4, 5, 257 and 258     accepted and matched to the named word, or dropped
+3 or less             can be matched to an earlier word with the same tag
+259 or more           can be matched to a later word with the same tag
+====================  ==================================================
+
+The block cannot detect a report matched to another word. A report that
+reaches the engine less than 7 cycles after its word reads as an age of 256
+or more, and one that reaches it more than 264 cycles after its word reads
+as an age 256 below its own. After a transmit reset the engine takes no
+report until it has cleared the accumulators (128 cycles), and reports wait
+in their queue meanwhile.
 
 4.2 Tap adaptation
 ------------------
@@ -288,9 +310,10 @@ a transmit reset the buffer is idle (neither armed nor stopped).
 =========================
 
 Each domain has its own reset pin, which passes through a three-stage
-synchronizer. tx_rst_n must be held low for at least 8 tx_clk cycles and
-link_rst_n for at least 8 link_clk cycles, and both clocks must run during
-either reset. In scan mode the pins act on the logic directly.
+synchronizer. tx_rst_n must be held low for at least 33 tx_clk cycles
+(29.8 ns) and link_rst_n for at least 8 link_clk cycles, and both clocks
+must run during either reset. In scan mode the pins act on the logic
+directly.
 
 A transmit reset alone clears the precoder state, the coefficients, tables
 and offsets, the registers, the counters and the capture state, and starts
@@ -304,10 +327,23 @@ The port closes within 5 rising edges of link_clk after tx_rst_n falls, and
 within 3 after link_rst_n falls, counted up to the first edge after which
 link_in_ready and link_out_valid are both 0. The counts hold when every
 synchronizer passes a change on the first edge that samples it, as in RTL
-simulation. A synchronizer that resolves late can add one cycle to each. It reopens after both resets have
-ended and the two domains have completed their handshake, within 24 link_clk
-cycles of the later of the two rising edges. A word offered on link_in while
-the port is closed waits for it to reopen.
+simulation. A synchronizer that resolves late can add one cycle to each. It
+reopens after both resets have ended and the two domains have completed
+their handshake, within 24 link_clk cycles of the later of the two rising
+edges. A word offered on link_in while the port is closed waits for it to
+reopen.
+
+The transmit logic enters reset only after the port has closed, so no word
+moves on link_in while it is in reset. Until then words are sent and
+equalized as before. Its first rising edge of tx_clk in reset comes 15.9 to
+20.9 ns after tx_rst_n falls (at most 9 tx_clk and 4 link_clk cycles), so a
+transmit reset takes effect only while link_clk runs. The logic stays in
+reset for at least 8 tx_clk cycles and up to the third rising edge of tx_clk
+after tx_rst_n rises. After a low time of at least the minimum the reset
+ends at that edge, and words are numbered as section 2.5 states. A shorter
+low pulse that the synchronizer passes still resets all the transmit logic.
+That reset then ends at its eighth edge, and word 0 is the word on pcs_sym
+and pcs_valid at the next rising edge of tx_clk.
 
 The transmit datapath is not affected by a link reset, and a transmit reset
 does not change the contents of the capture SRAMs, although they cannot be
@@ -362,6 +398,8 @@ the same cycle                              other coefficients are taken
 WRITE to an offset and a drain update of    the WRITE wins and the drain's step is lost;
 it in the same cycle                        the accumulator entry is still cleared
 WRITE and step in different cycles          each takes effect in its own cycle, in order
+WRITE accepted after READs that wait for    waits for them, so they return the state
+room on link_out                            before it (section 3.4)
 report against the history write            never in one cycle (reads and writes use
                                             alternate cycles); a report for a word not yet
                                             written is dropped by its age

@@ -43,13 +43,19 @@ u_adapt                          adapt_engine        tx_clk      report acceptan
 u_accum                          correction_accum    tx_clk      accumulators, clear, swap and drain
 u_capture                        capture_buffer      tx_clk      capture pipeline and SRAMs
 u_regs                           register_file       tx_clk      registers, request and response queues
-u_tx_port, u_link_port           tx_port_control,    both        port close handshake
+u_tx_port, u_link_port           tx_port_control,    both        port close handshake, transmit reset
                                  link_port_control
 u_link_rx, u_link_tx             link_parser,        link_clk    packet decode and response output
                                  link_formatter
 u_fifo_report, u_fifo_write,     async_fifo          both        Gray-pointer FIFOs of 8 entries
 u_fifo_read, u_fifo_return
 ===============================  ==================  ==========  ==========================================
+
+WRITEs and READs travel in separate queues, so each entry carries the
+number of WRITEs accepted before it, mod 16. When both queues show an entry,
+u_regs takes the READ first if the two numbers are equal and the WRITE
+first otherwise, which keeps the accepted order while READs wait for room
+in the return queue. At most 8 WRITEs can wait, so the number cannot wrap.
 
 2 Datapath
 ==========
@@ -193,17 +199,20 @@ own DAC pins (section 7.2).
 3.1 Read cycles and accepted ages
 ---------------------------------
 
-The symbol history keeps the levels of the last 256 words as sent, in three
-128x64 SRAMs with one 192-bit entry for each pair of words (2i, 2i+1) at
-address i mod 128. Within a pair, level G = 48 (w mod 2) + n lies in macro
-G/32 at bits 2 (G mod 32) + 1 to 2 (G mod 32). N is the number of the word
-in the DAC register and T = N mod 256 its tag. The history alternates
-between the two kinds of cycle below.
+The symbol history keeps the levels of 256 words as sent, in three 128x64
+SRAMs with one 192-bit entry for each pair of words (2i, 2i+1) at address
+i mod 128. Within a pair, level G = 48 (w mod 2) + n lies in macro G/32 at
+bits 2 (G mod 32) + 1 to 2 (G mod 32). N is the number of the word in the
+DAC register and T = N mod 256 its tag. A pair passes from the history
+write register through a delay line of three pair registers before it is
+written, so the SRAMs trail the DAC register by six more words, for the
+reason given in section 3.2. The history alternates between the two kinds
+of cycle below.
 
 =======  ======================  ==================================================
 Cycle    DAC register holds      History access
 =======  ======================  ==================================================
-write    even tag, N >= 2        pair (N-2, N-1) written from the history write register
+write    even tag, N >= 8        pair (N-8, N-7) written from the last delay stage
 read     odd tag, N >= 0         one report window read
 =======  ======================  ==================================================
 
@@ -215,36 +224,69 @@ every 2 cycles (553 M/s), faster than the 312.5 M words/s of the link
 (DR-02).
 
 The accepted range follows from the history. In a read cycle the write of
-the previous cycle has just stored the pair (N-3, N-2), and the 128 entries
-hold the pairs back to (N-257, N-256), so the history holds words N-257 to
-N-2. A report of age A names word w = N - A, and its window can reach into
+the previous cycle has just stored the pair (N-9, N-8), and the 128 entries
+hold the pairs back to (N-263, N-262), so the history holds words N-263 to
+N-8. A report of age A names word w = N - A, and its window can reach into
 word w-1 (for p < TAPS-2) and word w+1 (for p = 47). The whole window is
-stored when w+1 <= N-2 and w-1 >= N-257, that is 3 <= A <= 256. The tag
-gives A modulo 256, so an age of 256 reads as 0 and the accepted range is
-3 to 255. After a transmit reset only words 0 to N-2 have been written, and
-w-1 >= 0 adds A <= N-1. One range is applied at every position, although a
-window inside its own word would need less. A report outside the range is
-dropped and counted (DR-03, DR-06).
+stored when w+1 <= N-8 and w-1 >= N-263, that is 9 <= A <= 262. The tag
+gives A only modulo 256, so the engine reads the tag difference as an age
+from 7 to 262, and ages 7 and 8 fall outside the range. After a transmit
+reset only words 0 to N-8 have been written, and w-1 >= 0 adds A <= N-1.
+One range is applied at every position, although a window inside its own
+word would need less. A report outside the range is dropped and counted
+(DR-03, DR-06).
+
+The engine registers the bounds of the accepted tags in the cycle before
+each read cycle. They are T-6 and T-9 (mod 256), or 1 and T-9 while
+N-1 < 262, so the verdict takes two 8-bit compares between the report queue
+and the SRAM address pins.
 
 3.2 Delay inside the block
 --------------------------
 
 The age is counted at the engine, so the time that a report spends inside
-the block counts against the range. On its path the report is written into
-the report FIFO at the link_clk edge at which it moves, its Gray write
-pointer passes the three-stage synchronizer into the transmit domain in at
-most 4 transmit cycles, and it waits at most 2 cycles for the next read
-cycle. The plan therefore needs about 7 transmit cycles. The txdsp Interface
-Definition, section 4.1, bounds the delay at 16 cycles plus 2 for each
-earlier report still waiting, which leaves room for registers that timing
-closure may add on the path. The queue drains at 553 M/s and fills at most
-at 312.5 M/s, so the wait stays bounded while the engine takes reports.
+the block counts against the range, and the delay line of section 3.1 is
+sized to it. The delay is counted as the growth of N from the link_clk edge
+at which the report moves to its read cycle. The table below gives the
+steps of a report with no report waiting ahead of it.
 
-A report that moves on link_in within 239 transmit cycles (255 - 16) of its
-word's cycle in the DAC register, with no report waiting ahead of it, is
-read within the range. A tag names its word only modulo 256, so a report
-that reaches the engine more than 255 cycles after its word is matched to a
-later word with the same tag, which the block cannot detect.
+=========================================================  ============
+Step                                                       tx_clk edges
+=========================================================  ============
+report FIFO write and Gray write pointer (link_clk edge)   0
+first synchronizer stage takes the pointer                 1
+second and third stages, the queue shows the report        2
+queue head copied into the engine                          1
+wait for a read cycle                                      0 or 1
+=========================================================  ============
+
+The RTL therefore gives 4 or 5 cycles. In silicon a metastable first stage,
+or a pointer near the one-period limit of the crossing (section 8.2), is
+taken one edge later. Because the tx_clk tree is much deeper than the
+link_clk tree, the first stage can also take the pointer at a tx_clk edge
+that reaches its pin just before the link_clk edge, one edge earlier than in
+the RTL. The txdsp Interface Definition, section 4.1, therefore bounds the
+delay at 3 to 6 cycles, plus up to 2 for each earlier report still waiting.
+A register added on this path must be matched by a longer delay line. The
+queue drains at 553 M/s and fills at most at 312.5 M/s, so the wait stays
+bounded while the engine takes reports.
+
+The delay line is as long as the largest delay, 6 words, so a report that
+moves on link_in 256 cycles after its word reaches the engine at age 262 at
+most, the oldest age that the history holds. The smallest delay brings a
+report that is 6 cycles old at link_in to age 9, the youngest. Reports from
+6 to 256 cycles old at link_in, with no report waiting ahead of them, are
+therefore read as their own word. A tag names its word only modulo 256, so a
+report that reaches the engine less than 7 or more than 264 cycles after its
+word is matched to another word with the same tag, which the block cannot
+detect.
+
+The delay line holds 3 x 192 = 576 flops beside the 192 of the history
+write register, which is about 6% of the flops planned in section 7.1 and
+207 um2 of scan flops. It has no reset, because the pairs that it carries
+out of a transmit reset are older than word 0, and it shares the clock gate
+of the even word of the write register, so it is clocked only in write
+cycles.
 
 3.3 Tap updates
 ---------------
@@ -312,8 +354,10 @@ Definition, section 5.
 
 Every flop is a scan flop with a synchronous reset or none, because ASAP7
 has no scan flop with an asynchronous reset. Each reset pin passes through
-a three-stage synchronizer whose output is the synchronous reset of its
-domain. In scan_mode the pin drives the reset directly. Datapath registers
+a three-stage synchronizer. Its output is the synchronous reset of the link
+domain, and in the transmit domain it is the request from which
+tx_port_control derives the reset of the transmit logic (section 5.2). In
+scan_mode the pin drives the reset directly. Datapath registers
 have no reset unless the behaviour needs one. The valid flop of S0 is reset,
 so the words sampled during a transmit reset enter as zeros. The table
 below lists what each reset does when it is asserted alone.
@@ -343,14 +387,17 @@ link_port_control, with each crossing through a sync_cell. The link side
 drops link_in_ready and link_out_valid first. The FIFO pointers on each side
 are cleared only after the other side has shown that it is closed, so no
 Gray pointer jump reaches a reader that is still running (DR-05). The
-release runs in the reverse order. The states are listed below. A transmit
-reset puts the transmit side in REQ, and a link reset puts the link side in
-CLOSED.
+release runs in the reverse order. The states are listed below. The
+synchronized tx_rst_n puts the transmit side in REQ, and a link reset puts
+the link side in CLOSED. REQ keeps close_ack at its value, so close_request
+and close_ack never change on one edge, and the link side cannot pass
+through OPEN between them.
 
 =====  ========  =========================================  ============================================
 Side   State     Outputs                                    Next state
 =====  ========  =========================================  ============================================
-tx     REQ       close_request, pointers frozen             CLEARED when link_closed is seen high
+tx     REQ       close_request, pointers held, logic reset  CLEARED when the logic reset has ended
+                 once the port is shut
 tx     CLEARED   close_ack, pointers cleared                OPEN when link_closed is seen low
 tx     OPEN      queues in use                              CLEARED when link_closed is seen high
 link   CLOSED    link_closed, ports shut, pointers frozen   FLUSH when close_ack is seen high and
@@ -370,14 +417,37 @@ After link_rst_n falls, the link reset synchronizer takes 3 edges and the
 port output falls with its output. The port is held shut for as long as
 either reset lasts.
 
-The longest reopen follows a transmit reset of the minimum 8 cycles, whose
-close is still under way when it ends. Counted from its rising edge, the
-link side reaches CLOSED at 9.2 ns, the transmit side CLEARED at 12.8 ns,
-the link side RELEASE at 25.6 ns, the transmit side OPEN at 29.2 ns and the
-link side OPEN at 42.0 ns, which is 13.1 link cycles. With one more cycle of
-the receiving clock at each crossing for a metastable first stage it is
-about 17 link cycles, within the 24 stated. These are plan figures, and the
-testbench measures them.
+In REQ the port is shut once link_closed is seen high, or at once while
+close_ack is still high, because the link side reopens only after close_ack
+has fallen. The transmit logic enters reset at the next edge. The link side
+registers link_closed one edge after the synchronized request, and the
+transmit side passes it through its synchronizer, so the first edge in
+reset comes 7 tx_clk and 3 link_clk cycles (15.9 ns) to 9 tx_clk and 4
+link_clk cycles (20.9 ns) after tx_rst_n falls. That is at least one
+link_clk and three tx_clk cycles after the last word that can move on
+link_in. The logic stays in reset for at least 8 cycles, which flush the
+precoder registers that have no reset, and until the synchronized pin is
+high again. REQ ends at the edge after the last one in reset.
+
+The reset must span 8 edges up to the third edge after tx_rst_n rises for
+the words to be numbered as the txdsp Interface Definition, section 2.5,
+states. Its first edge must then come no later than 7 edges before that
+one, which holds for a low time of 13 tx_clk and 4 link_clk cycles
+(24.5 ns) when every synchronizer passes a change at its first sample. One
+more cycle of the receiving clock at each of the three synchronizers on that
+path adds 5.0 ns, and the stated minimum of 33 tx_clk cycles (29.8 ns)
+covers both. A shorter pulse that the synchronizer passes still resets all
+the transmit logic, for 8 cycles from the first edge in reset.
+
+The longest reopen follows a pulse shorter than the minimum, whose reset
+ends after the pin has risen. Counted from the fall, the transmit side
+reaches CLEARED at 28.2 ns, the link side RELEASE at 44.2 ns, the transmit
+side OPEN at 47.8 ns and the link side OPEN at 60.6 ns, which is 18.9 link
+cycles. With one more cycle of the receiving clock at each of the six
+crossings on that path it is 72.9 ns, or 22.8 link cycles, within the 24
+stated. After a pulse of at least the minimum the link side reopens within
+11.3 link cycles of the rising edge, or 13.5 with late synchronizers. These
+are plan figures, and the testbench measures them.
 
 6 Memories
 ==========

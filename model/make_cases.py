@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import txdsp_model as model
 
 REPORTS = 128
-REPORT_START_WORD = 26
+REPORT_START_WORD = 32
 NOMINAL_AGE = 20
 
 

@@ -160,20 +160,65 @@ def test_taps_reach_neighbouring_words():
 # Reports
 # ============================================================================
 
+def test_report_age_window():
+    # tag 44 in the DAC register
+    assert model.report_age(44, 37) == 7
+    assert model.report_age(44, 36) == 8
+    assert model.report_age(44, 35) == 9
+    assert model.report_age(44, 38) == 262
+    assert model.report_age(44, 45) == 255
+    assert model.report_age(3, 252) == 7
+
+
 def test_report_age_range():
-    assert not model.report_accepted(0, 2, 1000)
-    assert model.report_accepted(0, 3, 1000)
-    assert model.report_accepted(47, 255, 1000)
+    assert not model.report_accepted(47, 8, 1000)
+    assert model.report_accepted(47, 9, 1000)
+    assert model.report_accepted(0, 262, 1000)
+    assert not model.report_accepted(0, 263, 1000)
     assert not model.report_accepted(48, 10, 1000)
+    assert model.report_accepted(0, 262, 263)
+    assert not model.report_accepted(0, 262, 262)
     assert model.report_accepted(0, 9, 10)
     assert not model.report_accepted(0, 10, 10)
 
 
+def test_accepted_windows_are_stored():
+    # The window of word w reaches words w-1 and w+1.
+    engine_word = 1001
+    first, last = model.history_words(engine_word)
+    for age in range(model.AGE_MIN, model.AGE_MAX + 1):
+        word = engine_word - age
+        assert first <= word - 1 and word + 1 <= last
+    assert engine_word - (model.AGE_MIN - 1) + 1 > last
+    assert engine_word - (model.AGE_MAX + 1) - 1 < first
+    assert last - first + 1 == 256
+
+
 def test_report_word_from_tag():
-    assert model.report_word(41, 0, 300) == 297
+    assert model.report_word(35, 47, 300) == 291
+    assert model.report_word(36, 47, 300) is None
+    assert model.report_word(37, 47, 300) is None
+    assert model.report_word(38, 0, 300) == 38
     assert model.report_word(45, 0, 300) == 45
-    assert model.report_word(43, 0, 300) is None
-    assert model.report_word(42, 0, 300) is None
+    assert model.report_word(1, 0, 100) == 1
+    assert model.report_word(0, 0, 100) is None
+
+
+def test_link_age_boundaries():
+    youngest, oldest = model.link_age_range()
+    assert (youngest, oldest) == (6, 256)
+    delays = range(model.DELAY_MIN, model.DELAY_MAX + 1)
+    word = 5000
+    for delay in delays:
+        for link_age in (youngest, oldest):
+            assert model.report_word(word % 256, 47, word + link_age + delay) == word
+
+    # one beyond either end, some delay drops the report
+    assert any(model.report_word(word % 256, 47, word + youngest - 1 + d) is None for d in delays)
+    assert any(model.report_word(word % 256, 0, word + oldest + 1 + d) is None for d in delays)
+
+    # younger still, the tag aliases onto the word 256 before
+    assert model.report_word(word % 256, 47, word + 2 + model.DELAY_MIN) == word - 256
 
 
 def test_tap_window_crosses_words():
@@ -290,3 +335,83 @@ def test_cases_match_model(tmp_path):
             generated = os.path.join(folder, name)
             committed = os.path.join(cases, os.path.relpath(generated, tmp_path))
             assert filecmp.cmp(generated, committed, shallow=False), committed
+
+
+# ============================================================================
+# Anti-windup at the entry limits
+# ============================================================================
+
+def pair_steps(coefs, first, second, error):
+    # Taps 2 and up see inner levels, so only table 0 is near a limit.
+    amplitudes = [first, second] + [1] * (len(coefs) // 2 - 2)
+    return model.tap_steps(coefs, amplitudes, error)
+
+
+def test_windup_top_limit_steps_back():
+    coefs = coefs_with(f3_0=300, f3_1=211)
+    assert model.raw_entries(coefs)[0][7] == 511
+
+    # outer levels of either sign, error signs asking both to decrease
+    for amplitude in (3, -3):
+        steps = pair_steps(coefs, amplitude, amplitude, model.sign(amplitude))
+        assert steps[:2] == [(1, -1, False), (3, -1, False)]
+
+    entries = []
+    for _ in range(4):
+        coefs = model.apply_steps(coefs, pair_steps(coefs, 3, 3, 1))
+        entries.append(model.tables(coefs)[0][7])
+    assert coefs[1] == 296 and coefs[3] == 207
+    assert entries == [509, 507, 505, 503]
+
+
+def test_windup_top_limit_holds_increase():
+    coefs = coefs_with(f3_0=300, f3_1=211)
+    for amplitude in (3, -3):
+        steps = pair_steps(coefs, amplitude, amplitude, -model.sign(amplitude))
+        assert steps[:2] == [(1, 1, True), (3, 1, True)]
+        stepped = model.apply_steps(coefs, steps)
+        assert stepped[1] == 300 and stepped[3] == 211
+        assert model.raw_entries(stepped)[0][7] == 511
+
+    # back from 509, both steps are taken and the entry ends on the limit
+    below = coefs_with(f3_0=299, f3_1=210)
+    stepped = model.apply_steps(below, pair_steps(below, 3, 3, -1))
+    assert stepped[1] == 300 and stepped[3] == 211
+    assert [held for _, _, held in pair_steps(stepped, 3, 3, -1)][:2] == [True, True]
+
+
+def test_windup_bottom_limit():
+    coefs = coefs_with(f3_0=-300, f3_1=-212)
+    assert model.raw_entries(coefs)[0][7] == -512
+
+    down = pair_steps(coefs, 3, 3, 1)
+    assert down[:2] == [(1, -1, True), (3, -1, True)]
+    assert model.apply_steps(coefs, down)[:4] == [0, -300, 0, -212]
+
+    up = pair_steps(coefs, 3, 3, -1)
+    assert up[:2] == [(1, 1, False), (3, 1, False)]
+    stepped = model.apply_steps(coefs, up)
+    assert stepped[1] == -299 and stepped[3] == -211
+    assert model.raw_entries(stepped)[0][7] == -510
+
+
+def test_windup_odd_tap_follows_sign_of_b():
+    # Entry 4 holds f(3, 0) - f(3, 1), so a decrease of f(3, 1) raises it.
+    bottom = coefs_with(f3_0=-300, f3_1=212)
+    assert model.raw_entries(bottom)[0][4] == -512
+    assert pair_steps(bottom, 3, 3, 1)[:2] == [(1, -1, True), (3, -1, False)]
+    assert pair_steps(bottom, 3, 3, -1)[:2] == [(1, 1, False), (3, 1, True)]
+    stepped = model.apply_steps(bottom, pair_steps(bottom, 3, 3, 1))
+    assert stepped[1] == -300 and stepped[3] == 211
+    assert model.raw_entries(stepped)[0][4] == -511
+
+    top = coefs_with(f3_0=300, f3_1=-211)
+    assert model.raw_entries(top)[0][4] == 511
+    assert pair_steps(top, 3, 3, 1)[:2] == [(1, -1, False), (3, -1, True)]
+    assert pair_steps(top, 3, 3, -1)[:2] == [(1, 1, True), (3, 1, False)]
+
+    # inner levels: entry 1 holds f(1, 0) - f(1, 1)
+    inner = coefs_with(f1_0=300, f1_1=-211)
+    assert model.raw_entries(inner)[0][1] == 511
+    assert pair_steps(inner, 1, 1, 1)[:2] == [(0, -1, False), (2, -1, True)]
+    assert pair_steps(inner, 1, 1, -1)[:2] == [(0, 1, True), (2, 1, False)]

@@ -11,7 +11,10 @@ COEF_MIN, COEF_MAX = -512, 511
 OFFSET_MIN, OFFSET_MAX = -32, 31
 ACCUM_MIN, ACCUM_MAX = -32768, 32767
 CODE_MIN, CODE_MAX = -128, 127
-AGE_MIN, AGE_MAX = 3, 255
+HISTORY_DELAY = 6
+AGE_MIN, AGE_MAX = HISTORY_DELAY + 3, HISTORY_DELAY + 256
+AGE_WINDOW = AGE_MAX - 255
+DELAY_MIN, DELAY_MAX = 3, 6
 
 CONTROL = 0x000
 SWAP_COUNT = 0x005
@@ -153,8 +156,15 @@ def dac_codes(levels, tables_, offsets, previous=None, following=None):
 # Report acceptance
 # ============================================================================
 
+def history_words(engine_word):
+    # First and last word in the history SRAMs in a read cycle
+    return engine_word - 257 - HISTORY_DELAY, engine_word - 2 - HISTORY_DELAY
+
+
 def report_age(engine_tag, tag):
-    return (engine_tag - tag) % 256
+    # A tag gives the age modulo 256, and the engine reads it in the 256
+    # ages that start at AGE_WINDOW.
+    return AGE_WINDOW + (engine_tag - tag - AGE_WINDOW) % 256
 
 
 def report_accepted(position, age, words_sent):
@@ -166,6 +176,12 @@ def report_word(tag, position, engine_word):
     if not report_accepted(position, age, engine_word):
         return None
     return engine_word - age
+
+
+def link_age_range():
+    # Ages at link_in that every delay from link_in to the read cycle
+    # carries into the accepted range
+    return AGE_MIN - DELAY_MIN, AGE_MAX - DELAY_MAX
 
 
 # ============================================================================

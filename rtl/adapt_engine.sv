@@ -39,22 +39,23 @@ module adapt_engine #(
     // Acceptance range
     // ------------------------------------------------------------------------
 
-    // Accepted tags run from T - min(255, N-1) to T - 3 in a read cycle with
-    // tag T, and the range may wrap through 0. The bounds are registered in
-    // the cycle before, where dac_tag is T-1 and words_sent is N-1, so that
-    // only two compares lie between the report queue and the SRAM pins. The
-    // range is never empty when a report can be taken, because the
-    // accumulator clear holds reports off until N > 120.
-    logic [7:0] age_limit;
+    // The history is written six words behind the DAC register, so a tag
+    // difference R is read as the age 7 + ((R - 7) mod 256), and ages 9 to
+    // min(262, N-1) are accepted. In a read cycle with tag T that is the tag
+    // range T-6 (mod 256) to T-9, or 1 to T-9 while N-1 < 262, and it may
+    // wrap through 0. The bounds are registered in the cycle before, where
+    // dac_tag is T-1 and words_sent is N-1, so that only two compares lie
+    // between the report queue and the SRAM pins. The range is never empty
+    // when a report can be taken, because the accumulator clear holds
+    // reports off until N > 120.
     logic [7:0] oldest_next;
     logic [7:0] newest_next;
     logic [7:0] oldest_tag;
     logic [7:0] newest_tag;
     logic       range_wraps;
 
-    assign age_limit   = words_sent[8] ? 8'd255 : words_sent[7:0];
-    assign oldest_next = dac_tag + 8'd1 - age_limit;
-    assign newest_next = dac_tag - 8'd2;
+    assign oldest_next = (words_sent >= 9'd262) ? dac_tag - 8'd5 : 8'd1;
+    assign newest_next = dac_tag - 8'd8;
 
     always_ff @(posedge clk) begin
         oldest_tag  <= oldest_next;

@@ -1,5 +1,5 @@
 // ============================================================================
-// symbol_history.sv  Levels of the last 256 words sent
+// symbol_history.sv  Levels of 256 sent words, written six words late
 // ============================================================================
 
 module symbol_history #(
@@ -48,16 +48,20 @@ module symbol_history #(
     assign write_slot   = ~dac_tag[0];
 
     // ------------------------------------------------------------------------
-    // History write register
+    // History write register and delay line
     // ------------------------------------------------------------------------
 
-    logic        even_enable;
-    logic        odd_enable;
-    logic        even_clk;
-    logic        odd_clk;
-    logic [95:0] even_word;
-    logic [95:0] odd_word;
-    logic [6:0]  write_entry;
+    localparam int DELAY_PAIRS = 3;
+
+    logic         even_enable;
+    logic         odd_enable;
+    logic         even_clk;
+    logic         odd_clk;
+    logic [95:0]  even_word;
+    logic [95:0]  odd_word;
+    logic [6:0]   write_entry;
+
+    logic [DELAY_PAIRS-1:0][191:0] delay_pair;
 
     assign even_enable = ~dac_tag[0];
     assign odd_enable  = dac_tag[0];
@@ -88,8 +92,20 @@ module symbol_history #(
         end
     end
 
-    // The pair (T-2, T-1) is written while word T is in the DAC register
-    assign write_entry = dac_tag[7:1] - 7'd1;
+    // Each pair waits three write cycles before it is written. The SRAMs
+    // then trail the DAC register by six more words, the largest delay of a
+    // report from link_in to its read cycle, so a report that is 256 cycles
+    // old at link_in still finds its word. The stages need no reset, because
+    // the pairs that they carry out of reset are older than word 0.
+    always_ff @(posedge even_clk) begin
+        delay_pair[0] <= {odd_word, even_word};
+        for (int i = 1; i < DELAY_PAIRS; i++) begin
+            delay_pair[i] <= delay_pair[i-1];
+        end
+    end
+
+    // The pair (T-8, T-7) is written while word T is in the DAC register
+    assign write_entry = dac_tag[7:1] - 7'(1 + DELAY_PAIRS);
 
     // ------------------------------------------------------------------------
     // Read addresses
@@ -130,7 +146,7 @@ module symbol_history #(
     logic [6:0]   macro_addr [3];
     logic [63:0]  macro_rdata [3];
 
-    assign pair_levels = {odd_word, even_word};
+    assign pair_levels = delay_pair[DELAY_PAIRS-1];
 
     always_comb begin
         for (int m = 0; m < 3; m++) begin

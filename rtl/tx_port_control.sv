@@ -1,19 +1,25 @@
 // ============================================================================
-// tx_port_control.sv  Transmit side of the link port close handshake
+// tx_port_control.sv  Transmit reset and side of the port close handshake
 // ============================================================================
 
 module tx_port_control (
     input  logic clk,
-    input  logic rst,
+    input  logic reset_request,
+    input  logic scan_mode,
     input  logic link_closed,
+    output logic rst,
     output logic close_request,
     output logic close_ack,
     output logic fifo_clear,
     output logic open
 );
 
-    logic closed_synced;
-    logic open_state;
+    logic       closed_synced;
+    logic       open_state;
+    logic       port_shut;
+    logic       reset_entered;
+    logic [7:0] reset_age;
+    logic       logic_reset;
 
     sync_cell u_closed_sync (
         .clk (clk),
@@ -27,16 +33,18 @@ module tx_port_control (
 
     // Each state is held in its own flop, because close_request and close_ack
     // go straight into the link side's synchronizers and must not be decoded.
-    // A reset holds the queue pointers frozen in close_request until the link
-    // side confirms that it has stopped, and only then clears them.
+    // A reset request freezes the queue pointers until the logic reset is
+    // over. close_ack keeps its value meanwhile, so that close_request and
+    // close_ack never change on one edge.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset_request) begin
             close_request <= 1'b1;
-            close_ack     <= 1'b0;
             open_state    <= 1'b0;
-        end else if (close_request && closed_synced) begin
-            close_request <= 1'b0;
-            close_ack     <= 1'b1;
+        end else if (close_request) begin
+            if (reset_entered && !logic_reset) begin
+                close_request <= 1'b0;
+                close_ack     <= 1'b1;
+            end
         end else if (close_ack && !closed_synced) begin
             close_ack  <= 1'b0;
             open_state <= 1'b1;
@@ -47,6 +55,32 @@ module tx_port_control (
     end
 
     assign fifo_clear = close_ack;
-    assign open       = open_state & ~rst;
+    assign open       = open_state & ~reset_request;
+
+    // ------------------------------------------------------------------------
+    // Transmit logic reset
+    // ------------------------------------------------------------------------
+
+    // The link side reopens only after close_ack has fallen, so with
+    // close_request high the port is shut once link_closed is seen or while
+    // close_ack is high. The reset lasts at least 8 cycles, which flush the
+    // precoder registers that have no reset, so a request shorter than the
+    // close still gives a full reset.
+    assign port_shut = closed_synced | close_ack;
+
+    always_ff @(posedge clk) begin
+        reset_entered <= reset_entered ? (reset_request | ~reset_age[7]) : (close_request & port_shut);
+    end
+
+    // Ones shift in while the logic is in reset, which also settles an
+    // unknown start after 8 cycles.
+    always_ff @(posedge clk) begin
+        reset_age <= reset_entered ? {reset_age[6:0], 1'b1} : 8'h00;
+    end
+
+    assign logic_reset = reset_entered & (reset_request | ~reset_age[7]);
+
+    // Scan mode hands the pin straight to the logic, as for the link side.
+    assign rst = scan_mode ? reset_request : logic_reset;
 
 endmodule

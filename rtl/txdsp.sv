@@ -33,6 +33,9 @@ module txdsp #(
     // Resets
     // ------------------------------------------------------------------------
 
+    // The transmit logic reset comes from u_tx_port, which holds it off
+    // until the link port has closed.
+    logic tx_reset_request;
     logic tx_rst;
     logic link_rst;
 
@@ -40,7 +43,7 @@ module txdsp #(
         .clk       (tx_clk),
         .rst_n_pin (tx_rst_n),
         .scan_mode (scan_mode),
-        .rst       (tx_rst)
+        .rst       (tx_reset_request)
     );
 
     reset_sync u_link_reset (
@@ -281,8 +284,10 @@ module txdsp #(
 
     tx_port_control u_tx_port (
         .clk           (tx_clk),
-        .rst           (tx_rst),
+        .reset_request (tx_reset_request),
+        .scan_mode     (scan_mode),
         .link_closed   (link_closed),
+        .rst           (tx_rst),
         .close_request (tx_close_request),
         .close_ack     (tx_close_ack),
         .fifo_clear    (tx_fifo_clear),

@@ -132,9 +132,15 @@ module txdsp_tb;
     bench::run(name);
   end
 
+  // Each test of a run has its own limit, counted from its start
   initial begin
-    #(WATCHDOG_NS);
-    bench::abort("watchdog: the run did not finish");
+    real remaining;
+    remaining = WATCHDOG_NS;
+    while (remaining >= 1.0) begin
+      #(remaining);
+      remaining = bench::test_start_ns + WATCHDOG_NS - $realtime;
+    end
+    bench::abort($sformatf("watchdog: test %s did not finish", bench::test_name));
   end
 
 endmodule

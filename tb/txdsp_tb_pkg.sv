@@ -305,6 +305,10 @@ package txdsp_tb_pkg;
   localparam real    WATCHDOG_NS   = 150000.0;
   localparam longint NO_WORD       = -1000000;
 
+  // Reset widths at the start of every test, in cycles of each domain's clock
+  localparam int START_TX_RESET   = 36;
+  localparam int START_LINK_RESET = 10;
+
   localparam int SOURCE_IDLE   = 0;
   localparam int SOURCE_RANDOM = 1;
   localparam int SOURCE_CASE   = 2;
@@ -359,9 +363,12 @@ package txdsp_tb_pkg;
     // Run bookkeeping
     // ==========================================================================
 
-    static string       test_name   = "";
-    static int          failures    = 0;
-    static int unsigned random_seed = 32'h2f6e_91c3;
+    static string       run_name      = "";
+    static string       test_name     = "";
+    static real         test_start_ns = 0.0;
+    static int          failures      = 0;
+    static int          test_failures = 0;
+    static int unsigned random_seed   = 32'h2f6e_91c3;
 
     static function string now_ns();
       return $sformatf("%0.3f ns", $realtime);
@@ -369,9 +376,10 @@ package txdsp_tb_pkg;
 
     static function void fail(string message);
       failures++;
-      if (failures <= MAX_MESSAGES)
+      test_failures++;
+      if (test_failures <= MAX_MESSAGES)
         $display("BENCH FAIL %s [%s] %s", now_ns(), test_name, message);
-      else if (failures == MAX_MESSAGES + 1)
+      else if (test_failures == MAX_MESSAGES + 1)
         $display("BENCH FAIL %s [%s] further failures are counted but not printed", now_ns(), test_name);
     endfunction
 
@@ -408,7 +416,7 @@ package txdsp_tb_pkg;
       if (failures == 0)
         $display("BENCH PASS");
       else
-        $display("BENCH FAIL %0d failed checks in %s", failures, test_name);
+        $display("BENCH FAIL %0d failed checks in %s", failures, run_name);
       $finish;
     endtask
 
@@ -423,7 +431,7 @@ package txdsp_tb_pkg;
 
     static bit      tx_running       = 0;
     static bit      tx_reset_active  = 1;
-    static int      tx_reset_left    = 12;
+    static int      tx_reset_left    = START_TX_RESET;
     static int      tx_reset_request = 0;
     static longint  tx_release       = 0;
     static int      tx_epoch         = 0;
@@ -688,7 +696,7 @@ package txdsp_tb_pkg;
     static int     link_reset_request = 0;
     static bit     link_reset_active  = 1;
     static longint link_reset_fall    = 0;
-    static int     link_reset_length  = 10;
+    static int     link_reset_length  = START_LINK_RESET;
     static real    stream_start_ns    = 0.0;
     static real    stream_end_ns      = 0.0;
 
@@ -1558,21 +1566,14 @@ package txdsp_tb_pkg;
     // The start state is set again at time 0, because the order of class
     // static initializers against the first clock edges is not defined.
     static function void init();
-      random_seed       = 32'h2f6e_91c3;
       tx_reset_active   = 1;
-      tx_reset_left     = 12;
-      tx_in_word        = -1;
-      source_mode       = SOURCE_RANDOM;
-      case_start        = NO_WORD;
+      tx_reset_left     = START_TX_RESET;
       link_reset_active = 1;
-      link_reset_length = 10;
+      link_reset_length = START_LINK_RESET;
       close_active      = 1;
       close_limit       = 5;
       close_run         = -1;
-      closed_once       = 0;
-      next_id           = 1;
-      out_mode          = OUT_ALWAYS;
-      out_percent       = 100;
+      clear_state();
     endfunction
 
     static task traffic_loop();
@@ -1584,24 +1585,176 @@ package txdsp_tb_pkg;
     endtask
 
 `include "txdsp_tb_runs.svh"
+`include "txdsp_tb_link_runs.svh"
+`include "txdsp_tb_adapt_runs.svh"
 
     // ========================================================================
-    // Run selection
+    // Test sequence
     // ========================================================================
 
-    static task run(string name);
-      test_name = name;
+    // Start values of the stimulus, models, scoreboards and counters. The
+    // reset pins, the close monitor and the transmit word count belong to
+    // the reset sequence and are left alone.
+    static function void clear_state();
+      // stimulus
+      random_seed     = 32'h2f6e_91c3;
+      source_mode     = SOURCE_RANDOM;
+      invalid_percent = 0;
+      scan_mode_pin   = 1'b0;
+      tx_in_word      = -1;
+      for (int i = 0; i < MAX_EDGES; i++) begin
+        word_levels[i] = '0;
+        dac_seen[i]    = '0;
+      end
+
+      // register and adaptation models
       model_reset();
       adapt_reset();
+
+      // datapath scoreboard
+      dp_check  = 0;
+      dp_from   = 0;
+      dp_until  = 0;
+      dp_errors = 0;
+      dp_words  = 0;
       for (int e = 0; e < ENTRIES; e++)
         dp_entries[e] = 0;
       for (int o = 0; o < OFFSETS; o++)
         dp_offsets[o] = 0;
-      $display("txdsp_tb: run %s, tx_clk period %0.4f ns", test_name, tx_period_ns);
 
-      // a READ waits on link_in through the first resets
+      // case files and their scoreboard
+      for (int i = 0; i < MAX_CASE; i++) begin
+        case_words[i]  = '0;
+        case_dac[i]    = '0;
+        case_levels[i] = '0;
+      end
+      for (int i = 0; i < 1024; i++) begin
+        case_config[i]  = '0;
+        case_reports[i] = '0;
+      end
+      for (int c = 0; c < COEFS; c++)
+        case_coefs[c] = '0;
+      for (int e = 0; e < ENTRIES; e++)
+        case_tables[e] = '0;
+      for (int o = 0; o < OFFSETS; o++)
+        case_offsets[o] = '0;
+      case_count         = 0;
+      case_levels_loaded = 0;
+      case_start         = NO_WORD;
+      case_check         = 0;
+      case_check_end     = 0;
+      case_errors        = 0;
+      case_compared      = 0;
+      level_errors       = 0;
+      stream_start_ns    = 0.0;
+      stream_end_ns      = 0.0;
+
+      // link host
+      send_queue.delete();
+      pending.delete();
+      offering    = 0;
+      gap_left    = 0;
+      next_id     = 1;
+      closed_once = 0;
+      moved_word.delete();
+      moved_link.delete();
+      moved_epoch.delete();
+      moved_data.delete();
+      offered_word.delete();
+      response.delete();
+      response_lost.delete();
+      response_word.delete();
+      response_link.delete();
+      word_tag_read.delete();
+      resolve_moves.delete();
+      resolve_responses.delete();
+      out_mode             = OUT_ALWAYS;
+      out_percent          = 100;
+      out_previous_valid   = 0;
+      out_previous_taken   = 0;
+      out_previous_data    = '0;
+      ready_must_hold      = 0;
+      reports_moved        = 0;
+      responses_seen       = 0;
+      responses_lost       = 0;
+      ready_low_cycles     = 0;
+      first_cycle_accesses = 0;
+
+      // background traffic
+      traffic_on       = 0;
+      traffic_reports  = 0;
+      traffic_captures = 0;
+      traffic_pool     = 0;
+
+      // close statistics
+      writes_discarded = 0;
+      closes_checked   = 0;
+      close_worst      = 0;
+      close_last       = 0;
+      close_context    = "";
+      reopen_worst     = 0;
+
+      // report_ages
+      offer_known  = 0;
+      offer_low    = 6;
+      offer_high   = 6;
+      exp_accepted = 0;
+      exp_dropped  = 0;
+
+      // reset_close
+      probe_armed            = 0;
+      probe_short            = 0;
+      probe_seen             = 0;
+      probe_fall_ns          = 0.0;
+      probe_seen_ns          = 0.0;
+      probe_seen_cycle       = 0;
+      probe_moves.delete();
+      probe_late_moves       = 0;
+      probe_falls            = 0;
+      probe_entry_min        = 1.0e9;
+      probe_entry_max        = 0.0;
+      probe_margin_min       = 1.0e9;
+      probe_moves_after_fall = 0;
+
+      // windup
+      windup_reports = 0;
+    endfunction
+
+    // The next test of a run starts as at time 0. Both reset pins fall in
+    // one tx_clk cycle once the link is idle, and the testbench state is
+    // cleared while they are low, so no request of the previous test is
+    // left to move.
+    static task restart(string name);
+      // wind down the previous test
+      traffic_on      = 0;
+      probe_armed     = 0;
+      ready_must_hold = 0;
+      scan_mode_pin   = 1'b0;
+      out_mode        = OUT_ALWAYS;
+      wait_open();
+      wait_link_idle();
+
+      // both resets
+      test_name          = name;
+      tx_reset_request   = START_TX_RESET;
+      link_reset_request = START_LINK_RESET;
+      while (!tx_reset_active || !link_reset_active)
+        @(tx_tick);
+      clear_state();
+    endtask
+
+    static task start_test(string name);
+      test_name     = name;
+      test_failures = 0;
+      test_start_ns = $realtime;
+      $display("txdsp_tb: test %s", test_name);
+
+      // a READ waits on link_in through the resets
       void'(post(read_packet(REG_CONTROL)));
-      case (test_name)
+    endtask
+
+    static task dispatch(string name);
+      case (name)
         "workload":     test_workload();
         "fullscale":    test_fullscale();
         "valid_gaps":   test_valid_gaps();
@@ -1614,12 +1767,45 @@ package txdsp_tb_pkg;
         "capture":      test_capture();
         "backpressure": test_backpressure();
         "offsets":      test_offsets();
-        default:        fail($sformatf("unknown run '%s'", test_name));
+        "link_order":   test_link_order();
+        "reset_close":  test_reset_close();
+        "windup":       test_windup();
+        default:        fail($sformatf("unknown test '%s'", name));
       endcase
+    endtask
+
+    static function void end_test();
       if (dp_errors > 8)
         fail($sformatf("%0d words in all differed from the testbench model", dp_errors));
       if (case_errors > 8)
         fail($sformatf("%0d stream words in all differed from dac.hex", case_errors));
+      note($sformatf("test ends with %0d failed checks", test_failures));
+    endfunction
+
+    // Test names separated by commas
+    static function void split_names(string list, output string names[$]);
+      int first;
+      names = {};
+      first = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          names.push_back(list.substr(first, i - 1));
+          first = i + 1;
+        end
+    endfunction
+
+    static task run(string list);
+      string names[$];
+      run_name = list;
+      split_names(list, names);
+      $display("txdsp_tb: run %s, tx_clk period %0.4f ns", run_name, tx_period_ns);
+      foreach (names[i]) begin
+        if (i > 0)
+          restart(names[i]);
+        start_test(names[i]);
+        dispatch(names[i]);
+        end_test();
+      end
       finish_run();
     endtask
 

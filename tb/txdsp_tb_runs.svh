@@ -218,8 +218,8 @@
         count++;
       if (count == 0)
         abort("reports.hex holds no reports");
-      wait_words(case_start + 26 - 6);
-      while (tx_in_word < case_start + 26)
+      wait_words(case_start + 32 - 6);
+      while (tx_in_word < case_start + 32)
         @(tx_tick);
       if (tables_change) begin
         case_check_end = tx_in_word + 1;
@@ -376,72 +376,156 @@
     // report_ages: accepted range, in-block delay, reports after a transmit reset
     // ==========================================================================
 
-    static bit delay_known  = 0;
-    static int delay_low    = 6;
-    static int delay_high   = 6;
+    // Ages at the engine and delays from link_in to the read cycle, in
+    // transmit cycles. A tag difference is read as an age from age_window to
+    // age_window + 255.
+    static int age_window   = 7;
+    static int age_min      = 9;
+    static int age_max      = 262;
+    static int delay_min    = 3;
+    static int delay_max    = 6;
+
+    // Offer-to-read spread, learnt from the probes and used to aim the next
+    static bit offer_known  = 0;
+    static int offer_low    = 6;
+    static int offer_high   = 6;
     static int exp_accepted = 0;
     static int exp_dropped  = 0;
 
-    // One report at a chosen age, then LAST_AGE, the counters and the coefficients
-    static task age_probe(int target, int position, bit negative, output int age, output bit accepted);
-      int          id;
-      int          tag;
-      int          values[$];
-      int          addresses[$];
-      longint      read_word;
-      longint      delay;
-      bit          rule;
-      id = post(report_packet(0, position, negative), 0, 1, target - rand_range(delay_low, delay_high));
+    // One report naming the word late_age words before the one in the DAC
+    // register when it is offered, then LAST_AGE, the counters and the
+    // coefficients
+    static task age_probe(int late_age, int position, bit negative, output int engine_age, output int link_age);
+      int     id;
+      int     tag;
+      int     difference;
+      int     age;
+      bit     accepted;
+      bit     rule;
+      int     values[$];
+      int     addresses[$];
+      longint word;
+      longint read_word;
+      longint delay;
+      string  verdict;
+      string  outcome;
+      string  expected;
+      int     prior[COEFS];
+      int     steps[COEFS];
+      int     aliases[2];
+      bit     same;
+      bit     alias_match;
+
+      aliases = '{256, -256};
+      id = post(report_packet(0, position, negative), 0, 1, late_age);
       wait_moved(id);
       wait_link(12);
       addresses = {REG_LAST_AGE, REG_ACCEPTED, REG_DROPPED};
+      for (int c = 0; c < COEFS; c++)
+        addresses.push_back(REG_COEF + c);
       read_many(addresses, values);
-      tag       = int'(moved_data[id][27:20]);
-      age       = values[0] & 'hFF;
-      accepted  = (values[0] >> 8) & 1;
-      read_word = moved_word[id] + modulo(tag + age - moved_word[id], 256);
-      delay     = read_word - moved_word[id];
-      rule      = (position <= 47) && (age >= 3) && (age <= read_word - 1);
+
+      tag        = int'(moved_data[id][27:20]);
+      word       = offered_word[id] - late_age;
+      difference = values[0] & 'hFF;
+      accepted   = (values[0] >> 8) & 1;
+      read_word  = moved_word[id] + modulo(tag + difference - moved_word[id], 256);
+      age        = age_window + modulo(difference - age_window, 256);
+      delay      = read_word - moved_word[id];
+      engine_age = int'(read_word - word);
+      link_age   = int'(moved_word[id] - word);
+      rule       = (position <= 47) && (age >= age_min) && (age <= age_max) && (age <= read_word - 1);
+      verdict    = accepted ? $sformatf("matched to word %0d", read_word - age) : "dropped";
+      outcome    = accepted ? "accepted" : "dropped";
+      expected   = rule ? "accepted" : "dropped";
+
+      // delay and read cycle
       if (position <= 47) begin
-        if (delay > 16)
-          fail($sformatf("report for tag %0d moved with word %0d in the DAC register and was read with word %0d: %0d cycles (interface 4.1: at most 16, DR-02)",
-                         tag, moved_word[id], read_word, delay));
+        if (delay < delay_min || delay > delay_max)
+          fail($sformatf("report for word %0d moved with word %0d in the DAC register and was read with word %0d: %0d cycles (interface 4.1: %0d to %0d)",
+                         word, moved_word[id], read_word, delay, delay_min, delay_max));
         if (read_word % 2 == 0)
-          fail($sformatf("LAST_AGE %0d puts the read cycle at word %0d, whose tag is even (interface 4.1)", age, read_word));
-        if (!delay_known || read_word - offered_word[id] < delay_low)
-          delay_low = int'(read_word - offered_word[id]);
-        if (!delay_known || read_word - offered_word[id] > delay_high)
-          delay_high = int'(read_word - offered_word[id]);
-        delay_known = 1;
+          fail($sformatf("LAST_AGE %0d puts the read cycle at word %0d, whose tag is even (interface 4.1)", difference, read_word));
+        if (!offer_known || read_word - offered_word[id] < offer_low)
+          offer_low = int'(read_word - offered_word[id]);
+        if (!offer_known || read_word - offered_word[id] > offer_high)
+          offer_high = int'(read_word - offered_word[id]);
+        offer_known = 1;
       end
-      note($sformatf("report for tag %0d position %0d: age %0d, read %0d cycles after it moved, %s",
-                     tag, position, age, delay, accepted ? "accepted" : "dropped"));
+      note($sformatf("report for word %0d position %0d: age %0d at link_in, %0d at the engine (read as %0d), read %0d cycles after it moved, %s",
+                     word, position, link_age, engine_age, age, delay, verdict));
+
+      // verdict against the engine rule and the range at link_in
       if (accepted != rule)
         fail($sformatf("report at age %0d, position %0d, word %0d in the DAC register was %s; interface 4.1 says %s (DR-03)",
-                       age, position, read_word, accepted ? "accepted" : "dropped", rule ? "accepted" : "dropped"));
+                       age, position, read_word, outcome, expected));
+      if (position <= 47 && link_age >= age_min - delay_min && link_age <= age_max - delay_max && !(accepted && age == engine_age))
+        fail($sformatf("report for word %0d moved on link_in %0d cycles after it and was %s; interface 4.1 reads ages %0d to %0d at link_in as their own word (DR-03)",
+                       word, link_age, verdict, age_min - delay_min, age_max - delay_max));
       exp_accepted += rule;
       exp_dropped  += !rule;
       expect_value($sformatf("ACCEPTED after a report at age %0d", age), values[1], exp_accepted);
       expect_value($sformatf("DROPPED after a report at age %0d", age), values[2], exp_dropped);
+
+      // steps from the levels of the word that the engine matched, and from
+      // the words 256 either side when they differ
+      prior = a_coefs;
       if (rule)
         adapt_taps(read_word - age, position, negative);
-      check_coefficients($sformatf("after a report at age %0d position %0d", age, position), a_coefs);
+      same = 1;
+      for (int c = 0; c < COEFS; c++)
+        if (((values[3 + c] ^ a_coefs[c]) & 'hFFFF) != 0)
+          same = 0;
+      if (!same && rule) begin
+        foreach (aliases[a]) begin
+          report_steps(prior, levels_of(read_word - age + aliases[a] - 1), levels_of(read_word - age + aliases[a]),
+                       levels_of(read_word - age + aliases[a] + 1), position, negative, steps);
+          alias_match = 1;
+          for (int c = 0; c < COEFS; c++)
+            if (((values[3 + c] ^ (prior[c] + steps[c])) & 'hFFFF) != 0)
+              alias_match = 0;
+          if (alias_match)
+            fail($sformatf("report for word %0d, %0d cycles old at link_in, stepped the coefficients as word %0d, which has the same tag (DR-03)",
+                           read_word - age, link_age, read_word - age + aliases[a]));
+        end
+      end
+      for (int c = 0; c < COEFS; c++) begin
+        expect_value($sformatf("after a report at age %0d position %0d: coefficient %s(%0d)", age, position,
+                               (c % 2) ? "F3" : "F1", c / 2), values[3 + c], a_coefs[c] & 'hFFFF);
+        a_coefs[c] = sign_extend(values[3 + c], 16);
+      end
+    endtask
+
+    // Repeats a probe until it lands on the target age, at link_in or at the engine
+    static task place_age(bit at_link, int target);
+      int position;
+      int engine_age;
+      int link_age;
+      int late_age;
+      for (int attempt = 0; attempt < 24; attempt++) begin
+        position = (target >= 100) ? rand_below(TAPS - 2) : 47;
+        late_age = at_link ? target - rand_range(1, 2) : target - rand_range(offer_low, offer_high);
+        age_probe(late_age, position, rand_below(2) == 1, engine_age, link_age);
+        if ((at_link ? link_age : engine_age) == target)
+          return;
+      end
+      fail($sformatf("no report could be placed at age %0d at %s (DR-03)", target, at_link ? "link_in" : "the engine"));
     endtask
 
     static task test_report_ages();
-      int     needed[8];
-      int     age;
-      bit     accepted;
-      int     position;
+      int     engine_targets[10];
+      int     engine_age;
+      int     link_age;
       int     ids[$];
       int     status_id;
       int     values[$];
       int     addresses[$];
       int     status;
+      int     tag;
+      int     age;
       longint read_word;
       longint delay;
       logic [31:0] data;
-      int     tag;
 
       bring_up();
       configure_random(40, 8, 1);
@@ -451,22 +535,19 @@
       invalid_percent = 0;
       wait_words(300);
 
-      // youngest and oldest accepted ages and one beyond each; the delay to the
-      // read cycle takes two or more values, so each attempt guesses among them
-      needed = '{3, 2, 255, 256, 4, 1, 254, 0};
-      foreach (needed[n]) begin
-        for (int attempt = 0; attempt < 24; attempt++) begin
-          position = (needed[n] >= 100) ? rand_below(6) : 47;
-          age_probe(needed[n], position, rand_below(2) == 1, age, accepted);
-          if (age == needed[n] % 256)
-            break;
-          if (attempt == 23)
-            fail($sformatf("no report could be placed at age %0d (DR-03)", needed[n]));
-        end
-      end
+      // oldest and youngest ages at link_in that are read as their own word
+      place_age(1, age_max - delay_max);
+      place_age(1, age_min - delay_min);
+
+      // both ends at the engine, the ages beyond them, and the two ages just
+      // outside the window that alias onto the word 256 away
+      engine_targets = '{age_min, age_min - 1, age_max, age_max + 1, age_min + 1,
+                         age_window, age_max - 1, age_max + 2, age_window - 1, age_max + 3};
+      foreach (engine_targets[n])
+        place_age(0, engine_targets[n]);
 
       // a report past the last position is dropped
-      age_probe(20, 48 + rand_below(16), 0, age, accepted);
+      age_probe(20, 48 + rand_below(16), 0, engine_age, link_age);
 
       // four back to back: the last may wait for three
       for (int k = 0; k < 4; k++)
@@ -479,8 +560,9 @@
       age       = values[0] & 'hFF;
       read_word = moved_word[ids[3]] + modulo(tag + age - moved_word[ids[3]], 256);
       delay     = read_word - moved_word[ids[3]];
-      if (delay > 16 + 2 * 3)
-        fail($sformatf("fourth of four back-to-back reports read %0d cycles after it moved (interface 4.1: at most 22)", delay));
+      if (delay > delay_max + 2 * 3)
+        fail($sformatf("fourth of four back-to-back reports read %0d cycles after it moved (interface 4.1: at most %0d)",
+                       delay, delay_max + 2 * 3));
       foreach (ids[k])
         adapt_taps(named_word(ids[k]), int'(moved_data[ids[k]][19:14]), moved_data[ids[k]][13]);
       exp_accepted += 4;
@@ -539,6 +621,21 @@
       wait_drain_done(0, status);
       check_offsets("after the second drain since the transmit reset (DR-06)", a_offsets);
       check_coefficients("after the second pair of reports", a_coefs);
+
+      // the first read cycles in which the age limit, and no longer N - 1,
+      // bounds the oldest accepted tag
+      tx_reset_request = 40;
+      while (!port_closed() || !tx_reset_active)
+        @(link_tick);
+      adapt_reset();
+      exp_accepted = 0;
+      exp_dropped  = 0;
+      write_reg(REG_CONTROL, 1);
+      wait_open();
+      dp_disable();
+      wait_sent();
+      wait_words(age_max - 4);
+      place_age(0, age_max);
     endtask
 
     // ==========================================================================
@@ -656,7 +753,7 @@
         for (int o = 0; o < offsets; o++) begin
           closes_before = closes_checked;
           traffic_pool  = (p + o) % 3;
-          drop_at_phase(transmit, offset_step * (o + 0.5), tx_clock_ns * (p + 0.5) / phases, 9);
+          drop_at_phase(transmit, offset_step * (o + 0.5), tx_clock_ns * (p + 0.5) / phases, transmit ? 34 : 9);
           wait_open(200);
           falls++;
           if (closes_checked != closes_before + 1)
@@ -700,7 +797,7 @@
         while (!link_reset_active)
           @(tx_tick);
         wait_tx(30);
-        tx_reset_request = 20;
+        tx_reset_request = 33;
         while (!tx_reset_active)
           @(tx_tick);
       end
@@ -770,7 +867,7 @@
         if (pulse % 2 == 0)
           out_mode = OUT_HOLD;
         wait_tx(40 + rand_below(60));
-        pulse_tx_reset((pulse == 3) ? 160 : 8 + rand_below(40), (pulse + 1) % 3);
+        pulse_tx_reset((pulse == 3) ? 160 : 33 + rand_below(40), (pulse + 1) % 3);
         check_reset_values($sformatf("after transmit reset %0d", pulse + 2));
         traffic_stop();
         configure_random(100, 31, 0);
@@ -790,7 +887,7 @@
       start_traffic(1);
       out_mode = OUT_HOLD;
       wait_link(80);
-      pulse_tx_reset(20, 2);
+      pulse_tx_reset(33, 2);
       check_reset_values("after a transmit reset with queued READs and WRITEs");
       traffic_stop();
 
