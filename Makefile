@@ -67,6 +67,9 @@ own-checks:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory slvt-utilization LAYOUT_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory layer-rc || status=1; \
+	$(MAKE) --no-print-directory slack-correlation || status=1; \
+	$(MAKE) --no-print-directory margin-table || status=1; \
 	exit $$status
 
 clean:

@@ -26,3 +26,39 @@ scan-shift:
 
 scan-shift-bad:
 	bash checks/scan_shift_bad.sh $(SCAN_ODB)
+
+# ----------------------------------------------------------------------------
+# Correlation of pre-route estimates with the sign-off extraction
+# ----------------------------------------------------------------------------
+
+FINAL_RUN     ?= build/flow/taps$(or $(TAPS),6)
+FINAL_REPORTS ?= build/flow/reports/taps$(or $(TAPS),6)
+SIGNOFF_OUT   ?= build/signoff/full
+SIGNOFF_SPEF  ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*slow*.spef $(SIGNOFF_OUT)/parasitics/*.spef))
+TECH_LEF      := build/platform/asap7/lef/asap7_tech_1x_201209.lef
+CHECK_ENV     := FLOW_PLATFORM_TCL=$(abspath build/platform/asap7/txdsp/platform.tcl) \
+                 FLOW_SDC_FUNC=$(abspath constraints/func.sdc)
+
+.PHONY: layer-rc slack-correlation margin-table
+
+layer-rc:
+	python3 checks/layer_rc.py --def $(FINAL_RUN)/6_final.def --spef "$(SIGNOFF_SPEF)" \
+	    --lef $(TECH_LEF) --rc build/platform/asap7/setRC.tcl flow/platform/layer_rc.tcl
+
+slack-correlation:
+	mkdir -p build/checks
+	env $(CHECK_ENV) CORRELATION_ODB=$(FINAL_RUN)/6_final.odb CORRELATION_SPEF="$(SIGNOFF_SPEF)" \
+	    CORRELATION_ENDPOINTS=$(FINAL_REPORTS)/5_1_global_route_endpoints.txt \
+	    CORRELATION_OUT=build/checks/slack_correlation.txt \
+	    openroad -no_init -threads 4 -exit checks/slack_correlation.tcl 2>&1 | tee build/checks/slack_correlation.log; \
+	    exit $${PIPESTATUS[0]}
+
+margin-table:
+	python3 checks/margin_table.py --reports $(FINAL_REPORTS) --settings flow/settings \
+	    --extracted build/checks/slack_correlation.log --out build/checks/margin_table.txt
+
+# Each correlation check against inputs with a known fault
+.PHONY: correlation-bad-inputs
+correlation-bad-inputs:
+	env FINAL_RUN=$(FINAL_RUN) FINAL_REPORTS=$(FINAL_REPORTS) SIGNOFF_SPEF="$(SIGNOFF_SPEF)" \
+	    bash checks/correlation_bad_inputs.sh

@@ -29,17 +29,25 @@ FLOW_RTL_PATHS = $(sort $(foreach file,$(FLOW_RTL),$(wildcard $(abspath $(if $(f
 
 FLOW_SDC      := $(TXDSP_ROOT)/constraints/func.sdc $(TXDSP_ROOT)/constraints/shift.sdc
 FLOW_PINS     := $(FLOW_DIR)/pins/pcs_order.txt $(FLOW_DIR)/pins/dac_order.txt
-FLOW_COMMON   := $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/scripts/settings.tcl \
-                 $(FLOW_PLATFORM)/txdsp/platform.tcl $(FLOW_SDC)
+FLOW_LAYER_RC := $(FLOW_DIR)/platform/layer_rc.tcl
+FLOW_COMMON   := $(FLOW_DIR)/scripts/common.tcl $(FLOW_PLATFORM)/txdsp/platform.tcl $(FLOW_SDC) $(FLOW_LAYER_RC)
+
+# Every stage reads all settings, but its digest covers only the settings of
+# its own and earlier stages, so a later stage's change reruns no earlier one.
+SETTINGS_FLOORPLAN := $(FLOW_DIR)/settings/floorplan.tcl
+SETTINGS_PLACE     := $(SETTINGS_FLOORPLAN) $(FLOW_DIR)/settings/place.tcl
+SETTINGS_CTS       := $(SETTINGS_PLACE) $(FLOW_DIR)/settings/cts.tcl
+SETTINGS_ROUTE     := $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl
 
 export FLOW_PLATFORM_TCL = $(FLOW_PLATFORM)/txdsp/platform.tcl
 export FLOW_SCRIPTS      = $(FLOW_DIR)/scripts
-export FLOW_SETTINGS     = $(FLOW_DIR)/scripts/settings.tcl
+export FLOW_SETTINGS     = $(SETTINGS_ROUTE)
+export FLOW_LAYER_RC
 export FLOW_SDC_FUNC     = $(TXDSP_ROOT)/constraints/func.sdc
 export FLOW_SDC_SHIFT    = $(TXDSP_ROOT)/constraints/shift.sdc
 export FLOW_PIN_DIR      = $(FLOW_DIR)/pins
 
-.PHONY: flow-platform synth floorplan place cts grt route gds flow-ci check-floorplan cell-count flow-reports flow-run-dir flow-force
+.PHONY: flow-platform synth floorplan place cts grt route eco gds flow-ci check-floorplan cell-count flow-reports flow-run-dir flow-force
 flow-force:
 
 flow-run-dir:
@@ -91,28 +99,39 @@ $(FLOW_RUN)/$(1).odb: $(2) flow-force
 	    $(OPENROAD_RUN) $(FLOW_DIR)/scripts/$(3)
 endef
 
-$(eval $(call flow_stage,2_1_floorplan,$(FLOW_RUN)/1_synth.odb,floorplan.tcl,$(FLOW_PINS)))
-$(eval $(call flow_stage,2_2_scan,$(FLOW_RUN)/2_1_floorplan.odb,scan.tcl))
-$(eval $(call flow_stage,2_3_tapcell,$(FLOW_RUN)/2_2_scan.odb,tapcell.tcl))
-$(eval $(call flow_stage,2_4_pdn,$(FLOW_RUN)/2_3_tapcell.odb,pdn.tcl))
-$(eval $(call flow_stage,2_5_guides,$(FLOW_RUN)/2_4_pdn.odb,guides.tcl,$(FLOW_PINS)))
-$(eval $(call flow_stage,3_1_global_place,$(FLOW_RUN)/2_5_guides.odb,global_place.tcl))
+$(eval $(call flow_stage,2_1_floorplan,$(FLOW_RUN)/1_synth.odb,floorplan.tcl,$(FLOW_PINS) $(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_stage,2_2_scan,$(FLOW_RUN)/2_1_floorplan.odb,scan.tcl,$(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_stage,2_3_tapcell,$(FLOW_RUN)/2_2_scan.odb,tapcell.tcl,$(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_stage,2_4_pdn,$(FLOW_RUN)/2_3_tapcell.odb,pdn.tcl,$(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_stage,2_5_guides,$(FLOW_RUN)/2_4_pdn.odb,guides.tcl,$(FLOW_PINS) $(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_stage,3_1_global_place,$(FLOW_RUN)/2_5_guides.odb,global_place.tcl,$(SETTINGS_PLACE)))
 
 # Stitching also writes the chain list and each chain's inversion parity.
 $(FLOW_RUN)/3_2_scan_stitch.odb: $(FLOW_RUN)/3_1_global_place.odb flow-force
 	@$(RUN_STAGE) 3_2_scan_stitch --stamp $(FLOW_STAMPS)/3_2_scan_stitch \
-	    --in $< $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_COMMON) \
+	    --in $< $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_COMMON) $(SETTINGS_PLACE) \
 	    --out $@ $(FLOW_RUN)/scan_chains.txt $(FLOW_RUN)/scan_parity.txt --log $(FLOW_LOGS)/3_2_scan_stitch.log -- \
 	    env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/scripts/scan_stitch.tcl
 
-$(eval $(call flow_stage,3_3_resize,$(FLOW_RUN)/3_2_scan_stitch.odb,resize.tcl))
-$(eval $(call flow_stage,3_4_detail_place,$(FLOW_RUN)/3_3_resize.odb,detail_place.tcl))
-$(eval $(call flow_stage,4_1_cts,$(FLOW_RUN)/3_4_detail_place.odb,cts.tcl,$(FLOW_DIR)/scripts/clock_report.tcl))
-$(eval $(call flow_stage,5_1_global_route,$(FLOW_RUN)/4_1_cts.odb,global_route.tcl,$(FLOW_DIR)/scripts/clock_report.tcl))
-$(eval $(call flow_stage,5_2_route,$(FLOW_RUN)/5_1_global_route.odb,detail_route.tcl))
+$(eval $(call flow_stage,3_3_resize,$(FLOW_RUN)/3_2_scan_stitch.odb,resize.tcl,$(SETTINGS_PLACE)))
+$(eval $(call flow_stage,3_4_detail_place,$(FLOW_RUN)/3_3_resize.odb,detail_place.tcl,$(SETTINGS_PLACE)))
+$(eval $(call flow_stage,4_1_cts,$(FLOW_RUN)/3_4_detail_place.odb,cts.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_CTS)))
+$(eval $(call flow_stage,5_1_global_route,$(FLOW_RUN)/4_1_cts.odb,global_route.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_ROUTE)))
+$(eval $(call flow_stage,5_2_route,$(FLOW_RUN)/5_1_global_route.odb,detail_route.tcl,$(SETTINGS_ROUTE)))
 
-$(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_2_route.odb,final.tcl))
+# The ECO reads an extraction of the routed database, made in a session of
+# its own because extraction drops the router's patches.
+$(FLOW_RUN)/5_3_eco.odb: $(FLOW_RUN)/5_2_route.odb flow-force
+	@$(RUN_STAGE) 5_3_eco --stamp $(FLOW_STAMPS)/5_3_eco \
+	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_ROUTE) \
+	    --out $@ --log $(FLOW_LOGS)/5_3_eco.log -- \
+	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_2_route.def EXTRACT_SPEF=$(FLOW_RUN)/5_2_route.spef \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/platform/extract_routed.tcl \
+	        && env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/5_2_route.spef \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco.tcl'
+
+$(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_3_eco.odb,final.tcl,$(SETTINGS_ROUTE)))
 
 # ------------------------------------------------------------------ stream out
 # KLayout reads the DEF with the platform's technology file, whose LEF paths
@@ -143,6 +162,8 @@ cts: $(FLOW_RUN)/4_1_cts.odb
 grt: $(FLOW_RUN)/5_1_global_route.odb
 
 route: $(FLOW_RUN)/5_2_route.odb
+
+eco: $(FLOW_RUN)/5_3_eco.odb
 
 gds: $(FLOW_RUN)/6_final.gds
 

@@ -8,9 +8,10 @@ and the setup uncertainty. Hold, overflow and DRC are given once the clock
 tree, global route and detailed route exist, and stand as "not run" before.
 Area is the utilization with macros and taps over the core. Hold is the
 worse of SS and FF. Runs r04 to r07 use the RTL of commit c58a1a8 and the
-flow of the commit given. The DRC figure marked * is the router's count
-half way through its second iteration, when r07 was stopped, not a final
-count.
+flow of the commit given. The DRC figures marked * are the router's own
+counts, not final ones: half way through its second pass when r07 was
+stopped, and after its second pass in r08, whose timing is that of its
+global route.
 
 ====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========
 Run   Stage reached           TAPS  WNS ps   TNS ps    Hold ps   Overflow   DRC        Utilization  Commit
@@ -23,4 +24,5 @@ r05   detailed placement      6     +15.7    0         not run   not run    not 
 r06   clock tree              6     +17.0    0         +10.5     not run    not run    not run      fb68b0f
 r06   global route            6     +4.2     0         +0.8      0          not run    not run      fb68b0f
 r07   detailed route (stop)   6     not run  not run   not run   0          21,209 *   not run      fb68b0f
+r08   global route, trial a 6     -3.2     -16.6     -6.9      0          2,365 *    not run      FLOWCOMMIT
 ====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========

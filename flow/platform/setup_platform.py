@@ -31,9 +31,10 @@ CTS_ROOT = "BUFx12_ASAP7_75t_L"
 HOLD_BUFFERS = ["BUFx2_ASAP7_75t_R", "BUFx3_ASAP7_75t_R"]
 TIE_CELLS = {"hi": "TIEHIx1_ASAP7_75t_L H", "lo": "TIELOx1_ASAP7_75t_L L"}
 TAP_CELL = "TAPCELL_ASAP7_75t_L"
-FILLERS = ["FILLERxp5_ASAP7_75t_L", "FILLER_ASAP7_75t_L",
-           "DECAPx1_ASAP7_75t_L", "DECAPx2_ASAP7_75t_L", "DECAPx4_ASAP7_75t_L",
-           "DECAPx6_ASAP7_75t_L", "DECAPx10_ASAP7_75t_L"]
+# Fill goes in after routing, so it holds no decap, whose M1 shapes could
+# break spacing to the wires. Each Vt has its own implant, and the placer
+# needs a filler of each to close the gaps between cells of that Vt.
+FILLERS = [f"{name}_ASAP7_75t_{vt}" for vt in ("L", "R", "SL") for name in ("FILLERxp5", "FILLER")]
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 
 LIB_GROUPS = {

@@ -3,7 +3,9 @@
 # ============================================================================
 
 source $::env(FLOW_PLATFORM_TCL)
-source $::env(FLOW_SETTINGS)
+foreach settings $::env(FLOW_SETTINGS) {
+    source $settings
+}
 
 # Hold repair reads the FF corner beside SS, each library under its corner.
 proc load_stage {{mode func} {corners ss}} {
@@ -24,6 +26,7 @@ proc load_stage {{mode func} {corners ss}} {
     }
     read_sdc $::env(FLOW_SDC_[string toupper $mode])
     source $set_rc
+    source $::env(FLOW_LAYER_RC)
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_layers
     }
@@ -31,6 +34,17 @@ proc load_stage {{mode func} {corners ss}} {
         set_dont_use [get_lib_cells $pattern]
     }
     set_dont_use [get_lib_cells $slvt_pattern]
+}
+
+# Before the tree, the clock gates' own clock pins are timed this much ahead
+# of the registers, as the built tree clocks them.
+proc model_clock_gates {} {
+    global clock_gate_early
+    set pins [get_pins -quiet -of_objects [get_cells -quiet *u_icg] -filter "name==CLK"]
+    if {[llength $pins] == 0} {
+        error "model_clock_gates: no clock gate found"
+    }
+    set_clock_latency [expr {-$clock_gate_early}] $pins
 }
 
 proc set_layers {} {
@@ -45,6 +59,26 @@ proc save_stage {} {
 proc stage_report {name} {
     file mkdir $::env(STAGE_REPORTS)
     return [file join $::env(STAGE_REPORTS) $name]
+}
+
+# Worst setup slack at SS for the margin table, one line per step
+proc record_slack {step} {
+    set name [file rootname [file tail $::env(STAGE_OUT)]]
+    set mode [expr {[info exists ::slack_record_open] ? "a" : "w"}]
+    set ::slack_record_open 1
+    set record [open [stage_report ${name}_slack.txt] $mode]
+    puts $record [format "%-8s %.1f" $step [sta::worst_slack -max]]
+    close $record
+}
+
+# Worst setup endpoints, for the record of each run and the slack correlation
+proc write_endpoints {file count} {
+    set report [open $file w]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        puts $report [format "%-80s %9.1f" [get_full_name $pin] [get_property $path slack]]
+    }
+    close $report
 }
 
 proc macros_by_query {master pattern} {

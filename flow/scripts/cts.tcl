@@ -106,6 +106,8 @@ estimate_parasitics -placement
 
 puts "cts: before repair"
 report_slacks
+record_slack before
+write_endpoints [stage_report 4_1_cts_endpoints_before.txt] 50
 
 # ------------------------------------------------------------------ setup and hold
 repair_timing -setup -setup_margin $cts_setup_margin
@@ -130,5 +132,6 @@ global_connect
 estimate_parasitics -placement
 puts "cts: after repair"
 report_slacks
+record_slack after
 write_clock_report
 save_stage

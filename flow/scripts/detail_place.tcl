@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage
+model_clock_gates
 
 detailed_placement
 optimize_mirroring
@@ -12,5 +13,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+record_slack after
 
 save_stage

@@ -11,6 +11,10 @@ detailed_route \
     -output_drc [stage_report 5_2_route_drc.rpt] \
     -verbose    1
 
+# The routing alone takes most of an hour, so it is kept before the steps
+# that follow.
+write_db [file rootname $::env(STAGE_OUT)]_unfilled.odb
+
 # ------------------------------------------------------------------ antennas
 # The kit's technology LEF holds no antenna rules, so this check finds
 # nothing to repair. It stays in the flow to show that.

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage
+model_clock_gates
 
 # The 384-bit DAC bus and the capture write path converge on the south edge
 # and the capture columns, so placement spreads for routing as well as for

@@ -21,13 +21,14 @@ global_route \
 estimate_parasitics -global_routing
 puts "grt: before repair"
 report_slacks
+record_slack before
 
 # ------------------------------------------------------------------ repair on routed estimates
 # Repair re-routes only the nets it touches.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -max] < $grt_setup_margin || [sta::worst_slack -min] < $hold_margin} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $grt_setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
     detailed_placement
     global_route -end_incremental -congestion_report_file [stage_report 5_1_congestion_repair.rpt]
@@ -36,6 +37,8 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     puts "grt: after repair"
     report_slacks
 }
+record_slack after
+write_endpoints [stage_report 5_1_global_route_endpoints.txt] 200
 
 write_clock_report
 save_stage

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage
+model_clock_gates
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

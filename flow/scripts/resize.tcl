@@ -4,15 +4,22 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage
+model_clock_gates
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------ port buffers
+# Every port that switches gets a buffer. buffer_ports skips inputs under
+# case analysis, and repair skips a constant net, which would leave every SE
+# pin on one unbuffered net, so the scan inputs are freed for both steps.
+set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+unset_case_analysis $test_inputs
+buffer_ports -inputs -outputs
+
 # ------------------------------------------------------------------ design rules
-# scan_en is held at 0 in this mode, and repair skips a constant net, which
-# would leave every SE pin on one unbuffered net. The case analysis is
-# lifted for this repair only.
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+foreach port $test_inputs {
+    set_case_analysis 0 $port
+}
 report_worst_slack -max
 
 # ------------------------------------------------------------------ setup, LVT and RVT

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ============================================================================
+# margin_table.py  Stage setup margins against measured slack shifts
+# ============================================================================
+"""Usage: margin_table.py --reports DIR --settings DIR --extracted FILE [--out FILE]
+
+Each stage's setup margin and its written reason are read from the flow
+settings. The worst setup slack that the stage left is compared with the
+worst setup slack that the next stage first measured, all from one run.
+A stage passes when the slack it lost to the next stage is no more than its
+margin. A missing figure fails.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+STAGES = [
+    ("placement", "place.tcl", "place_setup_margin", "3_4_detail_place_slack.txt", "4_1_cts_slack.txt"),
+    ("clock tree", "cts.tcl", "cts_setup_margin", "4_1_cts_slack.txt", "5_1_global_route_slack.txt"),
+    ("global route", "route.tcl", "grt_setup_margin", "5_1_global_route_slack.txt", None),
+]
+
+
+def margin_and_reason(path, name):
+    comments = []
+    for line in open(path):
+        stripped = line.strip()
+        if stripped.startswith("#") and not stripped.startswith("# ---") and not stripped.startswith("# ==="):
+            comments.append(stripped.lstrip("# "))
+            continue
+        match = re.match(rf"set\s+{name}\s+(\S+)", stripped)
+        if match:
+            return float(match.group(1)), " ".join(comments)
+        comments = []
+    raise ValueError(f"{path}: no {name}")
+
+
+def slack(path, step):
+    for line in open(path):
+        words = line.split()
+        if len(words) == 2 and words[0] == step:
+            return float(words[1])
+    raise ValueError(f"{path}: no '{step}' line")
+
+
+def extracted_slack(path):
+    for line in open(path):
+        match = re.match(r"extracted setup WNS (\S+) ps", line.strip())
+        if match:
+            return float(match.group(1))
+    raise ValueError(f"{path}: no extracted setup WNS line")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--extracted", required=True)
+    parser.add_argument("--out")
+    args = parser.parse_args()
+
+    rows = []
+    failed = False
+    for stage, settings, name, own, following in STAGES:
+        try:
+            margin, reason = margin_and_reason(Path(args.settings) / settings, name)
+            left = slack(Path(args.reports) / own, "after")
+            if following:
+                found = slack(Path(args.reports) / following, "before")
+            else:
+                found = extracted_slack(args.extracted)
+        except (OSError, ValueError) as error:
+            print(f"margin_table: FAIL, {stage}: {error}")
+            return 1
+        loss = left - found
+        covered = loss <= margin
+        failed |= not covered
+        rows.append((stage, margin, left, found, loss, "yes" if covered else "NO", reason))
+
+    header = f"{'stage':13} {'margin ps':>9} {'left ps':>8} {'next ps':>8} {'lost ps':>8} {'covered':>8}"
+    lines = [header, "-" * len(header)]
+    for stage, margin, left, found, loss, covered, _ in rows:
+        lines.append(f"{stage:13} {margin:9.1f} {left:+8.1f} {found:+8.1f} {loss:+8.1f} {covered:>8}")
+    lines.append("")
+    for stage, margin, *_, reason in rows:
+        lines.append(f"{stage}: {reason}")
+    text = "\n".join(lines)
+    print(text)
+    if args.out:
+        Path(args.out).write_text(text + "\n")
+    print("margin_table: " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

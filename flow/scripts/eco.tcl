@@ -1,0 +1,77 @@
+# ============================================================================
+# eco.tcl  Timing repair on the routed database with extracted parasitics
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+set ::clock_tree_built 1
+load_stage func {ss ff}
+
+# The kit has one extraction rule set, so both corners read the same SPEF.
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+puts "eco: extracted"
+report_slacks
+record_slack extracted
+
+if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= $eco_hold_margin} {
+    puts "eco: nothing to repair"
+    file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+    exit
+}
+
+# ------------------------------------------------------------------ repair
+# Cells that stay are locked, so that legalization moves only new and
+# resized ones, and their nets alone are routed again.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc [stage_report 5_3_eco_drc.rpt] -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage

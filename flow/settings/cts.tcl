@@ -1,0 +1,23 @@
+# ============================================================================
+# cts.tcl  Clock tree and repair settings
+# ============================================================================
+
+# ------------------------------------------------------------------ clock tree
+# The platform's clock wire estimate is 51 ohm/um, while M5 has 19. The
+# tree is built and timed with M5 values, the layer its trunks take.
+set clock_wire_layer      M5
+
+# A leaf buffer drives at most 24 sinks within 40 um, which keeps its
+# clock pin slew short of the 60 ps sign-off limit at SS.
+set cts_cluster_size      24
+set cts_cluster_diameter  40
+
+# ------------------------------------------------------------------ timing repair after the tree
+# Setup repair aims 35 ps past zero. The worst slack fell 32 ps from the
+# repaired tree to the global route's estimates in run r06, and legalization
+# after the tree took 2.7 ps.
+set cts_setup_margin      35
+
+# Hold repair aims 15 ps past zero at SS and FF. Legalization took 3.2 ps
+# of it at FF, and the rest covers the move to extracted wires.
+set hold_margin           15

@@ -1,0 +1,28 @@
+# ============================================================================
+# place.tcl  Placement and scan stitching settings
+# ============================================================================
+
+# ------------------------------------------------------------------ placement
+# A density just above the cells' share of the free area (0.40 here) spreads
+# the array east over the DAC pins. At 0.55 the south-east corner stayed
+# empty.
+set place_density         0.45
+set place_pad             1          ;# sites each side, global placement
+
+# The tree clocks the clock gates from near its root, 80 to 210 ps (mean
+# 120) ahead of the registers' mean arrival in run r08, which took 119 ps
+# from one gate's enable path. Placement times the gates that much early.
+set clock_gate_early      120
+
+# Placement repair aims 45 ps past zero. With the gates timed early, the
+# worst slack fell 37 ps from placement to the built tree in run r08, where
+# the registers' arrivals spread over 82 ps.
+set place_setup_margin    45
+
+# ------------------------------------------------------------------ scan chains
+# Chain 7 holds the link_clk flops and chains 0 to 6 the tx_clk flops. An
+# even column count ends each chain at the north edge, beside its pins.
+set scan_chains           8
+set scan_columns          8
+set scan_out_inverter     INVx2_ASAP7_75t_L
+set synchronizer_regexp   {sync\.stage\\?\[\d+\\?\]}
