@@ -62,7 +62,7 @@ reason = "every response kind (0x3, 0x4, 0x5) has bit 31 clear"
 scheme = "reset"
 from   = ["tx_rst_n", "link_rst_n"]
 modes  = ["func"]
-reason = "each reset pin enters its own domain through a three-stage synchronizer"
+reason = "each reset pin enters its own domain through a three-stage synchronizer; the transmit logic then enters reset from u_tx_port once the link side reports the port closed"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -37,14 +37,23 @@ proc load_stage {{mode func} {corners ss}} {
 }
 
 # Before the tree, the clock gates' own clock pins are timed this much ahead
-# of the registers, as the built tree clocks them.
+# of the registers, as the built tree clocks them. An ideal latency on a pin
+# also reaches every pin behind it, so the gated registers are set back to
+# zero.
 proc model_clock_gates {} {
     global clock_gate_early
-    set pins [get_pins -quiet -of_objects [get_cells -quiet *u_icg] -filter "name==CLK"]
-    if {[llength $pins] == 0} {
+    set gates [get_cells -quiet *u_icg]
+    if {[llength $gates] == 0} {
         error "model_clock_gates: no clock gate found"
     }
-    set_clock_latency [expr {-$clock_gate_early}] $pins
+    set_clock_latency [expr {-$clock_gate_early}] [get_pins -of_objects $gates -filter "name==CLK"]
+    set gated {}
+    foreach net [get_nets -of_objects [get_pins -of_objects $gates -filter "name==GCLK"]] {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            lappend gated $pin
+        }
+    }
+    set_clock_latency 0 $gated
 }
 
 proc set_layers {} {
