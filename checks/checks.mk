@@ -48,7 +48,7 @@ layer-rc:
 slack-correlation:
 	mkdir -p build/checks
 	env $(CHECK_ENV) CORRELATION_ODB=$(FINAL_RUN)/6_final.odb CORRELATION_SPEF="$(SIGNOFF_SPEF)" \
-	    CORRELATION_ENDPOINTS=$(FINAL_REPORTS)/5_1_global_route_endpoints.txt \
+	    CORRELATION_ENDPOINTS=$(FINAL_REPORTS)/5_1_repair_endpoints.txt \
 	    CORRELATION_OUT=build/checks/slack_correlation.txt \
 	    openroad -no_init -threads 4 -exit checks/slack_correlation.tcl 2>&1 | tee build/checks/slack_correlation.log; \
 	    exit $${PIPESTATUS[0]}

@@ -58,13 +58,13 @@ expect_failure layer_no_spef "cannot run" python3 checks/layer_rc.py --def "$run
 # ----------------------------------------------------------------------------
 
 awk 'NR == 100 { printf "%-80s %9.1f\n", $1, $2 + 40; next } { print }' \
-    "$reports/5_1_global_route_endpoints.txt" > "$work/endpoints_moved.txt"
+    "$reports/5_1_repair_endpoints.txt" > "$work/endpoints_moved.txt"
 expect_failure slack_moved "FAIL, 1 endpoints" env \
     FLOW_PLATFORM_TCL="$PWD/build/platform/asap7/txdsp/platform.tcl" FLOW_SDC_FUNC="$PWD/constraints/func.sdc" \
     CORRELATION_ODB="$run/6_final.odb" CORRELATION_SPEF="$spef" \
     CORRELATION_ENDPOINTS="$work/endpoints_moved.txt" CORRELATION_OUT="$work/slack_moved.txt" \
     openroad -no_init -threads 4 -exit checks/slack_correlation.tcl
-head -n 150 "$reports/5_1_global_route_endpoints.txt" > "$work/endpoints_short.txt"
+head -n 150 "$reports/5_1_repair_endpoints.txt" > "$work/endpoints_short.txt"
 expect_failure slack_short "endpoints listed" env \
     FLOW_PLATFORM_TCL="$PWD/build/platform/asap7/txdsp/platform.tcl" FLOW_SDC_FUNC="$PWD/constraints/func.sdc" \
     CORRELATION_ODB="$run/6_final.odb" CORRELATION_SPEF="$spef" \

@@ -19,7 +19,7 @@ from pathlib import Path
 STAGES = [
     ("placement", "place.tcl", "place_setup_margin", "3_4_detail_place_slack.txt", "4_1_cts_slack.txt"),
     ("clock tree", "cts.tcl", "cts_setup_margin", "4_1_cts_slack.txt", "5_1_global_route_slack.txt"),
-    ("global route", "route.tcl", "grt_setup_margin", "5_1_global_route_slack.txt", None),
+    ("global route", "route.tcl", "grt_setup_margin", "5_1_repair_slack.txt", None),
 ]
 
 

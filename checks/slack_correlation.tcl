@@ -2,8 +2,8 @@
 # slack_correlation.tcl  Global-route slack against extracted slack
 # ============================================================================
 
-# The endpoints are the 200 worst of the global-route stage, with their
-# slack on global-route estimates. Each is timed again on the routed
+# The endpoints are the 200 worst after the last repair on the global
+# route, with their slack on global-route estimates. Each is timed again on the routed
 # database with the sign-off extraction at SS, and every difference must
 # stay within 27 ps. An endpoint that cannot be found or timed fails.
 

@@ -38,10 +38,11 @@ SETTINGS_FLOORPLAN := $(FLOW_DIR)/settings/floorplan.tcl
 SETTINGS_PLACE     := $(SETTINGS_FLOORPLAN) $(FLOW_DIR)/settings/place.tcl
 SETTINGS_CTS       := $(SETTINGS_PLACE) $(FLOW_DIR)/settings/cts.tcl
 SETTINGS_ROUTE     := $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl
+SETTINGS_REPAIR    := $(SETTINGS_ROUTE) $(FLOW_DIR)/settings/repair.tcl
 
 export FLOW_PLATFORM_TCL = $(FLOW_PLATFORM)/txdsp/platform.tcl
 export FLOW_SCRIPTS      = $(FLOW_DIR)/scripts
-export FLOW_SETTINGS     = $(SETTINGS_ROUTE)
+export FLOW_SETTINGS     = $(SETTINGS_REPAIR)
 export FLOW_LAYER_RC
 export FLOW_SDC_FUNC     = $(TXDSP_ROOT)/constraints/func.sdc
 export FLOW_SDC_SHIFT    = $(TXDSP_ROOT)/constraints/shift.sdc
@@ -118,20 +119,21 @@ $(eval $(call flow_stage,3_3_resize,$(FLOW_RUN)/3_2_scan_stitch.odb,resize.tcl,$
 $(eval $(call flow_stage,3_4_detail_place,$(FLOW_RUN)/3_3_resize.odb,detail_place.tcl,$(SETTINGS_PLACE)))
 $(eval $(call flow_stage,4_1_cts,$(FLOW_RUN)/3_4_detail_place.odb,cts.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_CTS)))
 $(eval $(call flow_stage,5_1_global_route,$(FLOW_RUN)/4_1_cts.odb,global_route.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_ROUTE)))
-$(eval $(call flow_stage,5_2_route,$(FLOW_RUN)/5_1_global_route.odb,detail_route.tcl,$(SETTINGS_ROUTE)))
+$(eval $(call flow_stage,5_1_repair,$(FLOW_RUN)/5_1_global_route.odb,route_repair.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_REPAIR)))
+$(eval $(call flow_stage,5_2_route,$(FLOW_RUN)/5_1_repair.odb,detail_route.tcl,$(SETTINGS_REPAIR)))
 
 # The ECO reads an extraction of the routed database, made in a session of
 # its own because extraction drops the router's patches.
 $(FLOW_RUN)/5_3_eco.odb: $(FLOW_RUN)/5_2_route.odb flow-force
 	@$(RUN_STAGE) 5_3_eco --stamp $(FLOW_STAMPS)/5_3_eco \
-	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_ROUTE) \
+	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
 	    --out $@ --log $(FLOW_LOGS)/5_3_eco.log -- \
 	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_2_route.def EXTRACT_SPEF=$(FLOW_RUN)/5_2_route.spef \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/platform/extract_routed.tcl \
 	        && env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/5_2_route.spef \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco.tcl'
 
-$(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_3_eco.odb,final.tcl,$(SETTINGS_ROUTE)))
+$(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_3_eco.odb,final.tcl,$(SETTINGS_REPAIR)))
 
 # ------------------------------------------------------------------ stream out
 # KLayout reads the DEF with the platform's technology file, whose LEF paths
@@ -159,7 +161,7 @@ place: $(FLOW_RUN)/3_4_detail_place.odb flow-reports
 
 cts: $(FLOW_RUN)/4_1_cts.odb
 
-grt: $(FLOW_RUN)/5_1_global_route.odb
+grt: $(FLOW_RUN)/5_1_repair.odb
 
 route: $(FLOW_RUN)/5_2_route.odb
 
