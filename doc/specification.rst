@@ -670,9 +670,9 @@ netlist and recorded in the runs.
 11 Status
 =========
 
-Measured results are recorded in the runs folder and the README. At
-detailed placement (run r03, TAPS = 6) the core is 242.5 x 121.2 um, sized
-from the scan netlist as section 7.1 describes, and 57,006 cells are placed
-at 48.8% utilization. The RTL is not frozen yet, and any figure in this
-document that is not a requirement is a plan figure until a run measures
-it.
+Measured results are recorded in the runs folder and the README. The RTL
+is frozen at commit 955f45b, which made the last changes that the design
+review cases called for (DR-12 and DR-15). A later RTL change needs a reason
+from a report, a review or a failing test, and is listed in the README.
+Any figure in this document that is not a requirement is a plan figure
+until a run measures it.

@@ -24,5 +24,5 @@ r05   detailed placement      6     +15.7    0         not run   not run    not 
 r06   clock tree              6     +17.0    0         +10.5     not run    not run    not run      fb68b0f
 r06   global route            6     +4.2     0         +0.8      0          not run    not run      fb68b0f
 r07   detailed route (stop)   6     not run  not run   not run   0          21,209 *   not run      fb68b0f
-r08   global route, trial a 6     -3.2     -16.6     -6.9      0          2,365 *    not run      FLOWCOMMIT
+r08   global route, trial a 6     -3.2     -16.6     -6.9      0          2,365 *    not run      9d3a4b6
 ====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========
