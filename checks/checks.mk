@@ -34,7 +34,7 @@ scan-shift-bad:
 FINAL_RUN     ?= build/flow/taps$(or $(TAPS),6)
 FINAL_REPORTS ?= build/flow/reports/taps$(or $(TAPS),6)
 SIGNOFF_OUT   ?= build/signoff/full
-SIGNOFF_SPEF  ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*slow*.spef $(SIGNOFF_OUT)/parasitics/*.spef))
+SIGNOFF_SPEF  ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 TECH_LEF      := build/platform/asap7/lef/asap7_tech_1x_201209.lef
 CHECK_ENV     := FLOW_PLATFORM_TCL=$(abspath build/platform/asap7/txdsp/platform.tcl) \
                  FLOW_SDC_FUNC=$(abspath constraints/func.sdc)

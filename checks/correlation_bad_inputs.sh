@@ -18,19 +18,7 @@ failed=0
 rm -rf "$work"
 mkdir -p "$work"
 
-expect_failure() {
-    local name=$1 expected=$2
-    shift 2
-    "$@" > "$work/$name.log" 2>&1
-    local status=$?
-    if [[ $status -ne 0 ]] && grep -qE "$expected" "$work/$name.log"; then
-        echo "PASS  $name  rejected: $(grep -m1 -E "$expected" "$work/$name.log")"
-        passed=$((passed + 1))
-    else
-        echo "FAIL  $name  exited $status without '$expected', see $work/$name.log"
-        failed=$((failed + 1))
-    fi
-}
+source checks/expect_failure.sh
 
 # ----------------------------------------------------------------------------
 # Layer capacitance: M3 set 20% high
@@ -57,13 +45,24 @@ expect_failure layer_no_spef "cannot run" python3 checks/layer_rc.py --def "$run
 # Slack correlation: one endpoint's global-route slack moved by 40 ps
 # ----------------------------------------------------------------------------
 
-awk 'NR == 100 { printf "%-80s %9.1f\n", $1, $2 + 40; next } { print }' \
-    "$reports/5_1_repair_endpoints.txt" > "$work/endpoints_moved.txt"
-expect_failure slack_moved "FAIL, 1 endpoints" env \
-    FLOW_PLATFORM_TCL="$PWD/build/platform/asap7/txdsp/platform.tcl" FLOW_SDC_FUNC="$PWD/constraints/func.sdc" \
-    CORRELATION_ODB="$run/6_final.odb" CORRELATION_SPEF="$spef" \
-    CORRELATION_ENDPOINTS="$work/endpoints_moved.txt" CORRELATION_OUT="$work/slack_moved.txt" \
-    openroad -no_init -threads 4 -exit checks/slack_correlation.tcl
+# The endpoint is one that the check passed on the real input (within
+# 10 ps), so the broken input must fail exactly one endpoint more.
+baseline=build/checks/slack_correlation.txt
+if [[ ! -f $baseline || ! -f build/checks/slack_correlation.log ]]; then
+    echo "FAIL  slack_moved  run make slack-correlation first"
+    failed=$((failed + 1))
+else
+    misses=$(sed -n 's/^slack_correlation: FAIL, \([0-9]*\) endpoints.*/\1/p' build/checks/slack_correlation.log)
+    misses=${misses:-0}
+    moved=$(awk 'NR > 1 && $4 != "missing" && $4 + 0 < 10 && $4 + 0 > -10 { print $1; exit }' "$baseline")
+    awk -v name="$moved" '$1 == name { printf "%-80s %9.1f\n", $1, $2 + 40; next } { print }' \
+        "$reports/5_1_repair_endpoints.txt" > "$work/endpoints_moved.txt"
+    expect_failure slack_moved "FAIL, $((misses + 1)) endpoints" env \
+        FLOW_PLATFORM_TCL="$PWD/build/platform/asap7/txdsp/platform.tcl" FLOW_SDC_FUNC="$PWD/constraints/func.sdc" \
+        CORRELATION_ODB="$run/6_final.odb" CORRELATION_SPEF="$spef" \
+        CORRELATION_ENDPOINTS="$work/endpoints_moved.txt" CORRELATION_OUT="$work/slack_moved.txt" \
+        openroad -no_init -threads 4 -exit checks/slack_correlation.tcl
+fi
 head -n 150 "$reports/5_1_repair_endpoints.txt" > "$work/endpoints_short.txt"
 expect_failure slack_short "endpoints listed" env \
     FLOW_PLATFORM_TCL="$PWD/build/platform/asap7/txdsp/platform.tcl" FLOW_SDC_FUNC="$PWD/constraints/func.sdc" \
@@ -72,18 +71,35 @@ expect_failure slack_short "endpoints listed" env \
     openroad -no_init -threads 4 -exit checks/slack_correlation.tcl
 
 # ----------------------------------------------------------------------------
-# Margin table: the clock-tree margin set to zero, and a missing record
+# Margin table: a covered margin set to zero, and a missing record
 # ----------------------------------------------------------------------------
 
-mkdir -p "$work/settings" "$work/reports"
+# The records are made up so that every stage is covered, since a real run
+# may leave rows uncovered. The same records must then fail once the clock
+# tree's margin is set to zero, and once a record is missing.
+mkdir -p "$work/good" "$work/settings"
+printf 'after    50.0\n' > "$work/good/3_4_detail_place_slack.txt"
+printf 'before   20.0\nafter    40.0\n' > "$work/good/4_1_cts_slack.txt"
+printf 'before   15.0\nafter     5.0\n' > "$work/good/5_1_global_route_slack.txt"
+printf 'before    5.0\nafter     8.0\n' > "$work/good/5_1_repair_slack.txt"
+printf 'extracted 10.0\nafter    10.0\n' > "$work/good/5_3_eco_slack.txt"
+printf 'extracted setup WNS 12.0 ps\n' > "$work/good/extracted.log"
 cp flow/settings/*.tcl "$work/settings/"
+if python3 checks/margin_table.py --reports "$work/good" --settings "$work/settings" \
+        --extracted "$work/good/extracted.log" > "$work/margin_good.log" 2>&1; then
+    echo "PASS  margin_good  accepted: $(tail -n 1 "$work/margin_good.log")"
+    passed=$((passed + 1))
+else
+    echo "FAIL  margin_good  the covered records were rejected, see $work/margin_good.log"
+    failed=$((failed + 1))
+fi
 sed -i -E 's/^set cts_setup_margin +[0-9.]+/set cts_setup_margin      0/' "$work/settings/cts.tcl"
-expect_failure margin_zero "margin_table: FAIL" python3 checks/margin_table.py --reports "$reports" \
-    --settings "$work/settings" --extracted build/checks/slack_correlation.log
-cp "$reports"/*_slack.txt "$work/reports/"
-rm "$work/reports/4_1_cts_slack.txt"
-expect_failure margin_missing "FAIL, placement" python3 checks/margin_table.py --reports "$work/reports" \
-    --settings flow/settings --extracted build/checks/slack_correlation.log
+expect_failure margin_zero "^clock tree .* NO$" python3 checks/margin_table.py --reports "$work/good" \
+    --settings "$work/settings" --extracted "$work/good/extracted.log"
+cp flow/settings/cts.tcl "$work/settings/cts.tcl"
+rm "$work/good/4_1_cts_slack.txt"
+expect_failure margin_missing "FAIL, placement" python3 checks/margin_table.py --reports "$work/good" \
+    --settings "$work/settings" --extracted "$work/good/extracted.log"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

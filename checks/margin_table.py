@@ -8,7 +8,9 @@ Each stage's setup margin and its written reason are read from the flow
 settings. The worst setup slack that the stage left is compared with the
 worst setup slack that the next stage first measured, all from one run.
 A stage passes when the slack it lost to the next stage is no more than its
-margin. A missing figure fails.
+margin. The global route is followed by the extraction of the routed
+design that the ECO stage reads, and the ECO by the sign-off extraction.
+A missing figure fails.
 """
 
 import argparse
@@ -19,8 +21,15 @@ from pathlib import Path
 STAGES = [
     ("placement", "place.tcl", "place_setup_margin", "3_4_detail_place_slack.txt", "4_1_cts_slack.txt"),
     ("clock tree", "cts.tcl", "cts_setup_margin", "4_1_cts_slack.txt", "5_1_global_route_slack.txt"),
-    ("global route", "route.tcl", "grt_setup_margin", "5_1_repair_slack.txt", None),
+    ("global route", "route.tcl", "grt_setup_margin", "5_1_repair_slack.txt", "5_3_eco_slack.txt"),
+    ("ECO", "route.tcl", "eco_setup_margin", "5_3_eco_slack.txt", None),
 ]
+
+# The next stage's first figure: the tree before repair, the global route
+# before repair, the ECO's own extraction of the routed design, and for the
+# ECO the sign-off extraction.
+FIRST = {"4_1_cts_slack.txt": "before", "5_1_global_route_slack.txt": "before",
+         "5_3_eco_slack.txt": "extracted"}
 
 
 def margin_and_reason(path, name):
@@ -68,12 +77,14 @@ def main():
             margin, reason = margin_and_reason(Path(args.settings) / settings, name)
             left = slack(Path(args.reports) / own, "after")
             if following:
-                found = slack(Path(args.reports) / following, "before")
+                found = slack(Path(args.reports) / following, FIRST[following])
             else:
                 found = extracted_slack(args.extracted)
         except (OSError, ValueError) as error:
             print(f"margin_table: FAIL, {stage}: {error}")
-            return 1
+            failed = True
+            rows.append((stage, None, None, None, None, "missing", str(error)))
+            continue
         loss = left - found
         covered = loss <= margin
         failed |= not covered
@@ -82,6 +93,9 @@ def main():
     header = f"{'stage':13} {'margin ps':>9} {'left ps':>8} {'next ps':>8} {'lost ps':>8} {'covered':>8}"
     lines = [header, "-" * len(header)]
     for stage, margin, left, found, loss, covered, _ in rows:
+        if margin is None:
+            lines.append(f"{stage:13} {'-':>9} {'-':>8} {'-':>8} {'-':>8} {covered:>8}")
+            continue
         lines.append(f"{stage:13} {margin:9.1f} {left:+8.1f} {found:+8.1f} {loss:+8.1f} {covered:>8}")
     lines.append("")
     for stage, margin, *_, reason in rows:

@@ -1,6 +1,6 @@
-===========================
+=========================
 r02 Placement at TAPS = 8
-===========================
+=========================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-===========================
+=========================
 r03 Placement at TAPS = 6
-===========================
+=========================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=====================
+==================
 r05 Scan Stitching
-=====================
+==================
 
 1 Chains
 ========

@@ -1,6 +1,6 @@
-=================================
+================================
 r06 Clock Trees and Global Route
-=================================
+================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=============================
+===========================
 r07 Detailed Route, Stopped
-=============================
+===========================
 
 Detailed route (stage 5_2_route, 8 threads) was started on run F, the
 layout before scan_out was gated, and stopped by hand so that the session's

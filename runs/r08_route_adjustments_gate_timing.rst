@@ -1,6 +1,6 @@
-=================================================
+===================================================
 r08 Routing Layer Adjustments and Clock-Gate Timing
-=================================================
+===================================================
 
 1 Run
 =====

@@ -7,8 +7,9 @@ in this folder. Timing is tx_clk setup at SS with 5% OCV, 10% on the SRAMs
 and the setup uncertainty. Hold, overflow and DRC are given once the clock
 tree, global route and detailed route exist, and stand as "not run" before.
 Area is the utilization with macros and taps over the core. Hold is the
-worse of SS and FF. Runs r04 to r07 use the RTL of commit c58a1a8 and the
-flow of the commit given. The DRC figures marked * are the router's own
+worse of SS and FF, in func mode unless marked sh (shift). Runs r04 to r08
+use the RTL of commit c58a1a8, and runs r09 and r10 the frozen RTL of
+commit 955f45b, each with the flow of the commit given. The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -24,5 +25,11 @@ r05   detailed placement      6     +15.7    0         not run   not run    not 
 r06   clock tree              6     +17.0    0         +10.5     not run    not run    not run      fb68b0f
 r06   global route            6     +4.2     0         +0.8      0          not run    not run      fb68b0f
 r07   detailed route (stop)   6     not run  not run   not run   0          21,209 *   not run      fb68b0f
-r08   global route, trial a 6     -3.2     -16.6     -6.9      0          2,365 *    not run      9d3a4b6
+r08   global route, trial a   6     -3.2     -16.6     -6.9      0          2,365 *    not run      9d3a4b6
+r09   detailed placement      6     +51.8    0         not run   not run    not run    not run      9d3a4b6
+r09   clock tree (stop)       6     +26.0    0         +11.6     not run    not run    not run      9d3a4b6
+r10   detailed placement      6     +45.4    0         not run   not run    not run    not run      9829845
+r10   clock tree              6     +36.1    0         +9.4      not run    not run    not run      9829845
+r10   global route repair     6     +0.4     0         +0.1      0          not run    not run      9829845
+r10   signoff, extracted      6     +3.3     0         -20.7 sh  0          0          51.6%        9829845
 ====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========

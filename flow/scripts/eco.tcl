@@ -17,6 +17,7 @@ record_slack extracted
 
 if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= $eco_hold_margin} {
     puts "eco: nothing to repair"
+    record_slack after
     file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
     exit
 }
@@ -34,6 +35,9 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+puts "eco: after repair"
+report_slacks
+record_slack after
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -4,14 +4,17 @@
 # ============================================================================
 """Usage: layout_picture.py LAYOUT.gds OUT.png [WIDTH HEIGHT]
 
-Draws every layer of the top cell with KLayout's default colours, the
-hierarchy flattened, so that the picture shows cells, wiring and the grid.
+Draws the metal layers of the top cell (ASAP7 GDS layers 19 to 90, M1 to
+M9) with KLayout's default colours, the hierarchy flattened, so that the
+picture shows the wiring, the grid and the macro pins. Implant and well
+layers, which cover the whole core, are left out.
 """
 
 import sys
 
-import klayout.db as db
 import klayout.lay as lay
+
+METALS = {19, 20, 30, 40, 50, 60, 70, 80, 90}
 
 
 def main():
@@ -27,6 +30,8 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.add_missing_layers()
+    for layer in view.each_layer():
+        layer.visible = layer.source_layer in METALS and layer.source_datatype == 0
     view.zoom_fit()
     view.save_image(png, width, height)
     layout = view.cellview(0).layout()
