@@ -82,6 +82,19 @@ ended with these lines:
             note: the deck ran on 65 of the die's 325 windows; --seed draws others
     SIGNOFF FAIL txdsp (not signed off): 25 passed; failed: slack, clocks, electrical
 
+The worst func setup path at SS, from the sign-off report
+(timing/func/SS/setup.rpt), runs from the precoder's window register to an
+S4 table entry of the FFE, through the level lookup:
+
+::
+
+    Startpoint: u_precoder.window[70]$_DFF_P_
+    Endpoint: u_ffe.g_slice[6].u_slice.g_position[3].entry_s4[2]$_DFF_P_
+        0.4682 ^ u_precoder.window[70]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        1.2853   data arrival time
+        1.2886   data required time
+        0.0033   slack (MET)
+
 Its main figures are below (runs/signoff.csv holds the recorded set).
 
 =====================================  =====================================
@@ -106,8 +119,16 @@ The causes, as far as read: every shift-mode hold miss starts at a scan_in
 port, and the flow repairs hold with the func constraints only, in which
 scan_in is held by case analysis. The slew misses lie on long nets that were
 routed again after the global-route repair and the ECO, and no design
-repair runs on extracted parasitics. The clock-pin slew at TT was not
-diagnosed in this session.
+repair runs on extracted parasitics. The worst clock-pin slew lies on
+clknet_leaf_11_tx_clk_regs, one BUFx8 whose net spans 65 x 30 um, because
+the tree stage joined the clock pins of u_capture.u_sram0 and u_sram1 to it
+after the tree, 64.8 and 33.0 um from the buffer, with no buffer of their
+own:
+
+::
+
+    cts: u_capture.u_sram0.u_macro on clknet_leaf_11_tx_clk_regs, 64.8 um from its driver
+    cts: u_capture.u_sram1.u_macro on clknet_leaf_11_tx_clk_regs, 33.0 um from its driver
 
 4 Own checks
 ============
@@ -146,7 +167,7 @@ broken copy of their input (`make correlation-bad-inputs`: 7 of 7 cases).
 ======
 
 Repair hold on the scan inputs with the shift constraints, run design
-repair in the ECO on extracted parasitics, find the cause of the clock-pin
-slew, set the stage margins from this run's shifts (placement about 55 ps,
+repair in the ECO on extracted parasitics, give each SRAM clock pin its own
+buffer from its leaf's parent net, set the stage margins from this run's shifts (placement about 55 ps,
 global route about 15 ps), and correct the global-route estimate, which
 read 13 ps pessimistic on average.

@@ -35,7 +35,7 @@ the run that made it (records in runs/) and the commit of its flow.
 | Hold, func | slack >= 0 | +22.8 ps SS, +13.4 ps TT, +5.0 ps FF | r10 sign-off, 9829845 |
 | Hold, shift | slack >= 0 | -11.6 ps SS, -18.6 ps TT, -20.7 ps FF (**miss**, scan_in ports) | r10 sign-off, 9829845 |
 | Setup, shift, 10 ns | slack >= 0 | +488.7 ps SS | r10 sign-off, 9829845 |
-| Clock-pin slew at TT | at most 60 ps | 138.1 ps, 82 of 8,760 pins over (**miss**) | r10 sign-off, 9829845 |
+| Clock-pin slew at TT | at most 60 ps | 138.1 ps, 82 of 8,760 pins over (**miss**, SRAM clock pins joined to leaf nets) | r10 sign-off, 9829845 |
 | Slew | Liberty's 0.32 ns | 0.385 ns, 44 pins over at SS (**miss**) | r10 sign-off, 9829845 |
 | Utilization of the routed design | 52% | 51.6% | r10 sign-off, 9829845 |
 | Outline | 2:1, long side south | core 244.6 x 122.3 um, die 248.9 x 126.6 um | r10, 9829845 |
