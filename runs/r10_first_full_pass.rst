@@ -115,6 +115,9 @@ coverage                               99.3% lines, 97.7% branches
 mutants                                29 of 30, 20 of 20 in control
 =====================================  =====================================
 
+The three misses stand in signoff/pending. A rerun of slack, clocks and
+electrical alone on the same layout, with those rows, read OPEN for each.
+
 The causes, as far as read: every shift-mode hold miss starts at a scan_in
 port, and the flow repairs hold with the func constraints only, in which
 scan_in is held by case analysis. The slew misses lie on long nets that were

@@ -22,7 +22,8 @@ The die is 248.9 x 126.6 um and the core 244.6 x 122.3 um.
 The design is **not signed off**. The first complete `signoff run` (run
 r10) ended in SIGNOFF FAIL, with 25 checks passed and three failed: slack
 (hold in shift mode), clocks (clock-pin slew at TT) and electrical (slew).
-Each stands in signoff/pending with its figure and cause. The table gives
+Each stands in signoff/pending with its figure and cause, and a rerun of
+those three checks on the same layout with the pending rows read OPEN. The table gives
 each target of the specification against the latest measured figure, with
 the run that made it (records in runs/) and the commit of its flow.
 
