@@ -83,3 +83,9 @@ min    = 48
 [[goal]]
 figure = "bench_symbol_to_dac_cycles"
 max    = 7
+
+# Outline at RTL freeze: the frozen netlist at 52% utilization, 2:1 with the
+# long side south (248.9 x 126.6 um die), with room for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 31600
