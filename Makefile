@@ -48,11 +48,18 @@ include checks/checks.mk
 floorplan-bad-input: flow-ci
 	bash tests/floorplan_bad_input.sh
 
+include flow/views.mk
+include flow/picture.mk
+include flow/lists.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 FINAL_ODB := build/flow/taps$(TAPS)/6_final.odb
+
+# Skew budgets and the leaf diameter of the specification's section 8.3
+CLOCK_BUDGETS := CLOCK_SKEW_BUDGET_TX=55 CLOCK_SKEW_BUDGET_LINK=55 LEAF_DIAMETER=40
 
 # The command's verdict and the project's own checks are both reported, and
 # either failing fails the target.
@@ -60,6 +67,7 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views tech-lists picture || status=1; \
 	exit $$status
 
 own-checks:
@@ -70,6 +78,8 @@ own-checks:
 	$(MAKE) --no-print-directory layer-rc || status=1; \
 	$(MAKE) --no-print-directory slack-correlation || status=1; \
 	$(MAKE) --no-print-directory margin-table || status=1; \
+	$(MAKE) --no-print-directory final-clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-budget $(CLOCK_BUDGETS) || status=1; \
 	exit $$status
 
 clean:

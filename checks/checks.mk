@@ -21,8 +21,11 @@ SCAN_ODB    ?= $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),build/flow/t
 
 .PHONY: scan-shift scan-shift-bad
 
+# The tree stage orders the chains again, beside its database.
+SCAN_CHAIN_DIR ?= $(if $(filter 4_% 5_% 6_%,$(notdir $(SCAN_ODB))),$(dir $(SCAN_ODB))cts_chains)
+
 scan-shift:
-	bash checks/scan_shift.sh $(SCAN_ODB)
+	bash checks/scan_shift.sh $(SCAN_ODB) $(SCAN_CHAIN_DIR)
 
 scan-shift-bad:
 	bash checks/scan_shift_bad.sh $(SCAN_ODB)
@@ -62,3 +65,30 @@ margin-table:
 correlation-bad-inputs:
 	env FINAL_RUN=$(FINAL_RUN) FINAL_REPORTS=$(FINAL_REPORTS) SIGNOFF_SPEF="$(SIGNOFF_SPEF)" \
 	    bash checks/correlation_bad_inputs.sh
+
+# ----------------------------------------------------------------------------
+# Clock skew and leaf spans against their budgets
+# ----------------------------------------------------------------------------
+
+# The budgets have no defaults. The target fails until the skew budgets
+# CLOCK_SKEW_BUDGET_TX and CLOCK_SKEW_BUDGET_LINK (ps) and the leaf diameter
+# LEAF_DIAMETER (um) are all given.
+CLOCK_REPORT ?= build/flow/reports/taps$(or $(TAPS),6)/6_final_clocks.txt
+
+# The final clock report reads the routed database and sign-off's SS
+# extraction.
+.PHONY: final-clock-report
+final-clock-report:
+	@test -f "$(SIGNOFF_SPEF)" || { echo "final-clock-report: no sign-off extraction ($(SIGNOFF_SPEF))"; exit 1; }
+	env STAGE_IN=$(FINAL_RUN)/6_final.odb STAGE_OUT=$(FINAL_RUN)/6_final.odb STAGE_REPORTS=$(FINAL_REPORTS) \
+	    CLOCK_PARASITICS=$(SIGNOFF_SPEF) $(OPENROAD_RUN) -log $(FINAL_RUN)/logs/final_clock_report.log \
+	    flow/scripts/clock_report_stage.tcl > /dev/null
+	@echo "final-clock-report: $(FINAL_REPORTS)/6_final_clocks.txt"
+
+.PHONY: clock-budget
+
+clock-budget:
+	@test -n "$(CLOCK_SKEW_BUDGET_TX)" -a -n "$(CLOCK_SKEW_BUDGET_LINK)" -a -n "$(LEAF_DIAMETER)" || \
+	    { echo "clock-budget: CLOCK_SKEW_BUDGET_TX, CLOCK_SKEW_BUDGET_LINK and LEAF_DIAMETER must be set"; exit 1; }
+	python3 checks/clock_budget.py $(CLOCK_REPORT) --skew-tx $(CLOCK_SKEW_BUDGET_TX) \
+	    --skew-link $(CLOCK_SKEW_BUDGET_LINK) --leaf-diameter $(LEAF_DIAMETER)

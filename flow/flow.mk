@@ -30,6 +30,7 @@ FLOW_RTL_PATHS = $(sort $(foreach file,$(FLOW_RTL),$(wildcard $(abspath $(if $(f
 FLOW_SDC      := $(TXDSP_ROOT)/constraints/func.sdc $(TXDSP_ROOT)/constraints/shift.sdc
 FLOW_PINS     := $(FLOW_DIR)/pins/pcs_order.txt $(FLOW_DIR)/pins/dac_order.txt
 FLOW_LAYER_RC := $(FLOW_DIR)/platform/layer_rc.tcl
+FLOW_SHIFT    := $(FLOW_DIR)/scripts/shift_hold.tcl
 FLOW_COMMON   := $(FLOW_DIR)/scripts/common.tcl $(FLOW_PLATFORM)/txdsp/platform.tcl $(FLOW_SDC) $(FLOW_LAYER_RC)
 
 # Every stage reads all settings, but its digest covers only the settings of
@@ -100,6 +101,18 @@ $(FLOW_RUN)/$(1).odb: $(2) flow-force
 	    $(OPENROAD_RUN) $(FLOW_DIR)/scripts/$(3)
 endef
 
+# The same with the stage's clock report from a session of its own
+define flow_stage_clocks
+$(FLOW_RUN)/$(1).odb: $(2) flow-force
+	@$(RUN_STAGE) $(1) --stamp $(FLOW_STAMPS)/$(1) --in $(2) $(FLOW_DIR)/scripts/$(3) $(FLOW_COMMON) $(4) \
+	        $(FLOW_DIR)/scripts/clock_report_stage.tcl \
+	    --out $$@ --log $(FLOW_LOGS)/$(1).log -- \
+	    sh -c 'env STAGE_IN=$(2) STAGE_OUT=$$@ STAGE_REPORTS=$(FLOW_REPORTS) \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/$(3) \
+	        && env STAGE_IN=$$@ STAGE_OUT=$$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
+endef
+
 $(eval $(call flow_stage,2_1_floorplan,$(FLOW_RUN)/1_synth.odb,floorplan.tcl,$(FLOW_PINS) $(SETTINGS_FLOORPLAN)))
 $(eval $(call flow_stage,2_2_scan,$(FLOW_RUN)/2_1_floorplan.odb,scan.tcl,$(SETTINGS_FLOORPLAN)))
 $(eval $(call flow_stage,2_3_tapcell,$(FLOW_RUN)/2_2_scan.odb,tapcell.tcl,$(SETTINGS_FLOORPLAN)))
@@ -117,16 +130,49 @@ $(FLOW_RUN)/3_2_scan_stitch.odb: $(FLOW_RUN)/3_1_global_place.odb flow-force
 
 $(eval $(call flow_stage,3_3_resize,$(FLOW_RUN)/3_2_scan_stitch.odb,resize.tcl,$(SETTINGS_PLACE)))
 $(eval $(call flow_stage,3_4_detail_place,$(FLOW_RUN)/3_3_resize.odb,detail_place.tcl,$(SETTINGS_PLACE)))
-$(eval $(call flow_stage,4_1_cts,$(FLOW_RUN)/3_4_detail_place.odb,cts.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_CTS)))
-$(eval $(call flow_stage,5_1_global_route,$(FLOW_RUN)/4_1_cts.odb,global_route.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_ROUTE)))
-$(eval $(call flow_stage,5_1_repair,$(FLOW_RUN)/5_1_global_route.odb,route_repair.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_REPAIR)))
+
+# The tree, its branch balance and its repair run in sessions of their own,
+# so that the later two read the SDC with the tree already in the database.
+$(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
+	@$(RUN_STAGE) 4_1_cts --stamp $(FLOW_STAMPS)/4_1_cts \
+	    --in $< $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_balance.tcl $(FLOW_DIR)/scripts/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SHIFT) \
+	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/clock_balance.tcl \
+	        $(FLOW_DIR)/scripts/scan_reorder.tcl $(FLOW_DIR)/scripts/hold_classes.tcl \
+	        $(FLOW_DIR)/scripts/clock_report_stage.tcl $(SETTINGS_CTS) \
+	    --out $@ --log $(FLOW_LOGS)/4_1_cts.log -- \
+	    sh -c 'env STAGE_IN=$< STAGE_TREE=$(FLOW_RUN)/4_1_cts_tree.odb STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts.tcl \
+	        && env STAGE_IN=$(FLOW_RUN)/4_1_cts_tree.odb STAGE_OUT=$(FLOW_RUN)/4_1_cts_balanced.odb \
+	            STAGE_REPORTS=$(FLOW_REPORTS) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_balance.tcl \
+	        && env STAGE_IN=$(FLOW_RUN)/4_1_cts_balanced.odb STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_repair.tcl \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=placement \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/shift_hold.tcl \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=placement \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
+
+$(eval $(call flow_stage_clocks,5_1_global_route,$(FLOW_RUN)/4_1_cts.odb,global_route.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_ROUTE)))
+
+# The repair rounds, hold repair in shift mode, and the clock report
+$(FLOW_RUN)/5_1_repair.odb: $(FLOW_RUN)/5_1_global_route.odb flow-force
+	@$(RUN_STAGE) 5_1_repair --stamp $(FLOW_STAMPS)/5_1_repair \
+	    --in $< $(FLOW_DIR)/scripts/route_repair.tcl $(FLOW_SHIFT) $(FLOW_DIR)/scripts/clock_report_stage.tcl \
+	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
+	    --out $@ --log $(FLOW_LOGS)/5_1_repair.log -- \
+	    sh -c 'env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_repair.tcl \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/shift_hold.tcl \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
+
 $(eval $(call flow_stage,5_2_route,$(FLOW_RUN)/5_1_repair.odb,detail_route.tcl,$(SETTINGS_REPAIR)))
 
 # The ECO reads an extraction of the routed database, made in a session of
 # its own because extraction drops the router's patches.
 $(FLOW_RUN)/5_3_eco.odb: $(FLOW_RUN)/5_2_route.odb flow-force
 	@$(RUN_STAGE) 5_3_eco --stamp $(FLOW_STAMPS)/5_3_eco \
-	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
+	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
 	    --out $@ --log $(FLOW_LOGS)/5_3_eco.log -- \
 	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_2_route.def EXTRACT_SPEF=$(FLOW_RUN)/5_2_route.spef \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/platform/extract_routed.tcl \

@@ -1,10 +1,12 @@
 # ============================================================================
-# cts.tcl  Clock trees, port delays from the tree, setup and hold repair
+# cts.tcl  Clock gates, trees, SRAM clock buffers and scan order
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
-source $::env(FLOW_SCRIPTS)/clock_report.tcl
-load_stage func {ss ff}
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
+load_stage func ss
 
 set block [ord::get_db_block]
 
@@ -31,6 +33,10 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# ------------------------------------------------------------------ clock gates
+place_clock_gates
+detailed_placement
+
 # ------------------------------------------------------------------ trees
 # The tree builder's balancing loads are CKINVDC cells, which have no master
 # in the database (CTS-0118), so none are added.
@@ -45,9 +51,17 @@ clock_tree_synthesis \
     -repair_clock_nets
 detailed_placement
 
+# The tree builder does not hold its cluster diameter on every leaf. In
+# this placement nine leaves spanned 40.3 to 87.7 um.
+split_wide_leaves $cts_cluster_diameter
+detailed_placement
+
 # ------------------------------------------------------------------ SRAM clock pins on
-# Each SRAM joins the leaf net nearest its clock pin among the leaves that
-# descend from its own clock net, so it is clocked with its registers.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net that feeds the leaf buffer nearest the pin among the leaves of its own
+# clock. The SRAM then sits one buffer below the same net as its registers.
+# Joined to a leaf net directly, a pin 65 um away broke the clock slew
+# limit in run r10.
 proc descends_from {net root_name} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {[$net getName] eq $root_name} { return 1 }
@@ -74,8 +88,12 @@ foreach net [$block getNets] {
     }
 }
 
+set units [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
 foreach entry $sram_clocks {
     lassign $entry iterm root_name
+    set macro [$iterm getInst]
     lassign [$iterm getAvgXY] ok x y
     set best ""
     set best_distance 1e18
@@ -89,49 +107,46 @@ foreach entry $sram_clocks {
         }
     }
     if {$best eq ""} {
-        set best [$block findNet $root_name]
-        puts "cts: no leaf under $root_name for [[$iterm getInst] getName], joined to the root"
+        error "cts: no leaf under $root_name for [$macro getName]"
     }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+
+    set name sram_clkbuf_$index
+    set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    set box [$macro getBBox]
+    set width [[$buffer getMaster] getWidth]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+        set bx [expr {[$box xMin] - $width - round(2.0 * $units)}]
+    } else {
+        set bx [expr {[$box xMax] + round(2.0 * $units)}]
+    }
+    $buffer setLocation $bx [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on %s through %s, leaf driver %.1f um from the pin" [$macro getName] \
+        [$parent getName] $name [expr {$best_distance / double($units)}]]
+    incr index
 }
-
-# ------------------------------------------------------------------ port delays from the tree
-# The SDC is read again with the tree built, so that the port delays count
-# from the mean clock arrival at the registers.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FUNC)
-estimate_parasitics -placement
-
-puts "cts: before repair"
-report_slacks
-record_slack before
-write_endpoints [stage_report 4_1_cts_endpoints_before.txt] 50
-
-# ------------------------------------------------------------------ setup and hold
-repair_timing -setup -setup_margin $cts_setup_margin
-if {[sta::worst_slack -max] < $cts_setup_margin} {
-    unset_dont_use [get_lib_cells $slvt_pattern]
-    repair_timing -setup -setup_margin $cts_setup_margin
-    set_dont_use [get_lib_cells $slvt_pattern]
-}
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-
-lassign [slvt_share] slvt total
-puts [format "cts: %d of %d instances SLVT (%.1f%%, cap %.0f%%)" $slvt $total [expr {100.0 * $slvt / $total}] [expr {100 * $slvt_cap}]]
-if {double($slvt) / $total > $slvt_cap} {
-    error "cts: SLVT share over the cap"
-}
-
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
 
-estimate_parasitics -placement
-puts "cts: after repair"
-report_slacks
-record_slack after
-write_clock_report
-save_stage
+# ------------------------------------------------------------------ scan order by leaf
+# Each chain is ordered again by clock leaf, so that a hop seldom crosses
+# between leaves. The stitched order took a hold buffer on about 2,200 hops
+# when the tree of this placement was built. The new order goes beside the
+# database, and the stitched lists stay as they were.
+set chain_dir [file join [file dirname $::env(STAGE_OUT)] cts_chains]
+file mkdir $chain_dir
+foreach list {scan_chains.txt scan_parity.txt} {
+    file copy -force [file join [file dirname $::env(STAGE_IN)] $list] $chain_dir
+}
+reorder_scan_chains [file join $chain_dir scan_chains.txt] [file join $chain_dir scan_parity.txt]
+detailed_placement
+
+# The branch balance and the repair follow in sessions of their own, which
+# read the SDC with the tree in the database.
+write_db $::env(STAGE_TREE)

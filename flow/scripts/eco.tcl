@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
+source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 set ::clock_tree_built 1
 load_stage func {ss ff}
 
@@ -15,16 +16,13 @@ puts "eco: extracted"
 report_slacks
 record_slack extracted
 
-if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= $eco_hold_margin} {
-    puts "eco: nothing to repair"
-    record_slack after
-    file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
-    exit
-}
-
 # ------------------------------------------------------------------ repair
 # Cells that stay are locked, so that legalization moves only new and
-# resized ones, and their nets alone are routed again.
+# resized ones, and their nets alone are routed again. Design repair comes
+# first and keeps a slew margin, because long nets routed again after the
+# global-route repair broke the slew limit at sign-off in run r10. Setup
+# repair removes no buffer, since a removed buffer's nets would keep their
+# old wires.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -33,7 +31,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 puts "eco: after repair"
 report_slacks
@@ -77,5 +76,6 @@ detailed_route -output_drc [stage_report 5_3_eco_drc.rpt] -verbose 1
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+write_hold_classes [stage_report 5_3_eco_hold_classes.txt]
 
 save_stage

@@ -27,7 +27,7 @@ record_slack before
 # Repair re-routes only the nets it touches.
 if {[sta::worst_slack -max] < $grt_setup_margin || [sta::worst_slack -min] < $hold_margin} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $grt_slew_margin
     repair_timing -setup -setup_margin $grt_setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
     detailed_placement
@@ -40,5 +40,4 @@ if {[sta::worst_slack -max] < $grt_setup_margin || [sta::worst_slack -min] < $ho
 record_slack after
 write_endpoints [stage_report 5_1_global_route_endpoints.txt] 200
 
-write_clock_report
 save_stage

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
+source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 set ::clock_tree_built 1
 load_stage func {ss ff}
 
@@ -22,7 +23,7 @@ for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
         break
     }
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $grt_slew_margin
     repair_timing -setup -setup_margin $grt_setup_margin
     repair_timing -hold -hold_margin 0 -setup_margin $grt_setup_margin
     detailed_placement
@@ -35,5 +36,5 @@ for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
 record_slack after
 write_endpoints [stage_report 5_1_repair_endpoints.txt] 200
 
-write_clock_report
+write_hold_classes [stage_report 5_1_repair_hold_classes.txt]
 save_stage

@@ -12,6 +12,17 @@ set clock_wire_layer      M5
 set cts_cluster_size      24
 set cts_cluster_diameter  40
 
+# One buffer drives each SRAM clock pin from beside it.
+set sram_clock_buffer     BUFx4_ASAP7_75t_L
+
+# Branch balance adds buffers ahead of each branch whose mean arrival is
+# early, toward the latest branch. On the tree of this placement, the
+# branch means spread from 427.2 to 466.7 ps at SS, and one BUFx4 ahead of
+# a clock gate added about 20 ps.
+set balance_buffer        BUFx4_ASAP7_75t_L
+set balance_first_delay   20
+set balance_rounds        4
+
 # ------------------------------------------------------------------ timing repair after the tree
 # Setup repair aims 35 ps past zero. The worst slack fell 32 ps from the
 # repaired tree to the global route's estimates in run r06, and legalization

@@ -14,10 +14,10 @@ set place_pad             1          ;# sites each side, global placement
 # from one gate's enable path. Placement times the gates that much early.
 set clock_gate_early      120
 
-# Placement repair aims 45 ps past zero. With the gates timed early, the
-# worst slack fell 37 ps from placement to the built tree in run r08, where
-# the registers' arrivals spread over 82 ps.
-set place_setup_margin    45
+# Placement repair aims 55 ps past zero. The worst slack fell 37 ps from
+# placement to the built tree in run r08 and 51.3 ps in run r10, where the
+# registers' arrivals spread over 82 and 92 ps.
+set place_setup_margin    55
 
 # ------------------------------------------------------------------ scan chains
 # Chain 7 holds the link_clk flops and chains 0 to 6 the tx_clk flops. An

@@ -10,14 +10,27 @@
 # move wire up, and the first pass left 20,187 (r08).
 set route_adjustments     {M2 0.55 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 
-# Setup repair on global-route estimates aims at zero. Extraction of the
-# routed design is expected to read setup no worse than these estimates,
-# which the margin table of each complete run checks.
-set grt_setup_margin      0
+# Setup repair on global-route estimates aims 15 ps past zero. In run r10
+# the worst slack fell 12.6 ps from the repaired global route (+0.4 ps) to
+# the extraction of the routed design (-12.2 ps).
+set grt_setup_margin      15
+
+# Design repair on the global route aims 10% inside the slew limit, because
+# the nets that the repair rounds route again come back longer.
+set grt_slew_margin       10
 
 # ------------------------------------------------------------------ ECO on the routed database
 # The ECO repairs what its own extraction shows short of zero setup slack
-# or 5 ps hold slack. Sign-off extracts again and times each corner in a
-# session of its own, so a few ps of hold are kept in hand.
+# or 8 ps hold slack. The block keeps 6 ps of hold for flat timing at the
+# top, and sign-off extracts again and times each corner in a session of
+# its own, which read FF hold 5.0 ps where the ECO had aimed at 5 in run
+# r10.
 set eco_setup_margin      0
-set eco_hold_margin       5
+set eco_hold_margin       8
+
+# Design repair on the extracted parasitics aims 10% inside the slew and
+# capacitance limits, which covers sign-off's own extraction and the nets
+# that the ECO routes again. In run r10, 44 pins ended over the 0.32 ns
+# slew limit with no such repair, the worst at 0.385 ns.
+set eco_slew_margin       10
+set eco_cap_margin        10

@@ -1,0 +1,47 @@
+# ============================================================================
+# cts_repair.tcl  Port delays from the tree, setup and hold repair
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+source $::env(FLOW_SCRIPTS)/hold_classes.tcl
+
+# ------------------------------------------------------------------ port delays from the tree
+# The SDC is read with the tree built, so that the port delays count from
+# the mean clock arrival at the registers.
+set ::clock_tree_built 1
+load_stage func {ss ff}
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_slacks
+record_slack before
+write_endpoints [stage_report 4_1_cts_endpoints_before.txt] 50
+
+# ------------------------------------------------------------------ setup and hold
+repair_timing -setup -setup_margin $cts_setup_margin
+if {[sta::worst_slack -max] < $cts_setup_margin} {
+    unset_dont_use [get_lib_cells $slvt_pattern]
+    repair_timing -setup -setup_margin $cts_setup_margin
+    set_dont_use [get_lib_cells $slvt_pattern]
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+write_hold_classes [stage_report 4_1_cts_hold_classes.txt]
+
+lassign [slvt_share] slvt total
+puts [format "cts: %d of %d instances SLVT (%.1f%%, cap %.0f%%)" $slvt $total [expr {100.0 * $slvt / $total}] [expr {100 * $slvt_cap}]]
+if {double($slvt) / $total > $slvt_cap} {
+    error "cts: SLVT share over the cap"
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_slacks
+record_slack after
+save_stage

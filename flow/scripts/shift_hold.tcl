@@ -1,0 +1,75 @@
+# ============================================================================
+# shift_hold.tcl  Hold repair in shift mode
+# ============================================================================
+
+# The func stages hold scan_in and scan_en by case analysis, so the scan
+# inputs and the scan hops get their hold repair here, with the shift
+# constraints. In run r10, with func alone, three scan_in paths ended 20.7
+# ps short at sign-off.
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+
+# The clock gate's falling arc holds a condition on ENA and SE, so OpenSTA
+# passes no edge through a gate whose SE is held at 1, and the gated
+# registers would go untimed. Sign-off drops the condition, and this
+# session reads copies of the Liberty with it dropped.
+proc gate_liberty {path folder} {
+    if {[file extension $path] ne ".lib"} { return $path }
+    set in [open $path]
+    set text [read $in]
+    close $in
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} { return $path }
+    file mkdir $folder
+    set copy [file join $folder [file tail $path]]
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    return $copy
+}
+
+set ::clock_tree_built 1
+set folder [file join [file dirname $::env(STAGE_OUT)] shift_liberty]
+set mended 0
+foreach corner {ss ff} {
+    set copies {}
+    foreach lib [set libs_$corner] {
+        set copy [gate_liberty $lib $folder]
+        if {$copy ne $lib} { incr mended }
+        lappend copies $copy
+    }
+    set libs_$corner $copies
+}
+if {$mended == 0} {
+    error "shift hold: no clock gate arc found to mend"
+}
+load_stage shift {ss ff}
+
+if {$::env(CLOCK_PARASITICS) eq "placement"} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+} else {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+puts "shift hold: before repair"
+report_slacks
+
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+if {$::env(CLOCK_PARASITICS) ne "placement"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+global_connect
+puts "shift hold: after repair"
+report_slacks
+
+set report [open [stage_report [file rootname [file tail $::env(STAGE_OUT)]]_shift_hold.txt] w]
+foreach corner {ss ff} {
+    puts $report [format "shift %s hold WNS %s ps" $corner [corner_slack min $corner]]
+}
+close $report
+save_stage
