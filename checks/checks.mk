@@ -58,7 +58,8 @@ slack-correlation:
 
 margin-table:
 	python3 checks/margin_table.py --reports $(FINAL_REPORTS) --settings flow/settings \
-	    --extracted build/checks/slack_correlation.log --out build/checks/margin_table.txt
+	    --extracted build/checks/slack_correlation.log --signoff $(SIGNOFF_OUT) --top-hold 6 \
+	    --out build/checks/margin_table.txt
 
 # Each correlation check against inputs with a known fault
 .PHONY: correlation-bad-inputs

@@ -71,7 +71,8 @@ expect_failure slack_short "endpoints listed" env \
     openroad -no_init -threads 4 -exit checks/slack_correlation.tcl
 
 # ----------------------------------------------------------------------------
-# Margin table: a covered margin set to zero, and a missing record
+# Margin table: a covered margin set to zero, hold short of the top's
+# margin, and a missing record
 # ----------------------------------------------------------------------------
 
 # The records are made up so that every stage is covered, since a real run
@@ -84,9 +85,14 @@ printf 'before   15.0\nafter     5.0\n' > "$work/good/5_1_global_route_slack.txt
 printf 'before    5.0\nafter     8.0\n' > "$work/good/5_1_repair_slack.txt"
 printf 'extracted 10.0\nafter    10.0\n' > "$work/good/5_3_eco_slack.txt"
 printf 'extracted setup WNS 12.0 ps\n' > "$work/good/extracted.log"
+for mode in func shift; do
+    mkdir -p "$work/signoff/timing/$mode/FF"
+    printf 'clock\ttx_clk\t0.9033\nslack\tmin\tdata\t0\t0.0081\tend\tstart\nend\n' \
+        > "$work/signoff/timing/$mode/FF/sta.tsv"
+done
 cp flow/settings/*.tcl "$work/settings/"
 if python3 checks/margin_table.py --reports "$work/good" --settings "$work/settings" \
-        --extracted "$work/good/extracted.log" > "$work/margin_good.log" 2>&1; then
+        --extracted "$work/good/extracted.log" --signoff "$work/signoff" > "$work/margin_good.log" 2>&1; then
     echo "PASS  margin_good  accepted: $(tail -n 1 "$work/margin_good.log")"
     passed=$((passed + 1))
 else
@@ -95,11 +101,15 @@ else
 fi
 sed -i -E 's/^set cts_setup_margin +[0-9.]+/set cts_setup_margin      0/' "$work/settings/cts.tcl"
 expect_failure margin_zero "^clock tree .* NO$" python3 checks/margin_table.py --reports "$work/good" \
-    --settings "$work/settings" --extracted "$work/good/extracted.log"
+    --settings "$work/settings" --extracted "$work/good/extracted.log" --signoff "$work/signoff"
 cp flow/settings/cts.tcl "$work/settings/cts.tcl"
+sed -i 's/0.0081/0.0041/' "$work/signoff/timing/shift/FF/sta.tsv"
+expect_failure margin_top_hold "^shift .* NO$" python3 checks/margin_table.py --reports "$work/good" \
+    --settings "$work/settings" --extracted "$work/good/extracted.log" --signoff "$work/signoff"
+sed -i 's/0.0041/0.0081/' "$work/signoff/timing/shift/FF/sta.tsv"
 rm "$work/good/4_1_cts_slack.txt"
 expect_failure margin_missing "FAIL, placement" python3 checks/margin_table.py --reports "$work/good" \
-    --settings "$work/settings" --extracted "$work/good/extracted.log"
+    --settings "$work/settings" --extracted "$work/good/extracted.log" --signoff "$work/signoff"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -18,6 +18,11 @@ ORFS_RESULTS   = $(FLOW_BUILD)/results/asap7/txdsp/taps$(TAPS)
 
 RUN_STAGE     := python3 $(FLOW_DIR)/run_stage.py
 OPENROAD_RUN  := openroad -no_init -threads $(FLOW_THREADS) -exit
+
+# Detailed routing and its ECO run alone at the end of a run, so they take
+# twelve threads. The router needed 22 to 25 GB on eight in run r10.
+ROUTE_THREADS := 12
+OPENROAD_ROUTE := openroad -no_init -threads $(ROUTE_THREADS) -exit
 SIGNOFF_CONFIG ?= $(TXDSP_ROOT)/signoff/txdsp.toml
 
 # RTL from design.json, whose entries may be globs, else every file in rtl/
@@ -166,7 +171,12 @@ $(FLOW_RUN)/5_1_repair.odb: $(FLOW_RUN)/5_1_global_route.odb flow-force
 	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
 
-$(eval $(call flow_stage,5_2_route,$(FLOW_RUN)/5_1_repair.odb,detail_route.tcl,$(SETTINGS_REPAIR)))
+$(FLOW_RUN)/5_2_route.odb: $(FLOW_RUN)/5_1_repair.odb flow-force
+	@$(RUN_STAGE) 5_2_route --stamp $(FLOW_STAMPS)/5_2_route --in $< $(FLOW_DIR)/scripts/detail_route.tcl \
+	        $(FLOW_COMMON) $(SETTINGS_REPAIR) \
+	    --out $@ --log $(FLOW_LOGS)/5_2_route.log -- \
+	    env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
+	    $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/detail_route.tcl
 
 # The ECO reads an extraction of the routed database, made in a session of
 # its own because extraction drops the router's patches.
@@ -175,9 +185,9 @@ $(FLOW_RUN)/5_3_eco.odb: $(FLOW_RUN)/5_2_route.odb flow-force
 	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
 	    --out $@ --log $(FLOW_LOGS)/5_3_eco.log -- \
 	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_2_route.def EXTRACT_SPEF=$(FLOW_RUN)/5_2_route.spef \
-	            $(OPENROAD_RUN) $(FLOW_DIR)/platform/extract_routed.tcl \
+	            $(OPENROAD_ROUTE) $(FLOW_DIR)/platform/extract_routed.tcl \
 	        && env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/5_2_route.spef \
-	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco.tcl'
+	            $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl'
 
 $(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_3_eco.odb,final.tcl,$(SETTINGS_REPAIR)))
 
