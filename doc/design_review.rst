@@ -191,6 +191,35 @@ that test failed.
        engine accepts ages 9 to 262, which covers ages 6 to 256 at link_in
        (3.1, 3.2).
      - test=report_ages
+   * - RV-01 Clock tree skew
+     - In run r10, tx_clk skew was 138.7 ps at SS in sign-off, 15% of the
+       903.3 ps period. The register arrivals spread 149 ps on global-route
+       parasitics against 92 ps on the tree stage's estimate, and the tree
+       stage added 8,615 hold buffers.
+     - high
+     - Clock gates at the centroid of their registers, leaves split to the
+       40 um cluster diameter, branch means balanced by delay buffers ahead
+       of the early clock gates, each SRAM on a buffer of its own, and a
+       55 ps skew budget held by the project's clock report (8.1, 8.3).
+     - run r11 (clock reports of the tree, global route and sign-off
+       extraction); make clock-budget
+   * - RV-02 Hold buffers by class
+     - About 9,450 hold buffers in run r10, about one per flop and 14% of
+       the placed instances, with no count by class.
+     - medium
+     - Hold buffers are counted by endpoint class at each repair stage. The
+       scan chains are ordered again by clock leaf after the tree, so that
+       a hop stays within one leaf (10). SRAM inputs keep the hold buffers
+       that the fakeram model's 50 ps hold needs.
+     - run r11 (hold classes of the tree, repair and ECO stages)
+   * - RV-05 Hold left for flat timing at the top
+     - Func hold at FF was +5.0 ps in run r10, while hold inside a block
+       reads a few ps worse when the chip is timed flat.
+     - medium
+     - The block keeps 6 ps of hold at FF in every mode on the sign-off
+       extraction, and the ECO aims at 8 ps on its own (8.3). The margin
+       table checks sign-off's figure.
+     - run r11 (make margin-table)
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

@@ -574,16 +574,28 @@ grid.
 8.1 Clock trees and gating
 --------------------------
 
-The tx_clk tree feeds about 10,000 sinks from the pin in the middle of the
-south edge. The SRAM clock pins are taken off the net before the tree is
-built and joined to the register tree after it, so that the tree is
-balanced over the registers alone. The link_clk tree is small and sits in
-the north with the link logic.
+The tx_clk tree feeds about 8,200 register sinks and eight SRAMs from the
+pin in the middle of the south edge. Twelve clock gates, each a clock_gate
+instance whose test enable is scan_en, stop the live tables, the shadow
+tables and coefficients, the offsets, the capture pipeline, the history
+write register and the accumulator logic while they are idle. The tree is
+built as follows.
 
-Clock gates, each a clock_gate instance whose test enable is scan_en, stop
-the live tables, the shadow tables and coefficients, the offsets, the
-capture pipeline, the history write register and the accumulator logic
-while they are idle.
+1. Each clock gate is placed at the centroid of its registers, so that its
+   branch starts in the middle of its sinks.
+2. The tree builder makes a trunk from the pin to the clock gates and to
+   the free registers, and a tree below each gate. Its wires are estimated
+   with M5 values, the layer that the trunks take.
+3. The SRAM clock pins are taken off the net before the tree is built. Each
+   then gets a buffer of its own beside its clock pin, driven from the net
+   that feeds the register leaf nearest the pin, so that an SRAM is one
+   buffer below the same net as its neighbouring registers.
+4. Each branch whose registers are clocked early gets delay buffers ahead
+   of its clock gate (or ahead of the free tree's root) toward the latest
+   branch's mean arrival.
+5. Each scan chain is ordered again by clock leaf (section 10).
+
+The link_clk tree is small and sits in the north with the link logic.
 
 8.2 Budgets
 -----------
@@ -628,7 +640,36 @@ pre-route capacitance per layer, nets over 20 um       within 8% of extraction
 global-route slack of the 200 worst endpoints          within 27 ps of extracted slack
 =====================================================  ==========================================
 
-8.3 Modes
+8.3 Skew and Hold Budgets
+-------------------------
+
+The shortest register path in the block is a scan hop or a history delay
+pair, a QN output wired to the next flop with at most one inverter. At FF
+the SDFH flop gives 26.5 ps from clock to QN against a hold time of 2.7 ps
+and the 8 ps hold uncertainty, which leaves 15.8 ps with ideal clocks. The
+block keeps 6 ps of hold at FF for flat timing at the top, because hold
+inside a block reads 4 to 6 ps worse there than in the block alone. The two
+registers of such a hop may therefore differ by 9.8 ps in clock arrival
+before the hop needs a hold buffer. This is the local skew budget. It holds
+within a leaf by construction, and the scan order keeps most hops within
+one leaf.
+
+Placement times the registers with ideal clocks and aims its setup repair
+55 ps past zero for the tree (8.5). A path loses at most the difference in
+arrival between its two registers, so an arrival spread within 55 ps keeps
+every path within that margin. The global skew budget of each clock is
+therefore 55 ps: the spread of the register clock-pin arrivals at SS, on
+the parasitics of the stage that reports it, with the clock gates' own
+pins left out. The project's clock report gives this spread for each clock,
+the spread and mean of each gated branch, the span of each leaf net and
+each SRAM's arrival against the registers that exchange data with it. A
+leaf net's span must stay within the tree's 40 um cluster diameter.
+
+The hold margin left for the top is 6 ps at FF in every mode on the
+sign-off extraction. The ECO aims hold 8 ps past zero on its own extraction,
+which covers those 6 ps and the difference between the two extractions.
+
+8.4 Modes
 ---------
 
 The design has two modes. In func, scan_en and scan_mode are 0, and case
@@ -666,6 +707,13 @@ The SDFH scan flop has only a QN output, so the data is inverted at each
 flop along a chain. The scan shift simulation predicts each scan_out bit
 from the parity of its chain's length. Chain lengths are taken from the placed
 netlist and recorded in the runs.
+
+Once the clock tree is built, each chain is ordered again between its two
+ends, one clock leaf at a time and nearest flop first, so that a hop
+crosses between leaves as seldom as the placement allows (8.3). Every flop
+stays in its chain, and the ends stay beside their pins. The reordered
+chain lists are written beside the tree stage's database, and the scan
+shift simulation of a later database reads them.
 
 11 Status
 =========

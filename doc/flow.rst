@@ -1,0 +1,307 @@
+==========================
+txdsp Flow Bring-up Record
+==========================
+
+txdsp is built by a flow of its own, which is delivered with the block. ORFS
+synthesizes the frozen RTL, and the project's OpenROAD stages take the
+netlist through floorplan, scan, placement, clock trees, global route,
+detailed route and an ECO on extracted parasitics to a filled GDS. The flow
+runs on a run-time copy of the installed ASAP7 kit, narrowed to this block,
+and on layer RC fitted to this block's own routed nets. Each stage optimizes
+against a setup margin with a written reason, and the correlation checks of
+section 3 judge the estimates that those margins rest on.
+
+Unless another run is named, the figures below are those of run r10 (flow
+of commit 9829845), the first complete run. The flow has changed since
+(section 5.4), and the figures of the release run will replace them.
+
+1 Technology Set-up
+===================
+
+flow/platform/setup_platform.py copies the kit under
+$FLOW_HOME/platforms/asap7 to build/platform/asap7 and narrows the copy. The
+kit itself is never edited. The script writes platform.tcl, which every
+stage reads, and the cell lists beside it in build/platform/asap7/txdsp.
+`make tech-lists` copies those lists to build/views/lists with a header line
+that names the kit files each was derived from.
+
+The table below gives each item of the set-up, its count in the generated
+files, and the rule that made it.
+
+==================  =====  ============================================  ==================================================
+Item                Count  txdsp platform                                Rule
+==================  =====  ============================================  ==================================================
+signal layers       6      M2 to M7, M1 for cell pins only               set_routing_layers -signal M2-M7 from the
+                                                                         floorplan on, MAX_ROUTING_LAYER M7 for ORFS
+clock layers        4      M4 to M7                                      set_routing_layers -clock M4-M7, the kit's
+                                                                         MIN_CLK_ROUTING_LAYER
+grid layers         2      M8 and M9, grid only                          M8 and M9 resistance (8.4 and 8.9 ohm/um) added to
+                                                                         the copy's setRC.tcl, which has none for them
+tracks              3      Pad, M8 and M9 removed from make_tracks.tcl   no signal track above M7
+routing limits      6      M2 0.55, M3 0.45, M4 0.30, M5 to M7 0.15      global-route adjustments of the route settings,
+                                                                         against the kit's 0.25, which moved wire upward
+                                                                         and cut the router's first-pass markers from
+                                                                         27,386 to 20,187 (runs r07, r08)
+don't-use list      6      the kit's 4 patterns, DFFHQx4, DFFASRHQNx1    DFFHQx4 has no scan twin, and DFFASRHQNx1 has no
+                                                                         scan flop with an asynchronous reset. SDF* and
+                                                                         ICG* stay listed, because scan flops are swapped
+                                                                         in by the scan stage and clock gates come from
+                                                                         the clock_gate wrapper
+usable cells        384    128 each of LVT, RVT and SLVT, of the kit's   the don't-use list takes 84 of each flavour (62
+                           212 each                                      xp, 2 x1p, 8 SDF, 10 ICG, DFFHQx4, DFFASRHQNx1)
+Vt choice           2      LVT and RVT                                   synthesis maps to LVT and RVT, and SLVT is
+                                                                         don't-use except in a second setup pass of the
+                                                                         placement and tree repair
+SLVT cap            1      32% of instances                              the placement and tree repair stages fail when the
+                                                                         share passes it (run r10 used no SLVT cell)
+clock-tree buffers  3      BUFx4, BUFx8, BUFx12 (LVT), root BUFx12       the tree builder's buffer list. The SRAM clock
+                                                                         buffers and the balance buffers are BUFx4 (LVT),
+                                                                         from the clock-tree settings
+hold-fix buffers    2      BUFx2, BUFx3 (RVT)                            sizes the floorplan's hold allowance (5 BUFx2 per
+                                                                         SRAM input). repair_timing chooses its hold
+                                                                         buffers itself and is not given this list
+tie cells           2      TIEHIx1, TIELOx1 (LVT), with their pins       tie fanout repair at the floorplan
+tap cells           1      TAPCELL (LVT)                                 tap every 25 um, and the end cap of every row
+filler cells        6      FILLER and FILLERxp5 of each flavour          each flavour has its own implant, and run r08
+                                                                         stopped with LVT fillers alone (DPL-0050). No
+                                                                         decap, whose M1 shapes could break spacing to
+                                                                         the wires, since fill follows the route
+SRAM views          2      fakeram_256x128, fakeram7_128x64              the two macros that the RTL instantiates
+removed views       80     other SRAMs, multi-bit flops                  16 LEFs, 16 Liberty files and 18 simulation models
+                                                                         of other SRAMs and register files, 3 DFFHQN
+                                                                         multi-bit LEFs and their 27 Liberty files
+Liberty a corner    17     5 groups x 3 flavours and the 2 SRAMs         SS, TT and FF, each read under its own corner
+==================  =====  ============================================  ==================================================
+
+Every cell on the clock-tree, hold, tie and tap lists must be a usable
+master, or the set-up stops. `make tech-lists` also checks every cell that
+its copies name, fillers included, against the kit LEFs.
+
+2 Layer RC
+==========
+
+2.1 Fit
+-------
+
+The kit's RC values come from a correlation over other designs. Against
+this block's routed nets they differed most in the resistance of M2 and M3
+and the capacitance of M6 and M7. flow/platform/fit_layer_rc.py fits one
+capacitance and one resistance per um for each signal layer, and one
+resistance per cut, by non-negative least squares to the extracted totals
+of every net longer than 20 um. The fit in use was made on run r08. The router's first pass was run
+again on the global route of trial a, streamed to DEF and extracted with
+the kit's OpenRCX rules (flow/platform/extract_routed.tcl), and 10,010 nets
+passed the length filter. Those wires still held the first pass's shorts
+and spacing markers. The result is flow/platform/layer_rc.tcl, which every
+stage reads after the kit's setRC.tcl, so it replaces the kit's M2 to M7,
+V1 to V6 and signal-wire values. M1, V7 and V8 keep the kit's values. The
+tree stage and its repair estimate clock wires with the fitted M5 values,
+the layer that the trunks take.
+
+The table below gives the kit's and the fitted values, and the flow's
+capacitance against a fit to the extraction of run r10's routed nets over
+20 um (sign-off extraction at SS), which the layer check judges against the
+specification's 8%.
+
+======  ==========  ==========  ===========  ===========  ==========  ====================
+Layer   Kit ohm/um  Fit ohm/um  Kit fF/um    Fit fF/um    Fit - kit   r10, flow against
+                                                                      extraction
+======  ==========  ==========  ===========  ===========  ==========  ====================
+M2      46.2        29.7        0.1845       0.1757       -4.8%       +0.5%
+M3      36.3        31.3        0.1540       0.1589       +3.2%       +1.5%
+M4      20.3        18.0        0.1894       0.1938       +2.3%       -0.1%
+M5      19.3        19.0        0.1716       0.1850       +7.8%       -0.4%
+M6      11.9        11.9        0.1761       0.1962       +11.4%      +1.0%
+M7      12.5        12.5        0.1470       0.1889       +28.5%      +2.0%
+signal  32.3        22.2        0.1733       0.1809       +4.3%       not judged
+clock   51.4        19.0 (M5)   0.1445       0.1850 (M5)  +28.0%      not judged
+======  ==========  ==========  ===========  ===========  ==========  ====================
+
+The signal-wire row is the placement estimate, weighted by run r08's use of
+each layer. The fitted cut resistances are 17.5, 17.8 and 17.7 ohm on V1 to
+V3, 12.2 on V4 and V5 and 8.6 on V6, against the kit's 17.2, 11.8 and 8.2.
+
+2.2 Limits of the fit
+---------------------
+
+One capacitance per layer cannot fit every net. In run r08, nets that ran
+80% or more on one layer were estimated at 1.10 times their extraction on
+M2 (50 nets) and 1.20 on M3 (312 nets), and between 0.99 and 1.07 on M4 to
+M7. The layer check prints these group ratios beside the per-layer figures,
+but judges only the per-layer fit.
+
+3 Correlation Record
+====================
+
+The 200 worst setup endpoints after the last repair round on the global
+route are timed again on the final database with the sign-off extraction
+at SS (`make slack-correlation`). The specification's limit is 27 ps at
+every endpoint. The table below gives run r10's figures, with the
+difference taken as extracted slack less global-route slack.
+
+==========================================  ================  ==============
+Figure                                      Limit             Run r10
+==========================================  ================  ==============
+largest difference                          27 ps             +48.0 ps
+mean difference                             --                +13.1 ps
+endpoints beyond 27 ps                      0 of 200          33 of 200
+==========================================  ================  ==============
+
+The global-route estimate read pessimistic on average, so the check failed
+on the safe side. The record of run r10 proposes correcting the estimate,
+which the flow has not yet done.
+
+4 Stage Margins
+===============
+
+Each stage repairs setup to a margin past zero, and the margin must cover
+the slack that the next stage first measures. The margin table
+(`make margin-table`) compares the slack that a stage left with the next
+stage's first figure: the tree before repair, the global route before
+repair, the ECO's extraction of the routed design, and for the ECO the
+sign-off extraction. The table below gives the margins that run r10 used,
+the shifts it measured and the margins that the settings now hold.
+
+============  ==================  ======  ======  =======  ======  =======  ======
+Stage         Setting             r10     r10     r10      r10     r10      Now
+                                  margin  left    next     lost    covered
+============  ==================  ======  ======  =======  ======  =======  ======
+placement     place_setup_margin  45.0    +45.4   -5.9     51.3    no       55.0
+clock tree    cts_setup_margin    35.0    +36.1   -92.5    128.6   no       35.0
+global route  grt_setup_margin    0.0     +0.4    -12.2    12.6    no       15.0
+ECO           eco_setup_margin    0.0     --      --       --      missing  0.0
+============  ==================  ======  ======  =======  ======  =======  ======
+
+Figures are in ps, worst setup slack at SS. The ECO row of run r10 is
+missing, because its script did not yet record the slack after repair.
+Sign-off read +3.3 ps on its own extraction.
+
+Each margin's written reason, as the settings now state it, is given
+below.
+
+============  ========================================================================
+Stage         Written reason
+============  ========================================================================
+placement     Placement repair aims 55 ps past zero. The worst slack fell 37 ps from
+              placement to the built tree in run r08 and 51.3 ps in run r10, where the
+              registers' arrivals spread over 82 and 92 ps.
+clock tree    Setup repair aims 35 ps past zero. The worst slack fell 32 ps from the
+              repaired tree to the global route's estimates in run r06, and
+              legalization after the tree took 2.7 ps.
+global route  Setup repair on global-route estimates aims 15 ps past zero. In run r10
+              the worst slack fell 12.6 ps from the repaired global route (+0.4 ps) to
+              the extraction of the routed design (-12.2 ps).
+ECO           The ECO repairs what its own extraction shows short of zero setup slack
+              or 8 ps hold slack. The block keeps 6 ps of hold for flat timing at the
+              top, and sign-off read FF hold 5.0 ps where the ECO had aimed at 5 in
+              run r10.
+============  ========================================================================
+
+The clock-tree margin and its reason predate run r10, whose tree lost
+128.6 ps to the global route. The hold margins are 15 ps after the tree and
+in the first global-route repair, zero (with the setup margin kept) in the
+later repair rounds, and 8 ps in the ECO, which was 5 ps in run r10.
+
+5 Stages
+========
+
+5.1 Stage rule
+--------------
+
+flow/run_stage.py runs each stage. Its stamp holds a SHA-256 digest of the
+content of every input file, the listed environment variables and the
+command line, and a stage runs again only when the digest differs or an
+output is missing. File dates are ignored. The inputs of an own stage are
+its input database, its scripts, common.tcl, the platform's platform.tcl,
+both SDC files, layer_rc.tcl and the settings of its own and every earlier
+stage, so a change to a later stage's settings reruns no earlier stage.
+
+5.2 Stage list
+--------------
+
+The stages are listed below in order. Every database is under
+build/flow/taps6, and each stage reads the one before it.
+
+==================  ========================  ======================  =======================  ==========================================================
+Stage               Script                    Database in             Database out             Work
+==================  ========================  ======================  =======================  ==========================================================
+platform            setup_platform.py         kit                     build/platform/asap7     Copies and narrows the kit (section 1).
+1_synth             ORFS synthesis            RTL                     1_synth.odb, .v          Maps to LVT and RVT at the slow corner for a 903 ps clock.
+2_1_floorplan       floorplan.tcl             1_synth.odb             2_1_floorplan.odb        Removes the synthesis buffers, sizes the core from the scan
+                                                                                               netlist, and places the SRAMs with their halos and the pins
+                                                                                               in their orders.
+2_2_scan            scan.tcl                  2_1_floorplan.odb       2_2_scan.odb             Swaps every flop for SDFHx1 with SI on its own D.
+2_3_tapcell         tapcell.tcl               2_2_scan.odb            2_3_tapcell.odb          Cuts the rows around the SRAMs and adds taps and end caps.
+2_4_pdn             pdn.tcl                   2_3_tapcell.odb         2_4_pdn.odb              Builds the grid from the M1 rails to the M9 pins.
+2_5_guides          guides.tcl                2_4_pdn.odb             2_5_guides.odb           Fixes each DAC register flop in the four south rows above
+                                                                                               its own pin.
+3_1_global_place    global_place.tcl          2_5_guides.odb          3_1_global_place.odb     Places for timing and routing with the clock gates timed
+                                                                                               120 ps early.
+3_2_scan_stitch     scan_stitch.tcl           3_1_global_place.odb    3_2_scan_stitch.odb      Stitches eight chains by location and writes the chain
+                                                                                               list and parities.
+3_3_resize          resize.tcl                3_2_scan_stitch.odb     3_3_resize.odb           Buffers the ports and repairs design rules and setup to the
+                                                                                               placement margin.
+3_4_detail_place    detail_place.tcl          3_3_resize.odb          3_4_detail_place.odb     Legalizes, mirrors and records the slack.
+4_1_cts, tree       cts.tcl                   3_4_detail_place.odb    4_1_cts_tree.odb         Moves each clock gate to its registers, builds the trees,
+                                                                                               buffers each SRAM clock pin from its nearest leaf's parent,
+                                                                                               reorders the chains by leaf and balances the branches.
+4_1_cts, repair     cts_repair.tcl            4_1_cts_tree.odb        4_1_cts.odb              Reads the SDC with the tree built and repairs setup and
+                                                                                               hold in both modes at SS and FF.
+5_1_global_route    global_route.tcl          4_1_cts.odb             5_1_global_route.odb     Routes globally with the layer adjustments and repairs once
+                                                                                               on its estimates when setup or hold is short.
+5_1_repair          route_repair.tcl          5_1_global_route.odb    5_1_repair.odb           Repeats design, setup and hold repair while either is short,
+                                                                                               up to three rounds, and writes the 200 worst endpoints.
+5_2_route           detail_route.tcl          5_1_repair.odb          5_2_route.odb            Routes in detail, checks antennas and places fill.
+5_3_eco, extract    extract_routed.tcl        5_2_route.odb           5_2_route.def, .spef     Writes the DEF and extracts with OpenRCX in a session of
+                                                                                               its own, because extraction drops the router's patches.
+5_3_eco, repair     eco.tcl                   5_2_route.odb           5_3_eco.odb              Repairs design rules, setup and hold on the extraction,
+                                                                                               legalizes the changed cells, routes their nets again and
+                                                                                               refills.
+6_final             final.tcl                 5_3_eco.odb             6_final.odb, .def, .v    Writes the final database, DEF and netlist.
+6_gds               KLayout def2stream        6_final.odb, .def       6_final.gds              Streams the DEF with the kit's cell GDS. The SRAMs stay
+                                                                                               empty, because the kit has no layout for them.
+==================  ========================  ======================  =======================  ==========================================================
+
+The tree stage writes the reordered chain lists to cts_chains beside its
+database, and the scan shift simulation of a later database reads them.
+The tree repair, the repair stage and the ECO also write a count of hold
+buffers by the kind of endpoint that they serve (SRAM, scan, port,
+functional).
+
+5.3 Modes in the repair stages
+------------------------------
+
+Placement and its repair time func at SS alone. From the tree repair on,
+every repair stage loads four scenes in one session, func and shift at SS
+and at FF (modes.tcl), so that setup and hold repair see both modes. In
+run r10 the stages after the tree timed func alone, and the scan_in paths,
+which func holds by case analysis, ended 20.7 ps short of hold at FF at
+sign-off. The SDC of each mode is read again once the scenes stand, so that
+the port delays count from the registers' clock arrival on the built tree.
+
+5.4 Changes since run r10
+-------------------------
+
+The table below lists the changes made to the stages after run r10 and the
+reason for each.
+
+=================================================  ==================================================
+Change                                             Reason
+=================================================  ==================================================
+tree stage in two sessions, repair with the SDC    port delays count from the registers' mean clock
+read on the built tree                             arrival, which needs the tree in the database
+func and shift scenes in every repair after the    r10: hold at the scan_in ports 20.7 ps short at FF
+tree
+a BUFx4 beside each SRAM clock pin, driven from    r10: 138.1 ps clock-pin slew at TT on a leaf net
+the parent of its nearest leaf                     that two capture SRAM pins had joined
+clock gates at their registers' centroid and       r10: tx_clk arrivals spread over 149.0 ps on
+delay buffers ahead of early branches              global-route parasitics
+scan chains reordered by clock leaf                r10: the tree stage added 8,615 hold buffers
+design repair with a 10% slew margin on the        r10: 44 pins over the 0.32 ns slew limit at SS
+global route and a 10% slew and capacitance
+margin in the ECO
+placement margin 55 ps, global-route margin        r10: margins not covering their shifts (section 4)
+15 ps, ECO hold margin 8 ps
+=================================================  ==================================================
+
+None of these changes has yet been through a complete run.
