@@ -57,11 +57,10 @@ split_wide_leaves $cts_cluster_diameter
 detailed_placement
 
 # ------------------------------------------------------------------ SRAM clock pins on
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net that feeds the leaf buffer nearest the pin among the leaves of its own
-# clock. The SRAM then sits one buffer below the same net as its registers.
-# Joined to a leaf net directly, a pin 65 um away broke the clock slew
-# limit in run r10.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from a net
+# some levels above the leaf nearest the pin among the leaves of its own
+# clock. Joined to a leaf net directly, a pin 65 um away broke the clock
+# slew limit in run r10.
 proc descends_from {net root_name} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {[$net getName] eq $root_name} { return 1 }
@@ -109,7 +108,10 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         error "cts: no leaf under $root_name for [$macro getName]"
     }
-    set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+    set parent $best
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set parent [[[[net_driver $parent] getInst] findITerm A] getNet]
+    }
 
     set name sram_clkbuf_$index
     set buffer [odb::dbInst_create $block $sram_buffer_master $name]

@@ -12,8 +12,13 @@ set clock_wire_layer      M5
 set cts_cluster_size      24
 set cts_cluster_diameter  40
 
-# One buffer drives each SRAM clock pin from beside it.
+# One buffer drives each SRAM clock pin from beside it, fed from the net
+# two levels above the nearest leaf. Fed one level above, the SRAMs were
+# clocked 19 to 51 ps after the registers that exchange data with them,
+# and their inputs took 3,228 of the tree stage's 4,726 hold buffers. One
+# level of the register tree takes about 38 ps at SS.
 set sram_clock_buffer     BUFx4_ASAP7_75t_L
+set sram_clock_levels     2
 
 # Branch balance adds buffers ahead of each branch whose mean arrival is
 # early, toward the latest branch. On the tree of this placement, the
