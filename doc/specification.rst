@@ -680,6 +680,28 @@ against the 10 ns clocks, so that all ports are constrained in both modes
 (DR-10). Scan chains 0 to 6 are timed against tx_clk and chain 7 against
 link_clk.
 
+8.5 Stage Margins
+-----------------
+
+Each stage of the flow repairs setup past zero by a margin that covers the
+slack its result loses at the next stage, as measured in the runs. The
+table below gives the margins and the shifts that set them. The margin
+table of each complete run checks every margin against that run's own
+shift.
+
+=====================  ========  ===========================================================
+Stage                  Setup     Reason
+=====================  ========  ===========================================================
+placement              55 ps     lost 37 ps to the built tree in run r08 and 51.3 ps in r10
+clock tree             35 ps     lost 32 ps to the global route in run r06
+global-route repair    15 ps     lost 12.6 ps to the extraction of the routed design in r10
+ECO                    0 ps      times the routed design on its own extraction
+=====================  ========  ===========================================================
+
+Hold is repaired 15 ps past zero after the tree and on the first global
+route, in func and in shift mode, to zero in the further repair rounds on
+the global route, and 8 ps past zero in the ECO (8.3).
+
 9 Power Grid
 ============
 
