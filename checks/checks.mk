@@ -86,7 +86,11 @@ final-clock-report:
 	    flow/scripts/clock_report_stage.tcl > /dev/null
 	@echo "final-clock-report: $(FINAL_REPORTS)/6_final_clocks.txt"
 
-.PHONY: clock-budget
+.PHONY: clock-budget clock-budget-bad-input
+
+# The budget check against broken copies of a real report
+clock-budget-bad-input:
+	bash tests/clock_budget_bad_input.sh $(CLOCK_REPORT)
 
 clock-budget:
 	@test -n "$(CLOCK_SKEW_BUDGET_TX)" -a -n "$(CLOCK_SKEW_BUDGET_LINK)" -a -n "$(LEAF_DIAMETER)" || \

@@ -202,7 +202,10 @@ that test failed.
        of the early clock gates, each SRAM on a buffer of its own, and a
        55 ps skew budget held by the project's clock report (8.1, 8.3).
      - run r11 (clock reports of the tree, global route and sign-off
-       extraction); make clock-budget
+       extraction); make clock-budget. Open: r11 spread the arrivals over
+       61.0 ps on the tree's estimate but 160.4 ps on the sign-off
+       extraction, because the global route detoured one branch's clock
+       nets
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.
@@ -211,7 +214,23 @@ that test failed.
        scan chains are ordered again by clock leaf after the tree, so that
        a hop stays within one leaf (10). SRAM inputs keep the hold buffers
        that the fakeram model's 50 ps hold needs.
-     - run r11 (hold classes of the tree, repair and ECO stages)
+     - run r11 (hold classes of the tree, repair and ECO stages): 3,820
+       hold buffers at the tree against 8,615, 4,245 in all against about
+       9,450, of which 2,440 serve SRAM inputs
+   * - RV-03 README picture unreadable
+     - The picture of run r10's GDS showed every metal layer and the grid,
+       so macros, units and pin sides could not be read.
+     - low
+     - A placement picture with the SRAMs outlined, the cells coloured by
+       unit and the pin groups marked on their edges (make picture), with
+       the metal picture kept in the run record.
+     - runs/img/r11_units.png
+   * - RV-04 DRC judged on a sample of windows
+     - Sign-off's DRC judged 65 of the die's 325 windows of 10 um.
+     - medium
+     - Open: the drc check is to be run on the release GDS with further
+       --seed values until every window has been judged once.
+     - not run yet
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block
        reads a few ps worse when the chip is timed flat.
@@ -219,7 +238,7 @@ that test failed.
      - The block keeps 6 ps of hold at FF in every mode on the sign-off
        extraction, and the ECO aims at 8 ps on its own (8.3). The margin
        table checks sign-off's figure.
-     - run r11 (make margin-table)
+     - run r11 (make margin-table): +8.5 ps at FF in func and shift
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

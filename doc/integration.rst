@@ -10,10 +10,10 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The block is not signed off. Its first complete sign-off run, r10, failed
-on hold in shift mode, clock-pin slew at TT and slew, and each figure below
-names the run that made it. Where a figure has not been measured, the
-tables say so.
+The block is not signed off. Its latest sign-off run, r11, misses the
+clock-pin slew limit at TT on 6 pins and the slew limit at SS on 4 pins,
+and each figure below names the run that made it. Where a figure has not
+been measured, the tables say so.
 
 1 Outline
 =========
@@ -115,30 +115,30 @@ beside each SRAM of the north row.
 
 tx_clk enters at the middle of the south edge and feeds 8,154 register
 sinks and the eight SRAMs through twelve clock gates and the free register
-tree (run r10). link_clk feeds 606 sinks in the north (run r10). The table
-below gives insertion delay and skew, where skew is the spread of the
-register clock-pin arrivals. The specification's skew budget is 55 ps for
-each clock at SS (the txdsp Block Specification, section 8.3).
+tree. link_clk feeds 606 sinks in the north. The table below gives the
+mean insertion delay that sign-off reports at each corner, and the skew,
+where skew is the spread of the register clock-pin arrivals in the
+project's clock report (SS) and sign-off's own skew figure. The
+specification's skew budget is 55 ps for each clock at SS (the txdsp Block
+Specification, section 8.3). All figures are of run r11.
 
-=========  ======  ===================================  ==========================  ================  ===========================
-Clock      Corner  Parasitics                           Insertion ps                Skew ps           Run
-=========  ======  ===================================  ==========================  ================  ===========================
-tx_clk     SS      tree stage estimate                  432.6 to 524.3, mean 469.7  91.7              r10
-tx_clk     SS      global route                         440.0 to 589.0, mean 485.5  149.0             r10
-tx_clk     SS      sign-off extraction                  mean 420.9                  138.7             r10 sign-off
-tx_clk     TT      sign-off extraction                  not yet recorded            not yet recorded  measured by the release run
-tx_clk     FF      sign-off extraction                  not yet recorded            not yet recorded  measured by the release run
-link_clk   SS      flow stage, not named in the record  202.8 to 233.8              31.0              r10
-link_clk   SS      sign-off extraction                  not yet recorded            not yet recorded  measured by the release run
-link_clk   TT      sign-off extraction                  not yet recorded            not yet recorded  measured by the release run
-link_clk   FF      sign-off extraction                  not yet recorded            not yet recorded  measured by the release run
-=========  ======  ===================================  ==========================  ================  ===========================
+=========  ======  =====================  ===========================================
+Clock      Corner  Mean insertion ps      Skew ps
+=========  ======  =====================  ===========================================
+tx_clk     SS      433.5                  160.4 (clock report), 148.8 (sign-off)
+tx_clk     TT      312.3                  not reported
+tx_clk     FF      244.9                  not reported
+link_clk   SS      185.9                  32.5 (clock report)
+link_clk   TT      132.9                  not reported
+link_clk   FF      104.0                  not reported
+=========  ======  =====================  ===========================================
 
-The skew of run r10 is beyond the 55 ps budget, and 82 of 8,760 clock
-pins were over the 60 ps clock-pin slew limit at TT, the worst at
-138.1 ps. The tree has been rebuilt since, with a buffer of its own for
-each SRAM clock pin and delay buffers ahead of early branches, so the
-release run's figures will replace all of the above.
+The tx_clk skew is beyond the budget. Of its 160.4 ps, 130.1 ps lie in the
+branch of the offsets store, whose clock nets the global route detoured,
+and six of its clock pins exceed the 60 ps clock-pin slew limit at TT
+(worst 140.3 ps). The free tree spreads 62.2 ps. A top that balances its
+clock to this block should take the mean insertion above and treat the
+offsets branch as late by up to 130 ps.
 
 6 Port Timing
 =============
@@ -155,10 +155,9 @@ interface (pcs, dac and link in func mode, scan in shift mode) it takes the
 port with the worst sign-off setup slack at SS and gives, at SS, TT and FF,
 the model's own figure (setup or hold constraint at an input,
 clock-to-output at an output), the slack that a top computes from it with
-the budget, and sign-off's slack at the same port. The views were not built
-for run r10, so the port figures are measured by the release run and are
-not yet recorded. Run r10 recorded the hold misses in shift mode, which
-all start at a scan_in port, the worst -20.7 ps at FF from scan_in[2].
+the budget, and sign-off's slack at the same port. It is rebuilt with the
+views of each run and is not copied here. In run r11 every port met setup
+and hold in both modes at every corner.
 
 7 Resets
 ========
@@ -234,15 +233,15 @@ fakeram7_128x64   5      1.5 mW        7.5 mW
 all               8                    19.5 mW
 ================  =====  ============  ============
 
-Run r10's power analysis of the sustained workload read 73.2 mW for the
-block, of which 44.4 mW in the SRAMs and 4.2 mW in the clock. No IR drop
+Run r11's power analysis of the sustained workload read 72.4 mW for the
+block, of which 44.4 mW in the SRAMs and 4.3 mW in the clock. No IR drop
 run with that SRAM power is recorded. The kit has no layout for the SRAMs,
 so their cells are empty in the block's GDS.
 
 8.2 IR drop
 -----------
 
-Static IR drop was 1.47% (10.3 mV) in run r10, within the specification's
+Static IR drop was 1.47% (10.3 mV) in run r11, within the specification's
 2% on each rail. It was fed at the block's own M9 pins, 12 stripes a rail,
 with no bump plan, so inside a top it is a lower bound. The whole 2% was
 given to the block, because it is one flat level.
@@ -252,10 +251,8 @@ given to the block, because it is one flat level.
 
 Hold inside a block reads 4 to 6 ps worse when the top is timed flat, so
 the block keeps 6 ps of hold at FF in every mode on the sign-off
-extraction (the txdsp Block Specification, section 8.3). Run r10 left
-+5.0 ps in func mode at FF, 1.0 ps short of it, and -20.7 ps in shift mode
-at FF. The ECO now aims 8 ps past zero, and the release run will show
-whether the 6 ps stand.
+extraction (the txdsp Block Specification, section 8.3). The ECO aims 8
+ps past zero, and run r11 left +8.5 ps at FF in func and in shift mode.
 
 9 Views
 =======

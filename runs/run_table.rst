@@ -8,7 +8,7 @@ and the setup uncertainty. Hold, overflow and DRC are given once the clock
 tree, global route and detailed route exist, and stand as "not run" before.
 Area is the utilization with macros and taps over the core. Hold is the
 worse of SS and FF, in func mode unless marked sh (shift). Runs r04 to r08
-use the RTL of commit c58a1a8, and runs r09 and r10 the frozen RTL of
+use the RTL of commit c58a1a8, and runs r09 to r11 the frozen RTL of
 commit 955f45b, each with the flow of the commit given. The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
@@ -32,4 +32,8 @@ r10   detailed placement      6     +45.4    0         not run   not run    not 
 r10   clock tree              6     +36.1    0         +9.4      not run    not run    not run      9829845
 r10   global route repair     6     +0.4     0         +0.1      0          not run    not run      9829845
 r10   signoff, extracted      6     +3.3     0         -20.7 sh  0          0          51.6%        9829845
+r11   detailed placement      6     +52.5    0         not run   not run    not run    48.9%        3708ecb
+r11   clock tree              6     +36.4    0         +14.8     not run    not run    not run      3708ecb
+r11   global route repair     6     +15.2    0         +15.0     0          not run    not run      3708ecb
+r11   signoff, extracted      6     +2.8     0         +8.5      0          0          50.4%        3708ecb
 ====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -10,46 +10,53 @@ the taps and the offsets, and a capture buffer records the DAC codes on a
 trigger. Eight SRAMs hold the capture buffer, the symbol history and the
 correction accumulators.
 
-![Routed txdsp, run r10](runs/img/r10_layout.png)
+![txdsp placement by unit, run r11](runs/img/r11_units.png)
 
-The picture shows the metal layers of run r10's GDS: the capture SRAMs on
-the west half of the north edge, the history and accumulator SRAMs on its
-east half, the PCS and DAC pins on the south edge, and the M8 and M9 grid.
-The die is 248.9 x 126.6 um and the core 244.6 x 122.3 um.
+The picture shows the placement of run r11: the three capture SRAMs on the
+west of the north edge, the history and accumulator SRAMs on its east
+half, the cells coloured by the unit they belong to, and the pins on their
+edges (PCS and DAC on the south edge with tx_clk between them, the packet
+link, scan and resets on the north). The die is 248.9 x 126.6 um and the
+core 244.6 x 122.3 um. The metal layers of the same run are in
+runs/img/r11_layout.png.
 
 ## Targets and results
 
-The design is **not signed off**. The first complete `signoff run` (run
-r10) ended in SIGNOFF FAIL, with 25 checks passed and three failed: slack
-(hold in shift mode), clocks (clock-pin slew at TT) and electrical (slew).
-Each stands in signoff/pending with its figure and cause, and a rerun of
-those three checks on the same layout with the pending rows read OPEN. The table gives
-each target of the specification against the latest measured figure, with
-the run that made it (records in runs/) and the commit of its flow.
+The design is **not signed off**. The latest complete run, r11 (frozen
+RTL 955f45b, flow 3708ecb), passes every sign-off check but two, whose
+misses stand in signoff/pending: clock-pin slew at TT on 6 of 8,760 pins,
+and slew at SS on 4 pins of one net. Of the project's own checks, the
+slack correlation, the margin table and the clock skew budget fail and are
+listed there too. Run r11's record (runs/r11_closure_pass.rst) gives the
+cause of each. The table gives each target of the specification against
+the latest measured figure, with the run that made it and the commit of
+its flow.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r10 bench, 9829845 |
-| Symbol register to DAC register | at most 7 cycles | 6 | r10 bench, 9829845 |
-| Size | about 50,000 cells | 52,543 logic cells, 68,593 placed with buffers and taps | r10, 9829845 |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +3.3 ps SS, +222.3 ps TT, +276.5 ps FF | r10 sign-off, 9829845 |
-| Hold, func | slack >= 0 | +22.8 ps SS, +13.4 ps TT, +5.0 ps FF | r10 sign-off, 9829845 |
-| Hold, shift | slack >= 0 | -11.6 ps SS, -18.6 ps TT, -20.7 ps FF (**miss**, scan_in ports) | r10 sign-off, 9829845 |
-| Setup, shift, 10 ns | slack >= 0 | +488.7 ps SS | r10 sign-off, 9829845 |
-| Clock-pin slew at TT | at most 60 ps | 138.1 ps, 82 of 8,760 pins over (**miss**, SRAM clock pins joined to leaf nets) | r10 sign-off, 9829845 |
-| Slew | Liberty's 0.32 ns | 0.385 ns, 44 pins over at SS (**miss**) | r10 sign-off, 9829845 |
-| Utilization of the routed design | 52% | 51.6% | r10 sign-off, 9829845 |
-| Outline | 2:1, long side south | core 244.6 x 122.3 um, die 248.9 x 126.6 um | r10, 9829845 |
-| SLVT share | at most 32% of instances | 0% | r10, 9829845 |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r10, 9829845 |
-| Power on the sustained workload | (recorded) | 73.2 mW, of which 44.4 mW SRAMs | r10 sign-off, 9829845 |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r10 sign-off, 9829845 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers; LVS passes | r10 sign-off, 9829845 |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 2.0% on M2 to M7 | r10, 9829845 |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 33 endpoints beyond, largest +48.0 ps, mean +13.1 ps (**miss**) | r10, 9829845 |
-| Margin of each stage against its shift | every margin covers its shift | none covered (**miss**, table in r10) | r10, 9829845 |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r10 sign-off, 955f45b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r10 sign-off, 955f45b |
+| Throughput | 48 symbols per cycle | 48 | r11 bench, 3708ecb |
+| Symbol register to DAC register | at most 7 cycles | 6 | r11 bench, 3708ecb |
+| Size | about 50,000 cells | 58,819 synthesized, 63,467 placed without taps and fill | r11, 3708ecb |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +2.8 ps SS, +214.6 ps TT, +299.0 ps FF | r11 sign-off, 3708ecb |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +29.8 ps SS, +19.2 ps TT, +8.5 ps FF | r11 sign-off, 3708ecb |
+| Hold, shift | slack >= 0 | +29.8 ps SS, +19.2 ps TT, +8.5 ps FF | r11 sign-off, 3708ecb |
+| Setup, shift, 10 ns | slack >= 0 | +481.5 ps SS | r11 sign-off, 3708ecb |
+| Clock-pin slew at TT | at most 60 ps | 140.3 ps, 6 of 8,760 pins over (**miss**, one detoured offsets leaf) | r11 sign-off, 3708ecb |
+| Slew | Liberty's 0.32 ns | 0.328 ns, 4 pins over at SS (**miss**, one ECO net) | r11 sign-off, 3708ecb |
+| tx_clk skew | at most 55 ps (specification 8.3) | 160.4 ps on the sign-off extraction, 130.1 ps of it in one branch (**miss**) | r11, 3708ecb |
+| link_clk skew | at most 55 ps | 32.5 ps | r11, 3708ecb |
+| Utilization of the routed design | 52% | 50.4% | r11 sign-off, 3708ecb |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r11, 3708ecb |
+| SLVT share | at most 32% of instances | 0% | r11, 3708ecb |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r11, 3708ecb |
+| Power on the sustained workload | (recorded) | 72.4 mW, of which 44.4 mW SRAMs | r11 sign-off, 3708ecb |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r11 sign-off, 3708ecb |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on 65 of 325 windows; LVS passes | r11 sign-off, 3708ecb |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 7.1% on M2 to M7 (M3 +7.1%) | r11, 3708ecb |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 36 endpoints beyond, largest +81.2 ps, mean +11.1 ps (**miss**) | r11, 3708ecb |
+| Margin of each stage against its shift | every margin covers its shift | ECO and hold for the top covered; placement, tree and global route not (**miss**) | r11, 3708ecb |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r11 sign-off, 955f45b |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r11 sign-off, 955f45b |
 
 ## Status
 
@@ -58,21 +65,35 @@ second reading of the plan called for (design review rows DR-11 to DR-15):
 the transmit reset now waits for the link port to close, and the history
 reaches 256 cycles back at link_in. Coverage and mutants run in CI.
 
-Run r10 took the frozen RTL from ORFS synthesis through the project's own
-stages to a routed, filled GDS with no router violations, and `signoff run
-signoff/txdsp.toml` ran every check on it: both modes (func, shift), the
-SS, TT and FF corners, power on the sustained workload, IR drop with the
-specification's SRAM powers, DRC, LVS, gate simulation and equivalence.
-Functional timing is met at every corner. The three failed checks are
-listed in signoff/pending. txdsp is the only level, so its timing is the
-flat timing.
+Run r11 took the frozen RTL from ORFS synthesis through the project's own
+stages to a routed, filled GDS with no router violations, and `make
+signoff` ran every check of `signoff run signoff/txdsp.toml` on it (both
+modes, the SS, TT and FF corners, power on the sustained workload, IR
+drop, DRC, LVS, gate simulation and equivalence), then the project's own
+checks and the hand-off views. Against run r10, hold in shift mode is now
+met (it was the scan_in ports, repaired now with the shift constraints),
+the clock-pin slew misses fell from 82 pins to 6 and the slew misses from
+44 pins to 4, the tree stage added 3,820 hold buffers instead of 8,615,
+and the SRAMs are clocked within 14 ps of their registers. txdsp is the
+only level, so its timing is the flat timing.
 
-The project's own checks ran on the same run: the four-state reset check,
-the SLVT share and routed utilization, and the scan shift simulation pass;
-the layer capacitance check passes; the slack correlation and the margin
-table fail (see the targets above and run r10). Each own check was seen to
-fail on a broken input (`make checks-bad-inputs`, `make scan-shift-bad`,
-`make correlation-bad-inputs`, tests/floorplan_bad_input.sh).
+The own checks on the same run: the four-state reset check, the SLVT share
+and routed utilization, the scan shift simulation (on the chains as
+reordered after the tree) and the layer capacitance pass; the slack
+correlation, the margin table and the clock budget fail. All three trace
+back to the global route of the clock nets, whose detours in one branch
+spread tx_clk's arrivals from 61.0 ps on the tree's estimate to 166.8 ps,
+and whose estimate reads the clock arrivals 33 to 43 ps later than
+extraction. Each own check was seen to fail on a broken input
+(`make checks-bad-inputs`, `make scan-shift-bad`, `make
+correlation-bad-inputs`, `make clock-budget-bad-input`, `make
+views-bad-input`, tests/floorplan_bad_input.sh).
+
+The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
+netlists, SPEF and SDC) are written from the final database of the latest
+run and each is read back by the tool that consumes it. The integration
+notes (doc/integration.rst) and the flow bring-up record (doc/flow.rst)
+still give run r10's figures where they name it.
 
 One mutant survives (rtl/link_port_control.sv, the FLUSH term of
 fifo_clear): the pointers are already cleared in the cycle before FLUSH and
@@ -109,15 +130,22 @@ a closed port neither pushes nor pops, so no port shows it.
   fitting run (r08). The layer check judges the per-layer fit, and prints
   those group ratios beside it.
 - Sign-off's DRC deck ran on 65 of the die's 325 windows, drawn at random
-  (another --seed draws others), and 38,537 markers in 19 rules that stock
-  blocks also break were not judged.
+  (another --seed draws others), and 37,913 markers in 19 rules that stock
+  blocks also break were not judged (run r11).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
   derates instead of corner data.
-- The tree builder balances gated branches coarsely. On global-route
-  parasitics tx_clk's arrivals spread over 149 ps in run r10, against 92 ps
-  on the clock-tree stage's estimate.
+- The global route detours some clock nets: in run r11 a sub-branch of the
+  offsets store ran 3.5 to 6 times its half-perimeter, which spread
+  tx_clk's arrivals over 160.4 ps on the sign-off extraction against the
+  55 ps budget, and left 6 clock pins over the slew limit.
+- The branch balance adds one BUFx4 (20 to 25 ps) at a time, so branch
+  means end up to 13 ps past the target.
+- The ECO's own design-repair buffers are routed without a second
+  extraction, and one such net ended 8 ps over the slew limit in run r11.
+- The SRAM clock buffers hang two levels above the nearest leaf by rule,
+  not by measured arrival.
 
 ## Tools
 
@@ -136,20 +164,23 @@ It runs the model's tests, `signoff run signoff/txdsp.toml --only
 lock,design,bench,coverage` and `--only mutants`, the four-state reset check, the flow through global placement and scan stitching
 with its checks (`make flow-ci`, which ends with `signoff --early` on the
 placed database) and the floorplan check against broken copies. It took
-18 minutes from a clean clone with an empty HOME at commit 35665bc, with
-the flow on 6 threads beside a detailed route. Other targets:
+19 minutes from a clean clone with an empty HOME at commit b192dac, with
+the flow on 3 threads beside a detailed route. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates tests/cases from the reference model |
 | `make synth` | ORFS synthesis, prints the cell count |
 | `make place` | the own stages through detailed placement |
-| `make cts`, `make grt` | clock trees; global route with its repair rounds |
+| `make cts`, `make grt` | clock trees with shift-mode hold repair; global route with its repair rounds |
 | `make route`, `make eco`, `make gds` | detailed route, ECO on extracted parasitics, final database and GDS |
-| `make signoff` | the whole flow, `signoff run`, then the project's own checks |
+| `make signoff` | the whole flow, `signoff run`, the project's own checks, then the views |
+| `make views` | hand-off views of the signed-off layout under build/views, each read back |
+| `make picture`, `make tech-lists` | placement picture by unit; technology lists with their generator named |
 | `make xcheck`, `make scan-shift` | four-state reset check, scan shift simulation |
 | `make layer-rc`, `make slack-correlation`, `make margin-table` | correlation checks on the routed design and the sign-off extraction |
-| `make correlation-bad-inputs`, `make checks-bad-inputs` | each own check against an input with a known fault |
+| `make final-clock-report`, `make clock-budget` | clock report on the sign-off extraction, held to the skew budgets |
+| `make correlation-bad-inputs`, `make checks-bad-inputs`, `make views-bad-input`, `make clock-budget-bad-input` | each own check against an input with a known fault |
 | `make cell-count TAPS_SWEEP="6 8 10"` | one synthesis for each TAPS |
 
 The layer RC that the flow reads after the kit's values,
@@ -164,7 +195,7 @@ Every result is rebuilt under build/ from the committed files.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface definition, design review table |
+| doc/ | specification, interface definition, design review table, flow bring-up record, integration notes |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench and the SRAM simulation models |
 | model/ | bit-exact reference model and case generator |
