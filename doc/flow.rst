@@ -11,9 +11,9 @@ and on layer RC fitted to this block's own routed nets. Each stage optimizes
 against a setup margin with a written reason, and the correlation checks of
 section 3 judge the estimates that those margins rest on.
 
-Unless another run is named, the figures below are those of run r10 (flow
-of commit 9829845), the first complete run. The flow has changed since
-(section 5.4), and the figures of the release run will replace them.
+Each figure below names the run that made it: r10 (flow of commit
+9829845), the first complete run, or r11 (flow of commit 3708ecb), the
+latest. The figures of the release run will replace them.
 
 1 Technology Set-up
 ===================
@@ -136,20 +136,24 @@ but judges only the per-layer fit.
 The 200 worst setup endpoints after the last repair round on the global
 route are timed again on the final database with the sign-off extraction
 at SS (`make slack-correlation`). The specification's limit is 27 ps at
-every endpoint. The table below gives run r10's figures, with the
-difference taken as extracted slack less global-route slack.
+every endpoint. The table below gives the figures of runs r10 and r11,
+with the difference taken as extracted slack less global-route slack.
 
-==========================================  ================  ==============
-Figure                                      Limit             Run r10
-==========================================  ================  ==============
-largest difference                          27 ps             +48.0 ps
-mean difference                             --                +13.1 ps
-endpoints beyond 27 ps                      0 of 200          33 of 200
-==========================================  ================  ==============
+==========================================  ================  ==============  ==============
+Figure                                      Limit             Run r10         Run r11
+==========================================  ================  ==============  ==============
+largest difference                          27 ps             +48.0 ps        +81.2 ps
+mean difference                             --                +13.1 ps        +11.1 ps
+endpoints beyond 27 ps                      0 of 200          33 of 200       36 of 200
+==========================================  ================  ==============  ==============
 
-The global-route estimate read pessimistic on average, so the check failed
-on the safe side. The record of run r10 proposes correcting the estimate,
-which the flow has not yet done.
+The global-route estimate reads pessimistic on average, so the check fails
+on the safe side. On 163 of run r11's endpoints the data paths agree
+(mean -0.1 ps), while the launch clock reads 42.5 ps and the capture
+clock 33.2 ps later on the global route than extracted. The pessimism
+therefore lies in the estimate of the clock nets, whose global routes step
+between M4 and M5 and, in one branch, detour. The layer fit of section 2
+was made on signal nets and does not correct it.
 
 4 Stage Margins
 ===============
@@ -159,22 +163,24 @@ the slack that the next stage first measures. The margin table
 (`make margin-table`) compares the slack that a stage left with the next
 stage's first figure: the tree before repair, the global route before
 repair, the ECO's extraction of the routed design, and for the ECO the
-sign-off extraction. The table below gives the margins that run r10 used,
-the shifts it measured and the margins that the settings now hold.
+sign-off extraction. The table below gives the margins that the settings
+hold, which run r11 used, and the shifts that runs r10 and r11 measured.
 
-============  ==================  ======  ======  =======  ======  =======  ======
-Stage         Setting             r10     r10     r10      r10     r10      Now
-                                  margin  left    next     lost    covered
-============  ==================  ======  ======  =======  ======  =======  ======
-placement     place_setup_margin  45.0    +45.4   -5.9     51.3    no       55.0
-clock tree    cts_setup_margin    35.0    +36.1   -92.5    128.6   no       35.0
-global route  grt_setup_margin    0.0     +0.4    -12.2    12.6    no       15.0
-ECO           eco_setup_margin    0.0     --      --       --      missing  0.0
-============  ==================  ======  ======  =======  ======  =======  ======
+============  ==================  ======  =======  =======  ======  =======  =======
+Stage         Setting             Margin  r10      r11      r11     r11      r11
+                                          lost     left     next    lost     covered
+============  ==================  ======  =======  =======  ======  =======  =======
+placement     place_setup_margin  55.0    51.3     +52.5    -4.8    57.3     no
+clock tree    cts_setup_margin    35.0    128.6    +36.4    -190.4  226.8    no
+global route  grt_setup_margin    15.0    12.6     +15.2    -7.8    23.0     no
+ECO           eco_setup_margin    0.0     --       +2.6     +2.8    -0.2     yes
+============  ==================  ======  =======  =======  ======  =======  =======
 
-Figures are in ps, worst setup slack at SS. The ECO row of run r10 is
-missing, because its script did not yet record the slack after repair.
-Sign-off read +3.3 ps on its own extraction.
+Figures are in ps, worst setup slack at SS. The tree's loss in both runs
+is that of the clock nets' global route (section 3), which widened
+tx_clk's arrival spread from 61.0 ps to 166.8 ps in run r11. Sign-off's
+hold at FF was +8.5 ps in func and shift, which keeps the 6 ps left for
+the top.
 
 Each margin's written reason, as the settings now state it, is given
 below.
@@ -197,8 +203,9 @@ ECO           The ECO repairs what its own extraction shows short of zero setup 
               run r10.
 ============  ========================================================================
 
-The clock-tree margin and its reason predate run r10, whose tree lost
-128.6 ps to the global route. The hold margins are 15 ps after the tree and
+The clock-tree margin and its reason predate run r10. Raising it would not
+cover a loss that comes from the clock's own routing, which is to be
+corrected at its cause. The hold margins are 15 ps after the tree and
 in the first global-route repair, zero (with the setup margin kept) in the
 later repair rounds, and 8 ps in the ECO, which was 5 ps in run r10.
 
@@ -243,14 +250,18 @@ platform            setup_platform.py         kit                     build/plat
                                                                                                placement margin.
 3_4_detail_place    detail_place.tcl          3_3_resize.odb          3_4_detail_place.odb     Legalizes, mirrors and records the slack.
 4_1_cts, tree       cts.tcl                   3_4_detail_place.odb    4_1_cts_tree.odb         Moves each clock gate to its registers, builds the trees,
-                                                                                               buffers each SRAM clock pin from its nearest leaf's parent,
-                                                                                               reorders the chains by leaf and balances the branches.
-4_1_cts, repair     cts_repair.tcl            4_1_cts_tree.odb        4_1_cts.odb              Reads the SDC with the tree built and repairs setup and
-                                                                                               hold in both modes at SS and FF.
+                                                                                               splits leaves over 40 um, buffers each SRAM clock pin from
+                                                                                               two levels above its nearest leaf and reorders the chains
+                                                                                               by leaf.
+4_1_cts, balance    cts_balance.tcl           4_1_cts_tree.odb        4_1_cts_balanced.odb     Adds delay buffers ahead of the early clock branches.
+4_1_cts, repair     cts_repair.tcl            4_1_cts_balanced.odb    4_1_cts.odb              Reads the SDC with the tree built and repairs setup and
+                                                                                               hold in func at SS and FF.
+4_1_cts, shift      shift_hold.tcl            4_1_cts.odb             4_1_cts.odb              Repairs hold with the shift constraints.
 5_1_global_route    global_route.tcl          4_1_cts.odb             5_1_global_route.odb     Routes globally with the layer adjustments and repairs once
                                                                                                on its estimates when setup or hold is short.
-5_1_repair          route_repair.tcl          5_1_global_route.odb    5_1_repair.odb           Repeats design, setup and hold repair while either is short,
-                                                                                               up to three rounds, and writes the 200 worst endpoints.
+5_1_repair          route_repair.tcl,         5_1_global_route.odb    5_1_repair.odb           Repeats design, setup and hold repair while either is short,
+                    shift_hold.tcl                                                             up to three rounds, writes the 200 worst endpoints, and
+                                                                                               repairs hold with the shift constraints.
 5_2_route           detail_route.tcl          5_1_repair.odb          5_2_route.odb            Routes in detail, checks antennas and places fill.
 5_3_eco, extract    extract_routed.tcl        5_2_route.odb           5_2_route.def, .spef     Writes the DEF and extracts with OpenRCX in a session of
                                                                                                its own, because extraction drops the router's patches.
@@ -271,13 +282,16 @@ functional).
 5.3 Modes in the repair stages
 ------------------------------
 
-Placement and its repair time func at SS alone. From the tree repair on,
-every repair stage loads four scenes in one session, func and shift at SS
-and at FF (modes.tcl), so that setup and hold repair see both modes. In
-run r10 the stages after the tree timed func alone, and the scan_in paths,
-which func holds by case analysis, ended 20.7 ps short of hold at FF at
-sign-off. The SDC of each mode is read again once the scenes stand, so that
-the port delays count from the registers' clock arrival on the built tree.
+Every repair session times func alone, and hold in shift mode is repaired
+in a session of its own after the tree and after the repair rounds on the
+global route (shift_hold.tcl). That session reads copies of the Liberty
+whose clock-gate arc carries no SE condition, as sign-off times them, so
+that the gated registers are clocked in shift mode. In run r10 the stages
+timed func alone, and the scan_in paths, which func holds by case
+analysis, ended 20.7 ps short of hold at FF at sign-off. Loading both
+modes as scenes of one OpenSTA session was tried first and left the func
+clocks ideal (run r11's record, section 3). The clock reports and the
+branch balance are also made in sessions of func alone.
 
 5.4 Changes since run r10
 -------------------------
@@ -288,12 +302,12 @@ reason for each.
 =================================================  ==================================================
 Change                                             Reason
 =================================================  ==================================================
-tree stage in two sessions, repair with the SDC    port delays count from the registers' mean clock
+tree stage in four sessions, repair with the SDC   port delays count from the registers' mean clock
 read on the built tree                             arrival, which needs the tree in the database
-func and shift scenes in every repair after the    r10: hold at the scan_in ports 20.7 ps short at FF
-tree
+hold repair in shift mode after the tree and the   r10: hold at the scan_in ports 20.7 ps short at FF
+repair rounds
 a BUFx4 beside each SRAM clock pin, driven from    r10: 138.1 ps clock-pin slew at TT on a leaf net
-the parent of its nearest leaf                     that two capture SRAM pins had joined
+two levels above its nearest leaf                  that two capture SRAM pins had joined
 clock gates at their registers' centroid and       r10: tx_clk arrivals spread over 149.0 ps on
 delay buffers ahead of early branches              global-route parasitics
 scan chains reordered by clock leaf                r10: the tree stage added 8,615 hold buffers
@@ -304,4 +318,4 @@ placement margin 55 ps, global-route margin        r10: margins not covering the
 15 ps, ECO hold margin 8 ps
 =================================================  ==================================================
 
-None of these changes has yet been through a complete run.
+Run r11 was the first complete run with these changes (runs/r11_closure_pass.rst).

@@ -588,8 +588,8 @@ built as follows.
    with M5 values, the layer that the trunks take.
 3. The SRAM clock pins are taken off the net before the tree is built. Each
    then gets a buffer of its own beside its clock pin, driven from the net
-   that feeds the register leaf nearest the pin, so that an SRAM is one
-   buffer below the same net as its neighbouring registers.
+   two levels above the register leaf nearest the pin, which clocks the
+   SRAM close to the registers that exchange data with it.
 4. Each branch whose registers are clocked early gets delay buffers ahead
    of its clock gate (or ahead of the free tree's root) toward the latest
    branch's mean arrival.
