@@ -185,8 +185,14 @@ Hold buffers at the end, by the class of the endpoint they serve
 Shift-mode hold passes in every corner, so its pending row was removed,
 and the record check failed only because runs/signoff.csv still held r10's
 figures. A second `signoff run --record` on the same layout, with the
-pending rows of this run, wrote the new figures (section 8). Two misses
-remain, each in signoff/pending:
+pending rows of this run, wrote the new figures to runs/signoff.csv and
+ended with:
+
+::
+
+    SIGNOFF OPEN txdsp (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Two misses remain, each in signoff/pending:
 
 - Clock-pin slew at TT, 140.3 ps on 6 pins of one offsets-store leaf
   (clknet_leaf_5_u_ffe.u_offsets.store_clk, 24 sinks in 26.0 x 7.3 um). Its

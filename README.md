@@ -23,8 +23,8 @@ runs/img/r11_layout.png.
 ## Targets and results
 
 The design is **not signed off**. The latest complete run, r11 (frozen
-RTL 955f45b, flow 3708ecb), passes every sign-off check but two, whose
-misses stand in signoff/pending: clock-pin slew at TT on 6 of 8,760 pins,
+RTL 955f45b, flow 3708ecb), ends in SIGNOFF OPEN: it passes every sign-off
+check but two, whose misses stand in signoff/pending: clock-pin slew at TT on 6 of 8,760 pins,
 and slew at SS on 4 pins of one net. Of the project's own checks, the
 slack correlation, the margin table and the clock skew budget fail and are
 listed there too. Run r11's record (runs/r11_closure_pass.rst) gives the
