@@ -84,6 +84,7 @@ printf 'before   20.0\nafter    40.0\n' > "$work/good/4_1_cts_slack.txt"
 printf 'before   15.0\nafter     5.0\n' > "$work/good/5_1_global_route_slack.txt"
 printf 'before    5.0\nafter     8.0\n' > "$work/good/5_1_repair_slack.txt"
 printf 'extracted 10.0\nafter    10.0\n' > "$work/good/5_3_eco_slack.txt"
+printf 'extracted 10.0\nafter    10.0\n' > "$work/good/5_4_eco_slack.txt"
 printf 'extracted setup WNS 12.0 ps\n' > "$work/good/extracted.log"
 for mode in func shift; do
     mkdir -p "$work/signoff/timing/$mode/FF"

@@ -24,7 +24,7 @@ STAGES = [
     ("placement", "place.tcl", "place_setup_margin", "3_4_detail_place_slack.txt", "4_1_cts_slack.txt"),
     ("clock tree", "cts.tcl", "cts_setup_margin", "4_1_cts_slack.txt", "5_1_global_route_slack.txt"),
     ("global route", "route.tcl", "grt_setup_margin", "5_1_repair_slack.txt", "5_3_eco_slack.txt"),
-    ("ECO", "route.tcl", "eco_setup_margin", "5_3_eco_slack.txt", None),
+    ("ECO", "route.tcl", "eco_setup_margin", "5_4_eco_slack.txt", None),
 ]
 
 # The next stage's first figure: the tree before repair, the global route

@@ -585,15 +585,22 @@ built as follows.
    branch starts in the middle of its sinks.
 2. The tree builder makes a trunk from the pin to the clock gates and to
    the free registers, and a tree below each gate. Its wires are estimated
-   with M5 values, the layer that the trunks take.
-3. The SRAM clock pins are taken off the net before the tree is built. Each
+   with M5 values, and the global route holds every clock net above the
+   leaves to M5 to M7, the layers that cross the SRAMs (which block M1 to
+   M4).
+3. A leaf net wider than the 40 um cluster diameter is split in two, and
+   so is a leaf whose registers lie on both sides of an SRAM, which would
+   otherwise be routed round it.
+4. The SRAM clock pins are taken off the net before the tree is built. Each
    then gets a buffer of its own beside its clock pin, driven from the net
    two levels above the register leaf nearest the pin, which clocks the
    SRAM close to the registers that exchange data with it.
-4. Each branch whose registers are clocked early gets delay buffers ahead
-   of its clock gate (or ahead of the free tree's root) toward the latest
-   branch's mean arrival.
-5. Each scan chain is ordered again by clock leaf (section 10).
+5. The arrivals are then read on a global route of the whole design, with
+   the layer ranges and resources of the global-route stage. Each branch
+   whose registers are clocked early gets delay buffers ahead of its clock
+   gate (or ahead of the free tree's root) toward the latest branch's mean
+   arrival.
+6. Each scan chain is ordered again by clock leaf (section 10).
 
 The link_clk tree is small and sits in the north with the link logic.
 

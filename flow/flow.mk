@@ -35,7 +35,7 @@ FLOW_RTL_PATHS = $(sort $(foreach file,$(FLOW_RTL),$(wildcard $(abspath $(if $(f
 FLOW_SDC      := $(TXDSP_ROOT)/constraints/func.sdc $(TXDSP_ROOT)/constraints/shift.sdc
 FLOW_PINS     := $(FLOW_DIR)/pins/pcs_order.txt $(FLOW_DIR)/pins/dac_order.txt
 FLOW_LAYER_RC := $(FLOW_DIR)/platform/layer_rc.tcl
-FLOW_SHIFT    := $(FLOW_DIR)/scripts/shift_hold.tcl
+FLOW_SHIFT    := $(FLOW_DIR)/scripts/shift_hold.tcl $(FLOW_DIR)/scripts/route_resources.tcl
 FLOW_COMMON   := $(FLOW_DIR)/scripts/common.tcl $(FLOW_PLATFORM)/txdsp/platform.tcl $(FLOW_SDC) $(FLOW_LAYER_RC)
 
 # Every stage reads all settings, but its digest covers only the settings of
@@ -143,7 +143,7 @@ $(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
 	    --in $< $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_balance.tcl $(FLOW_DIR)/scripts/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SHIFT) \
 	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/clock_balance.tcl \
 	        $(FLOW_DIR)/scripts/scan_reorder.tcl $(FLOW_DIR)/scripts/hold_classes.tcl \
-	        $(FLOW_DIR)/scripts/clock_report_stage.tcl $(SETTINGS_CTS) \
+	        $(FLOW_DIR)/scripts/clock_report_stage.tcl $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl \
 	    --out $@ --log $(FLOW_LOGS)/4_1_cts.log -- \
 	    sh -c 'env STAGE_IN=$< STAGE_TREE=$(FLOW_RUN)/4_1_cts_tree.odb STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts.tcl \
@@ -156,7 +156,7 @@ $(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
 	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=placement \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
 
-$(eval $(call flow_stage_clocks,5_1_global_route,$(FLOW_RUN)/4_1_cts.odb,global_route.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(SETTINGS_ROUTE)))
+$(eval $(call flow_stage_clocks,5_1_global_route,$(FLOW_RUN)/4_1_cts.odb,global_route.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(SETTINGS_ROUTE)))
 
 # The repair rounds, hold repair in shift mode, and the clock report
 $(FLOW_RUN)/5_1_repair.odb: $(FLOW_RUN)/5_1_global_route.odb flow-force
@@ -182,14 +182,25 @@ $(FLOW_RUN)/5_2_route.odb: $(FLOW_RUN)/5_1_repair.odb flow-force
 # its own because extraction drops the router's patches.
 $(FLOW_RUN)/5_3_eco.odb: $(FLOW_RUN)/5_2_route.odb flow-force
 	@$(RUN_STAGE) 5_3_eco --stamp $(FLOW_STAMPS)/5_3_eco \
-	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
+	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
 	    --out $@ --log $(FLOW_LOGS)/5_3_eco.log -- \
 	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_2_route.def EXTRACT_SPEF=$(FLOW_RUN)/5_2_route.spef \
 	            $(OPENROAD_ROUTE) $(FLOW_DIR)/platform/extract_routed.tcl \
 	        && env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/5_2_route.spef \
 	            $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl'
 
-$(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_3_eco.odb,final.tcl,$(SETTINGS_REPAIR)))
+# The second round reads an extraction of the first round's routing, and
+# repairs and routes again only where it finds a miss.
+$(FLOW_RUN)/5_4_eco.odb: $(FLOW_RUN)/5_3_eco.odb flow-force
+	@$(RUN_STAGE) 5_4_eco --stamp $(FLOW_STAMPS)/5_4_eco \
+	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
+	    --out $@ --log $(FLOW_LOGS)/5_4_eco.log -- \
+	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_3_eco.def EXTRACT_SPEF=$(FLOW_RUN)/5_3_eco.spef \
+	            $(OPENROAD_ROUTE) $(FLOW_DIR)/platform/extract_routed.tcl \
+	        && env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/5_3_eco.spef ECO_ROUND=2 \
+	            $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl'
+
+$(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_4_eco.odb,final.tcl,$(SETTINGS_REPAIR)))
 
 # ------------------------------------------------------------------ stream out
 # KLayout reads the DEF with the platform's technology file, whose LEF paths
@@ -221,7 +232,7 @@ grt: $(FLOW_RUN)/5_1_repair.odb
 
 route: $(FLOW_RUN)/5_2_route.odb
 
-eco: $(FLOW_RUN)/5_3_eco.odb
+eco: $(FLOW_RUN)/5_4_eco.odb
 
 gds: $(FLOW_RUN)/6_final.gds
 

@@ -32,7 +32,8 @@ proc place_clock_gates {} {
 
 # Leaves wider than the cluster diameter are split: the sinks on the far
 # side of the leaf's longer axis move to a copy of its buffer, driven from
-# the same net and placed at their centroid.
+# the same net and placed at their centroid. A leaf with sinks on both
+# sides of an SRAM is split at the SRAM, and the smaller side moves.
 proc leaf_span {driver sinks} {
     lassign [$driver getAvgXY] ok dx dy
     set span 0
@@ -43,10 +44,50 @@ proc leaf_span {driver sinks} {
     return $span
 }
 
+# A leaf whose sinks lie on both sides of an SRAM has to be routed round
+# it, since the SRAM blocks M1 to M4: such a leaf is split at the SRAM.
+# Returns the sinks west and east (or south and north) of the first SRAM
+# that parts them, or nothing.
+proc macro_sides {sinks macros} {
+    foreach inst $macros {
+        set box [$inst getBBox]
+        foreach axis {0 1} {
+            set low {}
+            set high {}
+            set across 1
+            foreach sink $sinks {
+                lassign [$sink getAvgXY] ok x y
+                set along [expr {$axis ? $y : $x}]
+                set side  [expr {$axis ? $x : $y}]
+                set min   [expr {$axis ? [$box yMin] : [$box xMin]}]
+                set max   [expr {$axis ? [$box yMax] : [$box xMax]}]
+                set smin  [expr {$axis ? [$box xMin] : [$box yMin]}]
+                set smax  [expr {$axis ? [$box xMax] : [$box yMax]}]
+                if {$side < $smin || $side > $smax} { set across 0 }
+                if {$along <= $min} {
+                    lappend low $sink
+                } elseif {$along >= $max} {
+                    lappend high $sink
+                } else {
+                    set across 0
+                }
+            }
+            if {$across && [llength $low] && [llength $high]} {
+                return [list $low $high [$inst getName]]
+            }
+        }
+    }
+    return {}
+}
+
 proc split_wide_leaves {diameter} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set limit [expr {$diameter * $units}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
     set split 0
     set queue {}
     foreach net [$block getNets] {
@@ -70,7 +111,8 @@ proc split_wide_leaves {diameter} {
         if {![string match BUF* [[$buffer getMaster] getName]]} continue
         if {[[$buffer findITerm A] getNet] eq "NULL"} continue
         set span [leaf_span $driver $sinks]
-        if {$span <= $limit} continue
+        set sides [macro_sides $sinks $macros]
+        if {$span <= $limit && $sides eq ""} continue
 
         set xs {}
         set ys {}
@@ -79,14 +121,31 @@ proc split_wide_leaves {diameter} {
             lappend xs $x
             lappend ys $y
         }
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set axis [expr {$width >= $height ? 0 : 1}]
-        set ordered [lsort -real -index 1 [lmap sink $sinks x $xs y $ys {list $sink [expr {$axis ? $y : $x}] $x $y}]]
-        set half [expr {[llength $ordered] / 2}]
-        set near [lrange $ordered 0 [expr {$half - 1}]]
-        set far [lrange $ordered $half end]
+        if {$sides ne ""} {
+            lassign $sides low high macro
+            set entries {}
+            foreach group [list $low $high] {
+                set part {}
+                foreach sink $group {
+                    lassign [$sink getAvgXY] ok x y
+                    lappend part [list $sink 0 $x $y]
+                }
+                lappend entries $part
+            }
+            lassign [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $entries] near far
+            set reason "sinks on both sides of $macro"
+        } else {
+            set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set axis [expr {$width >= $height ? 0 : 1}]
+            set ordered [lsort -real -index 1 [lmap sink $sinks x $xs y $ys {list $sink [expr {$axis ? $y : $x}] $x $y}]]
+            set half [expr {[llength $ordered] / 2}]
+            set near [lrange $ordered 0 [expr {$half - 1}]]
+            set far [lrange $ordered $half end]
+            set reason [format "%d sinks over %.1f um" [llength $sinks] [expr {$span / double($units)}]]
+        }
 
+        while {[$block findInst clkbuf_split_$split] ne "NULL"} { incr split }
         set name clkbuf_split_$split
         set copy [odb::dbInst_create $block [$buffer getMaster] $name]
         set copy_net [odb::dbNet_create $block ${name}_net]
@@ -102,8 +161,7 @@ proc split_wide_leaves {diameter} {
             $inst setLocation $cx $cy
             $inst setPlacementStatus PLACED
         }
-        puts [format "leaf split: %s, %d sinks over %.1f um, into two" [$net getName] [llength $sinks] \
-            [expr {$span / double($units)}]]
+        puts "leaf split: [$net getName], $reason, into [llength $near] and [llength $far]"
         lappend queue $net $copy_net
         incr split
     }
@@ -162,9 +220,27 @@ proc branch_arrivals {port} {
 # delay that its last buffer gave, so the means end within half a buffer
 # delay of the target. The tree builder balances the gates against the
 # free tree by their own latency, not by the registers behind them.
-proc balance_branches {port root_net buffer first_delay rounds} {
+# The arrivals are read on the parasitics of a global route of the whole
+# design when the session has routed it (routed 1), else on placement
+# estimates. After each round the new nets are routed incrementally.
+proc estimate_clock_parasitics {routed} {
+    if {$routed} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+proc balance_branches {port root_net buffer first_delay rounds {routed 0}} {
     set block [ord::get_db_block]
-    estimate_parasitics -placement
+    if {$routed} {
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+    }
     set means [branch_arrivals $port]
     set target [tcl::mathfunc::max {*}[dict values $means]]
     set step [dict create]
@@ -197,7 +273,7 @@ proc balance_branches {port root_net buffer first_delay rounds} {
             incr inserted
         }
         if {$inserted == 0} break
-        estimate_parasitics -placement
+        estimate_clock_parasitics $routed
         set previous $means
         set means [branch_arrivals $port]
         dict for {branch mean} $means {
@@ -206,6 +282,9 @@ proc balance_branches {port root_net buffer first_delay rounds} {
                 dict set step $branch $gain
             }
         }
+    }
+    if {$routed} {
+        global_route -end_incremental
     }
     puts [format "balance: target %.1f ps" $target]
     dict for {branch mean} $means {

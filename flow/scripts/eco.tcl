@@ -7,6 +7,8 @@ source $::env(FLOW_SCRIPTS)/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 set ::clock_tree_built 1
 load_stage func {ss ff}
+source $::env(FLOW_SCRIPTS)/route_resources.tcl
+set_route_resources
 
 # The kit has one extraction rule set, so both corners read the same SPEF.
 foreach corner {ss ff} {
@@ -15,67 +17,93 @@ foreach corner {ss ff} {
 puts "eco: extracted"
 report_slacks
 record_slack extracted
+set stage [file rootname [file tail $::env(STAGE_OUT)]]
 
-# ------------------------------------------------------------------ repair
-# Cells that stay are locked, so that legalization moves only new and
-# resized ones, and their nets alone are routed again. Design repair comes
-# first and keeps a slew margin, because long nets routed again after the
-# global-route repair broke the slew limit at sign-off in run r10. Setup
-# repair removes no buffer, since a removed buffer's nets would keep their
-# old wires.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
-puts "eco: after repair"
-report_slacks
-record_slack after
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
+# ------------------------------------------------------------------ second round
+# The first round designs and routes its own new nets on estimates, and in
+# run r11 one of them, routed over 101 um, broke the slew limit at
+# sign-off. The second round reads the extraction of the first round's
+# routing and repairs again only where a limit is broken, setup is short
+# of zero, or hold is short of what the block keeps for the top.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set repair 1
+if {$round > 1} {
+    # The fanout count is left out: OpenSTA's fanout check stopped this
+    # session with a segmentation fault.
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "eco: round %d reads %d limit violations, setup %.1f ps, hold %.1f ps" $round $limits $setup $hold]
+    if {$limits == 0 && $setup >= $eco_setup_margin && $hold >= $eco_hold_keep} {
+        puts "eco: round $round has nothing to repair"
+        set repair 0
     }
 }
 
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+if {$repair} {
+    # ------------------------------------------------------------------ repair
+    # Cells that stay are locked, so that legalization moves only new and
+    # resized ones, and their nets alone are routed again. Design repair comes
+    # first and keeps a slew margin, because long nets routed again after the
+    # global-route repair broke the slew limit at sign-off in run r10. Setup
+    # repair removes no buffer, since a removed buffer's nets would keep their
+    # old wires.
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+    puts "eco: after repair"
+    report_slacks
+    record_slack after
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
-}
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
     }
-}
-puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
 
-global_route -end_incremental
-detailed_route -output_drc [stage_report 5_3_eco_drc.rpt] -verbose 1
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-write_hold_classes [stage_report 5_3_eco_hold_classes.txt]
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+
+    global_route -end_incremental
+    detailed_route -output_drc [stage_report ${stage}_drc.rpt] -verbose 1
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+} else {
+    record_slack after
+}
+write_hold_classes [stage_report ${stage}_hold_classes.txt]
 
 save_stage

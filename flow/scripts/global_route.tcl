@@ -4,13 +4,12 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
+source $::env(FLOW_SCRIPTS)/route_resources.tcl
 set ::clock_tree_built 1
 load_stage func {ss ff}
 
 # ------------------------------------------------------------------ resources
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_resources
 
 # ------------------------------------------------------------------ routing
 global_route \

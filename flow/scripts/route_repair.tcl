@@ -7,6 +7,8 @@ source $::env(FLOW_SCRIPTS)/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 set ::clock_tree_built 1
 load_stage func {ss ff}
+source $::env(FLOW_SCRIPTS)/route_resources.tcl
+set_route_resources
 
 estimate_parasitics -global_routing
 puts "grt repair: start"

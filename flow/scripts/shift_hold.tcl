@@ -44,6 +44,8 @@ if {$mended == 0} {
     error "shift hold: no clock gate arc found to mend"
 }
 load_stage shift {ss ff}
+source $::env(FLOW_SCRIPTS)/route_resources.tcl
+set_route_resources
 
 if {$::env(CLOCK_PARASITICS) eq "placement"} {
     set_wire_rc -clock -layer $clock_wire_layer

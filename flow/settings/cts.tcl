@@ -28,6 +28,11 @@ set balance_buffer        BUFx4_ASAP7_75t_L
 set balance_first_delay   20
 set balance_rounds        4
 
+# The balance reads arrivals on a global route of the design
+# (global_routing), the estimate that the global-route stage times, or on
+# placement estimates (placement).
+set balance_estimate      global_routing
+
 # ------------------------------------------------------------------ timing repair after the tree
 # Setup repair aims 35 ps past zero. The worst slack fell 32 ps from the
 # repaired tree to the global route's estimates in run r06, and legalization

@@ -10,6 +10,15 @@
 # move wire up, and the first pass left 20,187 (r08).
 set route_adjustments     {M2 0.55 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 
+# Clock nets above the leaves route on M5 to M7, where the tree's wires
+# are estimated. The SRAMs block M1 to M4, and with M4 allowed in run r11
+# the global route took the offsets store's branch round the capture SRAMs
+# in M4 and M5 steps, 3.5 times its half-perimeter, and its registers were
+# clocked up to 130 ps after the rest of the branch. Held to M5 to M7 on
+# the same tree, that branch spread 65 ps (trial grA). Leaf nets keep the
+# signal range, since their pins are on M1.
+set clock_route_layers    M5-M7
+
 # Setup repair on global-route estimates aims 15 ps past zero. In run r10
 # the worst slack fell 12.6 ps from the repaired global route (+0.4 ps) to
 # the extraction of the routed design (-12.2 ps).
@@ -27,6 +36,10 @@ set grt_slew_margin       10
 # r10.
 set eco_setup_margin      0
 set eco_hold_margin       8
+
+# The second ECO round repairs again only where hold is short of the 6 ps
+# that the block keeps for flat timing at the top (specification 8.3).
+set eco_hold_keep         6
 
 # Design repair on the extracted parasitics aims 10% inside the slew and
 # capacitance limits, which covers sign-off's own extraction and the nets
