@@ -79,8 +79,34 @@ if {$repair} {
         }
     }
 
-    set nets {}
+    # The neighbours' nets are routed again too. In run r12 the router
+    # stopped 33 minutes in with DRT-1231 (a pin without an access point)
+    # on the D and SI pins of untouched flops beside the resized cells,
+    # whose old wires blocked the access that the new shapes left.
+    set units [$block getDbUnitsPerMicron]
+    set reach_x [expr {round($eco_neighbour_reach * $units)}]
+    set reach_y [expr {round(0.3 * $units)}]
+    set boxes {}
     foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    }
+    set touched $changed
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach near $boxes {
+            lassign $near x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                lappend touched $inst
+                break
+            }
+        }
+    }
+
+    set nets {}
+    foreach inst $touched {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -94,7 +120,7 @@ if {$repair} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+    puts "eco: [llength $changed] cells new or resized, [expr {[llength $touched] - [llength $changed]}] beside them, [dict size $nets] nets routed again"
 
     global_route -end_incremental
     detailed_route -output_drc [stage_report ${stage}_drc.rpt] -verbose 1
