@@ -47,8 +47,3 @@ set eco_hold_keep         6
 # slew limit with no such repair, the worst at 0.385 ns.
 set eco_slew_margin       10
 set eco_cap_margin        10
-
-# The ECO routes again the nets of every cell within 3 um east or west (and
-# one row north or south) of a new or resized cell. In run r12 the router
-# stopped with DRT-1231 on untouched pins beside resized cells.
-set eco_neighbour_reach   3.0
