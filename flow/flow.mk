@@ -45,10 +45,11 @@ SETTINGS_PLACE     := $(SETTINGS_FLOORPLAN) $(FLOW_DIR)/settings/place.tcl
 SETTINGS_CTS       := $(SETTINGS_PLACE) $(FLOW_DIR)/settings/cts.tcl
 SETTINGS_ROUTE     := $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl
 SETTINGS_REPAIR    := $(SETTINGS_ROUTE) $(FLOW_DIR)/settings/repair.tcl
+SETTINGS_ECO       := $(SETTINGS_REPAIR) $(FLOW_DIR)/settings/eco.tcl
 
 export FLOW_PLATFORM_TCL = $(FLOW_PLATFORM)/txdsp/platform.tcl
 export FLOW_SCRIPTS      = $(FLOW_DIR)/scripts
-export FLOW_SETTINGS     = $(SETTINGS_REPAIR)
+export FLOW_SETTINGS     = $(SETTINGS_ECO)
 export FLOW_LAYER_RC
 export FLOW_SDC_FUNC     = $(TXDSP_ROOT)/constraints/func.sdc
 export FLOW_SDC_SHIFT    = $(TXDSP_ROOT)/constraints/shift.sdc
@@ -182,7 +183,7 @@ $(FLOW_RUN)/5_2_route.odb: $(FLOW_RUN)/5_1_repair.odb flow-force
 # its own because extraction drops the router's patches.
 $(FLOW_RUN)/5_3_eco.odb: $(FLOW_RUN)/5_2_route.odb flow-force
 	@$(RUN_STAGE) 5_3_eco --stamp $(FLOW_STAMPS)/5_3_eco \
-	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
+	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_ECO) \
 	    --out $@ --log $(FLOW_LOGS)/5_3_eco.log -- \
 	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_2_route.def EXTRACT_SPEF=$(FLOW_RUN)/5_2_route.spef \
 	            $(OPENROAD_ROUTE) $(FLOW_DIR)/platform/extract_routed.tcl \
@@ -193,7 +194,7 @@ $(FLOW_RUN)/5_3_eco.odb: $(FLOW_RUN)/5_2_route.odb flow-force
 # repairs and routes again only where it finds a miss.
 $(FLOW_RUN)/5_4_eco.odb: $(FLOW_RUN)/5_3_eco.odb flow-force
 	@$(RUN_STAGE) 5_4_eco --stamp $(FLOW_STAMPS)/5_4_eco \
-	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
+	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_ECO) \
 	    --out $@ --log $(FLOW_LOGS)/5_4_eco.log -- \
 	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_3_eco.def EXTRACT_SPEF=$(FLOW_RUN)/5_3_eco.spef \
 	            $(OPENROAD_ROUTE) $(FLOW_DIR)/platform/extract_routed.tcl \
