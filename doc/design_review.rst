@@ -205,7 +205,10 @@ that test failed.
        extraction); make clock-budget. Open: r11 spread the arrivals over
        61.0 ps on the tree's estimate but 160.4 ps on the sign-off
        extraction, because the global route detoured one branch's clock
-       nets
+       nets. Run r12 (leaves split at SRAMs, clock nets above the leaves on
+       M5 to M7, balance on a global route) spread them over 163.3 ps on
+       its global route, the capture branch now 159.4 ps of it; not signed
+       off
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.

@@ -12,8 +12,9 @@ against a setup margin with a written reason, and the correlation checks of
 section 3 judge the estimates that those margins rest on.
 
 Each figure below names the run that made it: r10 (flow of commit
-9829845), the first complete run, or r11 (flow of commit 3708ecb), the
-latest. The figures of the release run will replace them.
+9829845), the first complete run, r11 (flow of commit 3708ecb), the latest
+complete run, or r12 (flow of commit 9f8e860), which has reached the
+detailed route. The figures of the release run will replace them.
 
 1 Technology Set-up
 ===================
@@ -33,8 +34,9 @@ Item                Count  txdsp platform                                Rule
 ==================  =====  ============================================  ==================================================
 signal layers       6      M2 to M7, M1 for cell pins only               set_routing_layers -signal M2-M7 from the
                                                                          floorplan on, MAX_ROUTING_LAYER M7 for ORFS
-clock layers        4      M4 to M7                                      set_routing_layers -clock M4-M7, the kit's
-                                                                         MIN_CLK_ROUTING_LAYER
+clock layers        4      M4 to M7, narrowed to M5 to M7 by the route   set_routing_layers -clock M4-M7, the kit's
+                           settings                                      MIN_CLK_ROUTING_LAYER; every global route of
+                                                                         the flow then sets M5-M7 (section 5.5)
 grid layers         2      M8 and M9, grid only                          M8 and M9 resistance (8.4 and 8.9 ohm/um) added to
                                                                          the copy's setRC.tcl, which has none for them
 tracks              3      Pad, M8 and M9 removed from make_tracks.tcl   no signal track above M7
@@ -147,6 +149,9 @@ mean difference                             --                +13.1 ps        +1
 endpoints beyond 27 ps                      0 of 200          33 of 200       36 of 200
 ==========================================  ================  ==============  ==============
 
+Run r12 has not reached a final database, so its correlation was not
+measured.
+
 The global-route estimate reads pessimistic on average, so the check fails
 on the safe side. On 163 of run r11's endpoints the data paths agree
 (mean -0.1 ps), while the launch clock reads 42.5 ps and the capture
@@ -181,6 +186,14 @@ is that of the clock nets' global route (section 3), which widened
 tx_clk's arrival spread from 61.0 ps to 166.8 ps in run r11. Sign-off's
 hold at FF was +8.5 ps in func and shift, which keeps the 6 ps left for
 the top.
+
+Run r12 (flow of commit 9f8e860, runs/r12_clock_routing.rst) kept r11's
+placement, and its tree stage's setup again read -4.8 ps before repair.
+The tree left +37.8 ps and its global route read -136.4 ps before repair,
+a loss of 174.2 ps; the repaired global route left +15.2 ps and the ECO's
+extraction of the routed design read -9.8 ps, a loss of 25.0 ps. Neither
+margin covers its shift. The tree's loss again comes from the clock nets'
+global route, now in the capture branch.
 
 Each margin's written reason, as the settings now state it, is given
 below.
@@ -250,10 +263,11 @@ platform            setup_platform.py         kit                     build/plat
                                                                                                placement margin.
 3_4_detail_place    detail_place.tcl          3_3_resize.odb          3_4_detail_place.odb     Legalizes, mirrors and records the slack.
 4_1_cts, tree       cts.tcl                   3_4_detail_place.odb    4_1_cts_tree.odb         Moves each clock gate to its registers, builds the trees,
-                                                                                               splits leaves over 40 um, buffers each SRAM clock pin from
-                                                                                               two levels above its nearest leaf and reorders the chains
-                                                                                               by leaf.
-4_1_cts, balance    cts_balance.tcl           4_1_cts_tree.odb        4_1_cts_balanced.odb     Adds delay buffers ahead of the early clock branches.
+                                                                                               splits leaves over 40 um and leaves that an SRAM parts,
+                                                                                               buffers each SRAM clock pin from two levels above its
+                                                                                               nearest leaf and reorders the chains by leaf.
+4_1_cts, balance    cts_balance.tcl           4_1_cts_tree.odb        4_1_cts_balanced.odb     Routes the design globally and adds delay buffers ahead of
+                                                                                               the clock branches that are early on that route.
 4_1_cts, repair     cts_repair.tcl            4_1_cts_balanced.odb    4_1_cts.odb              Reads the SDC with the tree built and repairs setup and
                                                                                                hold in func at SS and FF.
 4_1_cts, shift      shift_hold.tcl            4_1_cts.odb             4_1_cts.odb              Repairs hold with the shift constraints.
@@ -265,10 +279,16 @@ platform            setup_platform.py         kit                     build/plat
 5_2_route           detail_route.tcl          5_1_repair.odb          5_2_route.odb            Routes in detail, checks antennas and places fill.
 5_3_eco, extract    extract_routed.tcl        5_2_route.odb           5_2_route.def, .spef     Writes the DEF and extracts with OpenRCX in a session of
                                                                                                its own, because extraction drops the router's patches.
-5_3_eco, repair     eco.tcl                   5_2_route.odb           5_3_eco.odb              Repairs design rules, setup and hold on the extraction,
-                                                                                               legalizes the changed cells, routes their nets again and
-                                                                                               refills.
-6_final             final.tcl                 5_3_eco.odb             6_final.odb, .def, .v    Writes the final database, DEF and netlist.
+5_3_eco, repair     eco.tcl, clock_slew.tcl   5_2_route.odb           5_3_eco.odb              Repairs design rules, sizes up the buffers of leaves whose
+                                                                                               clock pins are slow, repairs setup and hold on the
+                                                                                               extraction, legalizes the changed cells, routes their nets
+                                                                                               and their neighbours' again and refills.
+5_4_eco, extract    extract_routed.tcl        5_3_eco.odb             5_3_eco.def, .spef       Extracts the first ECO round's routing.
+5_4_eco, repair     eco.tcl (round 2)         5_3_eco.odb             5_4_eco.odb              Repairs and routes again as the first round, only where a
+                                                                                               slew, capacitance or clock-pin slew limit is broken, setup
+                                                                                               is short of zero or hold short of the 6 ps kept for the
+                                                                                               top.
+6_final             final.tcl                 5_4_eco.odb             6_final.odb, .def, .v    Writes the final database, DEF and netlist.
 6_gds               KLayout def2stream        6_final.odb, .def       6_final.gds              Streams the DEF with the kit's cell GDS. The SRAMs stay
                                                                                                empty, because the kit has no layout for them.
 ==================  ========================  ======================  =======================  ==========================================================
@@ -319,3 +339,25 @@ placement margin 55 ps, global-route margin        r10: margins not covering the
 =================================================  ==================================================
 
 Run r11 was the first complete run with these changes (runs/r11_closure_pass.rst).
+
+5.5 Changes since run r11
+-------------------------
+
+=================================================  ==================================================
+Change                                             Reason
+=================================================  ==================================================
+a leaf whose registers lie on both sides of an     r11: 140.3 ps clock-pin slew at TT on an offsets
+SRAM is split at the SRAM                          leaf whose net ran round capture SRAM 2
+every global route, the incremental ones too,      r11: the offsets branch's net above its leaves
+sets its layer ranges and resources in one         ran round capture SRAM 2 in M4 and M5 steps; held
+procedure (route_resources.tcl), with the clock    to M5 to M7 on the same tree (trial grA), the
+nets above the leaves on M5 to M7                  branch spread 65 ps instead of 139 ps
+the branch balance reads its arrivals on a global  r11: branch means within 10 ps on the tree's
+route of the whole design                          estimate, 30 ps apart on the sign-off extraction
+a second ECO round (5_4_eco) on the extraction of  r11: 4 pins over the slew limit at SS on a net
+the first round's routing                          that the ECO made and routed without extracting
+the ECO routes again the nets of the cells within  r12: the router stopped with DRT-1231 on untouched
+3 um of each changed cell                          pins beside resized cells
+the ECO sizes up the buffer of each leaf whose     r12: two register clock pins at 66.8 ps at TT on
+register clock pins exceed 66 ps at SS             the routed extraction; no stage repaired them
+=================================================  ==================================================

@@ -179,27 +179,25 @@ $(FLOW_RUN)/5_2_route.odb: $(FLOW_RUN)/5_1_repair.odb flow-force
 	    env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
 	    $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/detail_route.tcl
 
-# The ECO reads an extraction of the routed database, made in a session of
-# its own because extraction drops the router's patches.
-$(FLOW_RUN)/5_3_eco.odb: $(FLOW_RUN)/5_2_route.odb flow-force
-	@$(RUN_STAGE) 5_3_eco --stamp $(FLOW_STAMPS)/5_3_eco \
-	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_ECO) \
-	    --out $@ --log $(FLOW_LOGS)/5_3_eco.log -- \
-	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_2_route.def EXTRACT_SPEF=$(FLOW_RUN)/5_2_route.spef \
+# Each ECO round reads an extraction of the database before it, made in a
+# session of its own because extraction drops the router's patches. The
+# second round repairs and routes again only where it finds a miss.
+# $(1) stage, $(2) database in (without .odb), $(3) round
+define eco_stage
+$(FLOW_RUN)/$(1).odb: $(FLOW_RUN)/$(2).odb flow-force
+	@$(RUN_STAGE) $(1) --stamp $(FLOW_STAMPS)/$(1) \
+	    --in $$< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/clock_slew.tcl $(FLOW_DIR)/scripts/route_resources.tcl \
+	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl \
+	        $(FLOW_COMMON) $(SETTINGS_ECO) \
+	    --out $$@ --log $(FLOW_LOGS)/$(1).log -- \
+	    sh -c 'env EXTRACT_ODB=$$< EXTRACT_DEF=$(FLOW_RUN)/$(2).def EXTRACT_SPEF=$(FLOW_RUN)/$(2).spef \
 	            $(OPENROAD_ROUTE) $(FLOW_DIR)/platform/extract_routed.tcl \
-	        && env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/5_2_route.spef \
+	        && env STAGE_IN=$$< STAGE_OUT=$$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/$(2).spef ECO_ROUND=$(3) \
 	            $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl'
+endef
 
-# The second round reads an extraction of the first round's routing, and
-# repairs and routes again only where it finds a miss.
-$(FLOW_RUN)/5_4_eco.odb: $(FLOW_RUN)/5_3_eco.odb flow-force
-	@$(RUN_STAGE) 5_4_eco --stamp $(FLOW_STAMPS)/5_4_eco \
-	    --in $< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl $(FLOW_COMMON) $(SETTINGS_ECO) \
-	    --out $@ --log $(FLOW_LOGS)/5_4_eco.log -- \
-	    sh -c 'env EXTRACT_ODB=$< EXTRACT_DEF=$(FLOW_RUN)/5_3_eco.def EXTRACT_SPEF=$(FLOW_RUN)/5_3_eco.spef \
-	            $(OPENROAD_ROUTE) $(FLOW_DIR)/platform/extract_routed.tcl \
-	        && env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/5_3_eco.spef ECO_ROUND=2 \
-	            $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl'
+$(eval $(call eco_stage,5_3_eco,5_2_route,1))
+$(eval $(call eco_stage,5_4_eco,5_3_eco,2))
 
 $(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_4_eco.odb,final.tcl,$(SETTINGS_REPAIR)))
 

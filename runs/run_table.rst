@@ -8,8 +8,10 @@ and the setup uncertainty. Hold, overflow and DRC are given once the clock
 tree, global route and detailed route exist, and stand as "not run" before.
 Area is the utilization with macros and taps over the core. Hold is the
 worse of SS and FF, in func mode unless marked sh (shift). Runs r04 to r08
-use the RTL of commit c58a1a8, and runs r09 to r11 the frozen RTL of
-commit 955f45b, each with the flow of the commit given. The DRC figures marked * are the router's own
+use the RTL of commit c58a1a8, and runs r09 to r12 the frozen RTL of
+commit 955f45b, each with the flow of the commit given. Run r12's routed
+row is the ECO stage's own extraction of the detailed route before any ECO
+change, and its DRC figure (*) is the router's count. The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -36,4 +38,7 @@ r11   detailed placement      6     +52.5    0         not run   not run    not 
 r11   clock tree              6     +36.4    0         +14.8     not run    not run    not run      3708ecb
 r11   global route repair     6     +15.2    0         +15.0     0          not run    not run      3708ecb
 r11   signoff, extracted      6     +2.8     0         +8.5      0          0          50.4%        3708ecb
+r12   clock tree              6     +37.8    0         +12.6     not run    not run    not run      9f8e860
+r12   global route repair     6     +15.2    0         +14.9     0          not run    not run      9f8e860
+r12   detailed route, extr.   6     -9.8     see rec.  +5.2      0          0 *        not run      9f8e860
 ====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========

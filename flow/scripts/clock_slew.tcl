@@ -1,0 +1,57 @@
+# ============================================================================
+# clock_slew.tcl  Leaf buffers sized up where register clock pins are slow
+# ============================================================================
+
+# The ECO's design repair leaves clock nets alone, so a leaf whose register
+# clock pins exceed the clock-pin slew limit keeps its slew to sign-off.
+# Each such leaf's buffer is replaced by the next size in the list, and
+# again while its pins stay over the limit and a larger size is listed. The
+# slews are read in the session's corners (SS is the slowest loaded), and
+# the limit is given at SS. Returns the names of the buffers sized up.
+proc size_slow_leaves {limit sizes} {
+    set sized {}
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        set more [size_slow_leaves_once $limit $sizes]
+        if {[llength $more] == 0} break
+        set sized [lsort -unique [concat $sized $more]]
+    }
+    return $sized
+}
+
+proc size_slow_leaves_once {limit sizes} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    set sized {}
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            puts "eco: clock pins behind $name ($master) exceed $limit ps, and no larger size is listed"
+            continue
+        }
+        set larger [lindex $sizes [expr {$index + 1}]]
+        replace_cell $name $larger
+        puts "eco: $name from $master to $larger for its clock-pin slew"
+        lappend sized $name
+    }
+    return $sized
+}
+
+# Register clock pins over the limit, for the ECO's decision to repair
+proc slow_clock_pins {limit} {
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit} { incr count }
+    }
+    return $count
+}

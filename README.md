@@ -89,6 +89,22 @@ extraction. Each own check was seen to fail on a broken input
 correlation-bad-inputs`, `make clock-budget-bad-input`, `make
 views-bad-input`, tests/floorplan_bad_input.sh).
 
+Run r12 (flow of commits 9f8e860 to baba3ab, runs/r12_clock_routing.rst)
+took the same placement through the changed tree stage and global route to
+a detailed route, and has not finished its ECO rounds, so it has no
+sign-off yet. It splits every leaf that an SRAM parts
+(16 leaves, among them r11's slew-miss leaf), routes the clock nets above
+the leaves on M5 to M7, balances the branches on a global route, and adds
+a second ECO round on the extraction of the first. On its global route the
+offsets branch spread 84.2 ps instead of 139.0 ps, but the capture branch
+rose to 159.4 ps, so tx_clk still spread 163.3 ps: signal congestion on M5
+to M7 still detours the clock nets, which routed alone take 23% to 98% of
+those lengths. On the routed design's own extraction, two register clock
+pins read 66.8 ps at TT, over the 60 ps limit. The record lists the next
+steps: clock nets routed before the signal nets and kept, the capture
+branch's clock gate split between its two groups of registers, and leaf
+buffers sized in the ECO.
+
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
 run and each is read back by the tool that consumes it. The integration
@@ -139,11 +155,20 @@ a closed port neither pushes nor pops, so no port shows it.
 - The global route detours some clock nets: in run r11 a sub-branch of the
   offsets store ran 3.5 to 6 times its half-perimeter, which spread
   tx_clk's arrivals over 160.4 ps on the sign-off extraction against the
-  55 ps budget, and left 6 clock pins over the slew limit.
+  55 ps budget, and left 6 clock pins over the slew limit. In run r12,
+  with those nets on M5 to M7, the capture branch's nets ran up to 5 times
+  their half-perimeter instead.
+- The capture branch's clock gate sits at the centroid of 784 registers
+  that lie in two groups, so its nets above the leaves span up to 235 um.
+- No stage repairs a register clock-pin slew: the ECO's design repair
+  leaves clock nets alone. Two leaves of 41.6 and 50.9 um half-perimeter
+  read 78.2 and 70.0 ps at SS on run r12's routed extraction.
 - The branch balance adds one BUFx4 (20 to 25 ps) at a time, so branch
-  means end up to 13 ps past the target.
-- The ECO's own design-repair buffers are routed without a second
-  extraction, and one such net ended 8 ps over the slew limit in run r11.
+  means end up to 16 ps past the target (run r12).
+- The ECO's own design-repair buffers are timed on wire-load models in its
+  session (EST-0027), since only the extraction's nets have parasitics; the
+  second ECO round (from commit 9f8e860) reads them extracted, but has not
+  yet run to the end in a complete run.
 - The SRAM clock buffers hang two levels above the nearest leaf by rule,
   not by measured arrival.
 
