@@ -184,8 +184,17 @@ cell (eco_neighbour_reach, in flow/settings/eco.tcl, which only the ECO
 rounds read). Its next attempt routed 1,185 nets again (21 changed cells and
 541 beside them). That attempt was lost: stopping the make process that
 ran it also stopped the stage runner that read the router's output, and the
-router session ended without writing its database. The stage was started
-again from the routed database; its figures go to the next record.
+router session ended without writing its database. The third attempt, from
+the same routed database with the same repair (+0.3 ps and +9.3 ps on its
+estimate, 1,185 nets routed again), stopped in the router's third pass
+(4,863, then 375 markers) with DRT-1231 on the same two pins,
+u_ffe.dac_level[37]/D and
+u_ffe.g_slice[3].u_slice.g_position[1].entry_s4[23]/SI. Routing the
+neighbours' nets again therefore does not cure it: the two pins lose
+their access points whichever nets are routed again round them, and the
+next step is to route again the nets of the pins that the router names,
+and to find what blocks their access. The ECO rounds of r12 have not
+completed.
 
 Two faults of the interrupted restarts were repaired without running a
 stage again, and are listed here:
@@ -199,8 +208,18 @@ stage again, and are listed here:
   the route settings went back to the content of commit 9f8e860, and the
   tree stage's stamp was written again with the digest of its inputs, which
   are the same files that made its databases.
-- The ECO stage's first attempt left no stamp, and its log ends where the
-  stage runner stopped.
+- The ECO stage's second attempt left no stamp and no database, and its
+  log ends where the stage runner stopped.
+
+After the third attempt, clock_slew.tcl (section 5) was joined to the ECO
+rounds: each round sizes up the buffer of a leaf whose register clock pins
+exceed 66 ps at SS (eco_clock_slew, with the reason in
+flow/settings/eco.tcl), and the second round counts such pins among the
+misses that call for a repair. The procedure was tried on the routed
+extraction in a session of its own, where it took clknet_leaf_26 of the
+offsets store to BUFx16f and clknet_leaf_162_tx_clk_regs to BUFx12, and
+the slowest register clock pin fell from 78.2 to 63.3 ps at SS; it has
+not yet run in an ECO stage.
 
 7 State and Next
 ================
@@ -230,8 +249,7 @@ Next, in this order:
 2. Place the capture branch's clock gate, or a gate copy, in each of the
    two groups of its registers, so that no clock net above the leaves
    spans 235 um.
-3. Size up, in the ECO, the buffer of each leaf whose register clock pins
-   exceed the clock-pin slew limit, with the same neighbour rule for its
-   nets; and measure the limit at TT in the ECO session.
-4. Finish r12's ECO rounds and sign it off; then the margins, the release
-   run and RV-04's further DRC seeds.
+3. Find why u_ffe.dac_level[37]/D and entry_s4[23]/SI lose their access
+   points in the ECO's routing, route their nets again, and finish r12's
+   ECO rounds with the clock-pin slew sizing; then sign it off, set the
+   margins, and make the release run and RV-04's further DRC seeds.

@@ -40,5 +40,5 @@ r11   global route repair     6     +15.2    0         +15.0     0          not 
 r11   signoff, extracted      6     +2.8     0         +8.5      0          0          50.4%        3708ecb
 r12   clock tree              6     +37.8    0         +12.6     not run    not run    not run      9f8e860
 r12   global route repair     6     +15.2    0         +14.9     0          not run    not run      9f8e860
-r12   detailed route, extr.   6     -9.8     see rec.  +5.2      0          0 *        not run      9f8e860
+r12   detailed route, extr.   6     -9.8     -24.3     +5.2      0          0 *        not run      9f8e860
 ====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========

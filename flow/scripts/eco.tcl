@@ -5,6 +5,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 set ::clock_tree_built 1
 load_stage func {ss ff}
 source $::env(FLOW_SCRIPTS)/route_resources.tcl
@@ -23,14 +24,16 @@ set stage [file rootname [file tail $::env(STAGE_OUT)]]
 # The first round designs and routes its own new nets on estimates, and in
 # run r11 one of them, routed over 101 um, broke the slew limit at
 # sign-off. The second round reads the extraction of the first round's
-# routing and repairs again only where a limit is broken, setup is short
-# of zero, or hold is short of what the block keeps for the top.
+# routing and repairs again only where a limit is broken (the clock-pin
+# slew limit too), setup is short of zero, or hold is short of what the
+# block keeps for the top.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set repair 1
 if {$round > 1} {
     # The fanout count is left out: OpenSTA's fanout check stopped this
     # session with a segmentation fault.
-    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      + [slow_clock_pins $eco_clock_slew]}]
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     puts [format "eco: round %d reads %d limit violations, setup %.1f ps, hold %.1f ps" $round $limits $setup $hold]
@@ -57,6 +60,7 @@ if {$repair} {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    size_slow_leaves $eco_clock_slew $eco_clock_sizes
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
     puts "eco: after repair"

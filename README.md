@@ -91,8 +91,9 @@ views-bad-input`, tests/floorplan_bad_input.sh).
 
 Run r12 (flow of commits 9f8e860 to baba3ab, runs/r12_clock_routing.rst)
 took the same placement through the changed tree stage and global route to
-a detailed route, and has not finished its ECO rounds, so it has no
-sign-off yet. It splits every leaf that an SRAM parts
+a detailed route with no router violation, but its first ECO round
+stopped twice with DRT-1231 (a pin without an access point) on two flop
+pins that the ECO had not touched, so it has no sign-off yet. It splits every leaf that an SRAM parts
 (16 leaves, among them r11's slew-miss leaf), routes the clock nets above
 the leaves on M5 to M7, balances the branches on a global route, and adds
 a second ECO round on the extraction of the first. On its global route the
@@ -160,9 +161,16 @@ a closed port neither pushes nor pops, so no port shows it.
   their half-perimeter instead.
 - The capture branch's clock gate sits at the centroid of 784 registers
   that lie in two groups, so its nets above the leaves span up to 235 um.
-- No stage repairs a register clock-pin slew: the ECO's design repair
-  leaves clock nets alone. Two leaves of 41.6 and 50.9 um half-perimeter
-  read 78.2 and 70.0 ps at SS on run r12's routed extraction.
+- Until the last commit no stage repaired a register clock-pin slew, since
+  the ECO's design repair leaves clock nets alone; two leaves of 41.6 and
+  50.9 um half-perimeter read 78.2 and 70.0 ps at SS on run r12's routed
+  extraction. The ECO now sizes up such leaves' buffers (clock_slew.tcl),
+  which was tried on that extraction alone and has not run in an ECO
+  stage.
+- The ECO's router can stop with DRT-1231 on pins that the ECO did not
+  touch (run r12: u_ffe.dac_level[37]/D and an entry_s4 SI pin), and
+  routing the nets of the cells beside each changed cell again did not
+  prevent it.
 - The branch balance adds one BUFx4 (20 to 25 ps) at a time, so branch
   means end up to 16 ps past the target (run r12).
 - The ECO's own design-repair buffers are timed on wire-load models in its
