@@ -197,8 +197,9 @@ It runs the model's tests, `signoff run signoff/txdsp.toml --only
 lock,design,bench,coverage` and `--only mutants`, the four-state reset check, the flow through global placement and scan stitching
 with its checks (`make flow-ci`, which ends with `signoff --early` on the
 placed database) and the floorplan check against broken copies. It took
-19 minutes from a clean clone with an empty HOME at commit b192dac, with
-the flow on 3 threads beside a detailed route. Other targets:
+19 minutes from a clean clone with an empty HOME at commit b192dac, and
+18 minutes at commit 73c9b21, each with the flow on 3 threads beside
+other runs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -206,7 +207,7 @@ the flow on 3 threads beside a detailed route. Other targets:
 | `make synth` | ORFS synthesis, prints the cell count |
 | `make place` | the own stages through detailed placement |
 | `make cts`, `make grt` | clock trees with shift-mode hold repair; global route with its repair rounds |
-| `make route`, `make eco`, `make gds` | detailed route, ECO on extracted parasitics, final database and GDS |
+| `make route`, `make eco`, `make gds` | detailed route, the two ECO rounds on extracted parasitics, final database and GDS |
 | `make signoff` | the whole flow, `signoff run`, the project's own checks, then the views |
 | `make views` | hand-off views of the signed-off layout under build/views, each read back |
 | `make picture`, `make tech-lists` | placement picture by unit; technology lists with their generator named |
