@@ -356,8 +356,9 @@ the branch balance reads its arrivals on a global  r11: branch means within 10 p
 route of the whole design                          estimate, 30 ps apart on the sign-off extraction
 a second ECO round (5_4_eco) on the extraction of  r11: 4 pins over the slew limit at SS on a net
 the first round's routing                          that the ECO made and routed without extracting
-the ECO routes again the nets of the cells within  r12: the router stopped with DRT-1231 on untouched
-3 um of each changed cell                          pins beside resized cells
+the ECO routes again the nets of the cells within  r12: the router stopped with DRT-1231 on two
+3 um of each changed cell                          untouched pins; with this rule it stopped again on
+                                                   the same pins, so the cause is still open
 the ECO sizes up the buffer of each leaf whose     r12: two register clock pins at 66.8 ps at TT on
 register clock pins exceed 66 ps at SS             the routed extraction; no stage repaired them
 =================================================  ==================================================

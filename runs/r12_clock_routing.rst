@@ -176,11 +176,12 @@ routed 38 nets again (21 cells new or resized). The router stopped 33
 minutes in, in its third pass, with DRT-1231 (a pin without an access
 point) on u_ffe.dac_level[37]/D and
 u_ffe.g_slice[3].u_slice.g_position[1].entry_s4[23]/SI, pins of flops
-that the ECO had not touched, beside resized cells.
+that the ECO had not touched.
 
-Commits f8a4163, c218237 and baba3ab route again the nets of every cell
-within 3 um east or west, and one row north or south, of a new or resized
-cell (eco_neighbour_reach, in flow/settings/eco.tcl, which only the ECO
+Following the remedy that 'signoff help closing' gives for this stop in an
+ECO (route the wires of the affected nets again), commits f8a4163, c218237
+and baba3ab route again the nets of every cell within 3 um east or west,
+and one row north or south, of a new or resized cell (eco_neighbour_reach, in flow/settings/eco.tcl, which only the ECO
 rounds read). Its next attempt routed 1,185 nets again (21 changed cells and
 541 beside them). That attempt was lost: stopping the make process that
 ran it also stopped the stage runner that read the router's output, and the
@@ -190,10 +191,10 @@ estimate, 1,185 nets routed again), stopped in the router's third pass
 (4,863, then 375 markers) with DRT-1231 on the same two pins,
 u_ffe.dac_level[37]/D and
 u_ffe.g_slice[3].u_slice.g_position[1].entry_s4[23]/SI. Routing the
-neighbours' nets again therefore does not cure it: the two pins lose
-their access points whichever nets are routed again round them, and the
-next step is to route again the nets of the pins that the router names,
-and to find what blocks their access. The ECO rounds of r12 have not
+neighbours' nets again therefore did not prevent it. Whether the two
+pins' own nets were among the 1,185 was not checked; the next step is to
+route again the nets of the pins that the router names, and to find what
+blocks their access. The ECO rounds of r12 have not
 completed.
 
 Two faults of the interrupted restarts were repaired without running a

@@ -84,9 +84,10 @@ if {$repair} {
     }
 
     # The neighbours' nets are routed again too. In run r12 the router
-    # stopped 33 minutes in with DRT-1231 (a pin without an access point)
-    # on the D and SI pins of untouched flops beside the resized cells,
-    # whose old wires blocked the access that the new shapes left.
+    # stopped with DRT-1231 (a pin without an access point) on the D and SI
+    # pins of two flops that the ECO had not touched. Routing again the
+    # nets within this reach did not prevent the same stop on the same two
+    # pins, so the cause is still open.
     set units [$block getDbUnitsPerMicron]
     set reach_x [expr {round($eco_neighbour_reach * $units)}]
     set reach_y [expr {round(0.3 * $units)}]
