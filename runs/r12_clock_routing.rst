@@ -46,36 +46,38 @@ Two trials decided the layer range and the second ECO round before the run:
   and M7 had not finished its global route after 30 minutes and was
   stopped.
 - Trial eco2 (run r11's routed ECO database, the new second round): its
-  own extraction read the same 4 pins over the slew limit; design repair
+  own extraction read 4 slew or capacitance violations, as many pins as
+  sign-off had found over the slew limit; design repair
   resized or added 3 cells, 5 nets were routed again, and the router ended
   with no violation. The round took 49 minutes on 6 threads beside other
   runs, almost all of it the router's passes over the whole design.
 
 A leaf-level balance (delay buffers ahead of early leaves, larger buffers
 on late ones) was written and tried on the balanced tree, and stopped
-twice with OpenROAD's EST-0104 ("inconsistent parasitics state") once its
-first round had changed the tree under an incremental global route. It was
-taken out of the flow and is not in commit 9f8e860.
+twice with OpenROAD's EST-0104 ("inconsistent parasitics state") in its
+first round, which changes the tree under an incremental global route. It
+was taken out of the flow and is not in commit 9f8e860.
 
 3 Tree Stage
 ============
 
 Figures on placement estimates at SS unless marked. The branch balance read
-a global route of the whole design (4 minutes) and added 13 BUFx4 in two
-rounds toward the free tree's mean of 494.8 ps on that route; the branch
-means then lay between 484.3 and 511.2 ps on it, the odd history branch
-and the first table copy 16 and 12 ps past the target after their second
-buffer.
+a global route of the whole design and added 13 BUFx4 in two rounds toward
+the free tree's mean of 494.8 ps on that route. Trial t1, which ran the
+same tree-stage scripts on the same placement on 8 threads and printed the
+same rounds and target, took 4 minutes for that route and left the branch
+means between 484.3 and 511.2 ps on it, the odd history branch and the
+first table copy 16 and 12 ps past the target after their second buffer.
 
-============================  ==========  ==========
-Figure                        r11         r12
-============================  ==========  ==========
-setup before repair           -4.8 ps     -4.8 ps
-setup after repair            +36.4 ps    +37.8 ps
-hold at FF after repair       +14.8 ps    +12.6 ps
-tx_clk spread (tree estimate) 61.0 ps     64.1 ps
-hold buffers of the tree      3,820       3,891
-============================  ==========  ==========
+================================  ==========  ==========
+Figure                            r11         r12
+================================  ==========  ==========
+setup before repair               -4.8 ps     -4.8 ps
+setup after repair                +36.4 ps    +37.8 ps
+hold at FF after repair           +14.8 ps    +12.6 ps
+tx_clk spread (tree estimate)     61.0 ps     64.1 ps
+hold buffers of the tree          3,820       3,891
+================================  ==========  ==========
 
 4 Global Route
 ==============
@@ -86,7 +88,9 @@ read -136.4 ps before repair (r11: -190.4 ps), and +4.2 ps after the
 stage's repair, +15.2 ps after the repair stage; FF hold ended at +14.9
 ps after the repair stage's shift-mode session.
 
-The clock report of the repaired global route (5_1_repair_clocks.txt):
+The clock report of the global-route stage after its repair
+(5_1_global_route_clocks.txt; the repair stage's report gives the same
+tx_clk spread):
 
 ::
 
@@ -115,7 +119,8 @@ estimates and on its own global route, net by net, reads:
 
 Arrivals are the mean at each net's sinks, so a net's difference includes
 those of the nets above it. The branch balance's own global route had read
-the capture branch's mean at 501.4 ps; after the tree's repair added its
+the capture branch's mean at 501.4 ps (trial t1); after the tree's repair
+added its
 hold and setup buffers, the global route of the same clock nets changed
 and read 546.2 ps.
 
@@ -127,10 +132,11 @@ guide lengths of 62.7 um (clknet_1_0_0_u_capture.pipeline_clk), 178.4,
 the full route. A guide length adds the span of every guide box, via boxes
 included, so it overstates the wire, but both routes are measured alike:
 on three of the five nets signal congestion makes a large part of the
-length, and the other two run nearly as long alone. Its second step, routing the signal nets around the clock
-nets' routes by an incremental global route, stopped with a segmentation
-fault in GlobalRouter::addDirtyNet, since the router holds only the nets
-that it was told to route.
+length, and the other two run nearly as long alone. The trial's second
+step, routing the signal nets around the clock nets' routes by an
+incremental global route, stopped with a segmentation fault in
+GlobalRouter::addDirtyNet, probably because the router then holds only
+the nets that it was told to route.
 
 Hold buffers after the repair stage (5_1_repair_hold_classes.txt): 5,273,
 of which 2,474 serve SRAM inputs, 548 scan hops, 482 ports, 860 functional
@@ -161,9 +167,9 @@ clock pins over 60 ps were:
 and the other seven SRAM clock pins at 63.8 to 64.8 ps. Both leaves stay
 within the 40 um diameter from their buffer, which the split measures, but
 their half-perimeters exceed it. Neither the ECO's design repair (which
-leaves clock nets alone) nor the tree stage repairs a clock-pin slew, so
-this miss would reach sign-off unless an ECO step sizes those leaf buffers
-(section 7).
+leaves clock nets alone) nor the tree stage repaired a clock-pin slew, so
+this miss would have reached sign-off; the ECO step that sizes those leaf
+buffers is described at the end of section 6.
 
 6 ECO
 =====
@@ -181,9 +187,9 @@ that the ECO had not touched.
 Following the remedy that 'signoff help closing' gives for this stop in an
 ECO (route the wires of the affected nets again), commits f8a4163, c218237
 and baba3ab route again the nets of every cell within 3 um east or west,
-and one row north or south, of a new or resized cell (eco_neighbour_reach, in flow/settings/eco.tcl, which only the ECO
-rounds read). Its next attempt routed 1,185 nets again (21 changed cells and
-541 beside them). That attempt was lost: stopping the make process that
+and one row north or south, of a new or resized cell (eco_neighbour_reach,
+in flow/settings/eco.tcl, which only the ECO rounds read). Its next attempt
+routed 1,185 nets again (21 changed cells and 541 beside them). That attempt was lost: stopping the make process that
 ran it also stopped the stage runner that read the router's output, and the
 router session ended without writing its database. The third attempt, from
 the same routed database with the same repair (+0.3 ps and +9.3 ps on its
