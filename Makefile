@@ -8,13 +8,13 @@ TAPS    ?= 6
 SIGNOFF ?= signoff
 CONFIG  := signoff/txdsp.toml
 
-.PHONY: test model-test cases floorplan-bad-input bench mutants signoff own-checks clean
+.PHONY: test model-test cases floorplan-bad-input drt-pins-test bench mutants signoff own-checks clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test xcheck bench mutants flow-ci floorplan-bad-input
+test: model-test xcheck bench mutants flow-ci floorplan-bad-input drt-pins-test
 
 # ----------------------------------------------------------------------------
 # Reference model and generated test cases
@@ -47,6 +47,12 @@ include checks/checks.mk
 # The floorplan check must reject a broken copy of the placed design.
 floorplan-bad-input: flow-ci
 	bash tests/floorplan_bad_input.sh
+
+# The ECO route names the nets of the pins that the router reports without
+# access (DRT-1231), and must refuse text that it cannot read.
+drt-pins-test: flow-ci
+	env FLOW_SCRIPTS=$(FLOW_DIR)/scripts STAGE_IN=$(FLOW_RUN)/3_2_scan_stitch.odb \
+	    openroad -no_init -threads 1 -exit tests/drt_pins_test.tcl
 
 include flow/views.mk
 include flow/picture.mk

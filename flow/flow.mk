@@ -186,14 +186,13 @@ $(FLOW_RUN)/5_2_route.odb: $(FLOW_RUN)/5_1_repair.odb flow-force
 define eco_stage
 $(FLOW_RUN)/$(1).odb: $(FLOW_RUN)/$(2).odb flow-force
 	@$(RUN_STAGE) $(1) --stamp $(FLOW_STAMPS)/$(1) \
-	    --in $$< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/clock_slew.tcl $(FLOW_DIR)/scripts/route_resources.tcl \
+	    --in $$< $(FLOW_DIR)/scripts/eco_stage.sh $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_route.tcl \
+	        $(FLOW_DIR)/scripts/drt_pins.tcl $(FLOW_DIR)/scripts/clock_slew.tcl $(FLOW_DIR)/scripts/route_resources.tcl \
 	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl \
 	        $(FLOW_COMMON) $(SETTINGS_ECO) \
 	    --out $$@ --log $(FLOW_LOGS)/$(1).log -- \
-	    sh -c 'env EXTRACT_ODB=$$< EXTRACT_DEF=$(FLOW_RUN)/$(2).def EXTRACT_SPEF=$(FLOW_RUN)/$(2).spef \
-	            $(OPENROAD_ROUTE) $(FLOW_DIR)/platform/extract_routed.tcl \
-	        && env STAGE_IN=$$< STAGE_OUT=$$@ STAGE_REPORTS=$(FLOW_REPORTS) ECO_SPEF=$(FLOW_RUN)/$(2).spef ECO_ROUND=$(3) \
-	            $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl'
+	    env STAGE_REPORTS=$(FLOW_REPORTS) OPENROAD_ROUTE='$(OPENROAD_ROUTE)' \
+	        sh $(FLOW_DIR)/scripts/eco_stage.sh $$< $$@ $(3)
 endef
 
 $(eval $(call eco_stage,5_3_eco,5_2_route,1))

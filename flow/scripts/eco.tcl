@@ -20,6 +20,11 @@ report_slacks
 record_slack extracted
 set stage [file rootname [file tail $::env(STAGE_OUT)]]
 
+# A database left for the detailed route by an earlier run of this stage is
+# removed, so that the stage runner routes only what this run wrote.
+set unrouted [file rootname $::env(STAGE_OUT)]_unrouted.odb
+file delete -force $unrouted [file rootname $::env(STAGE_OUT)]_reroute.txt
+
 # ------------------------------------------------------------------ second round
 # The first round designs and routes its own new nets on estimates, and in
 # run r11 one of them, routed over 101 um, broke the slew limit at
@@ -83,33 +88,13 @@ if {$repair} {
         }
     }
 
-    # The neighbours' nets are routed again too. In run r12 the router
-    # stopped with DRT-1231 (a pin without an access point) on the D and SI
-    # pins of two flops that the ECO had not touched. Routing again the
-    # nets within this reach did not prevent the same stop on the same two
-    # pins, so the cause is still open.
-    set units [$block getDbUnitsPerMicron]
-    set reach_x [expr {round($eco_neighbour_reach * $units)}]
-    set reach_y [expr {round(0.3 * $units)}]
-    set boxes {}
-    foreach inst $changed {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-    }
+    # Only the nets of new and resized cells are routed again. In run r12
+    # the router stopped twice with DRT-1231 (a pin without an access point)
+    # on pins that the ECO had not touched, and routing again the nets of
+    # every cell within 3 um of a changed one did not prevent it; the
+    # detailed route therefore runs in sessions of its own
+    # (flow/scripts/eco_route.tcl), which route those pins' nets again.
     set touched $changed
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        foreach near $boxes {
-            lassign $near x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                lappend touched $inst
-                break
-            }
-        }
-    }
-
     set nets {}
     foreach inst $touched {
         foreach iterm [$inst getITerms] {
@@ -125,16 +110,15 @@ if {$repair} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [llength $changed] cells new or resized, [expr {[llength $touched] - [llength $changed]}] beside them, [dict size $nets] nets routed again"
+    puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
 
+    # The guides of the incremental global route are kept in the database,
+    # which the detailed route reads in a session of its own.
     global_route -end_incremental
-    detailed_route -output_drc [stage_report ${stage}_drc.rpt] -verbose 1
-    filler_placement $filler_cells
-    global_connect
-    check_placement -verbose
+    write_db $unrouted
+    puts "eco: [file tail $unrouted] written for the detailed route"
 } else {
     record_slack after
+    write_hold_classes [stage_report ${stage}_hold_classes.txt]
+    save_stage
 }
-write_hold_classes [stage_report ${stage}_hold_classes.txt]
-
-save_stage
