@@ -55,3 +55,48 @@ proc slow_clock_pins {limit} {
     }
     return $count
 }
+
+# Design repair leaves clock nets alone too. In run r12 one net above the
+# capture branch's leaves (clknet_2_3_0_u_capture.pipeline_clk, 235 um
+# across) brought two leaf-buffer inputs to 326 ps at SS on the routed
+# extraction, over the Liberty limit of 320 ps. Each clock net whose input
+# pins exceed the limit gets a buffer at the centroid of those pins, which
+# then drives them. Returns the names of the buffers inserted.
+proc split_slow_clock_nets {limit buffer} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set inserted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set slow {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "eco: clock pin [$iterm getName] is not in the timing graph"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $limit} continue
+            lappend slow $pin
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs [expr {$x / $units}]
+            lappend ys [expr {$y / $units}]
+        }
+        if {[llength $slow] == 0} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        # insert_buffer appends a number to the names that it is given.
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -load_pins $slow \
+            -location [list $x $y] -buffer_name eco_clkbuf -net_name eco_clknet]]
+        if {$inst eq "NULL" || $inst eq ""} {
+            error "eco: no buffer inserted on [$net getName]"
+        }
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        puts [format "eco: %s at (%.1f, %.1f) drives %d pins of %s over %s ps" [$inst getName] $x $y \
+            [llength $slow] [$net getName] $limit]
+        lappend inserted [$inst getName]
+    }
+    return $inserted
+}

@@ -66,6 +66,7 @@ if {$repair} {
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     size_slow_leaves $eco_clock_slew $eco_clock_sizes
+    split_slow_clock_nets $eco_clock_net_slew $eco_clock_net_buffer
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
     puts "eco: after repair"
@@ -113,10 +114,21 @@ if {$repair} {
     puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
 
     # The guides of the incremental global route are kept in the database,
-    # which the detailed route reads in a session of its own.
+    # which the detailed route reads in a session of its own. A repair that
+    # changed no cell needs no route: in run r12 the second round found two
+    # clock-net pins over the slew limit, which its repair then left alone,
+    # and routed the whole design again for nothing.
     global_route -end_incremental
-    write_db $unrouted
-    puts "eco: [file tail $unrouted] written for the detailed route"
+    if {[llength $changed] > 0} {
+        write_db $unrouted
+        puts "eco: [file tail $unrouted] written for the detailed route"
+    } else {
+        filler_placement $filler_cells
+        global_connect
+        check_placement -verbose
+        write_hold_classes [stage_report ${stage}_hold_classes.txt]
+        save_stage
+    }
 } else {
     record_slack after
     write_hold_classes [stage_report ${stage}_hold_classes.txt]

@@ -11,3 +11,12 @@
 # slowest pin fell from 78.2 to 63.3 ps at SS.
 set eco_clock_slew        66
 set eco_clock_sizes       {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Clock nets whose input pins exceed Liberty's 320 ps slew limit at SS, less
+# the 10% slew margin that the ECO's design repair keeps (eco_slew_margin),
+# get a buffer of this size at the centroid of those pins (split_slow_clock_nets,
+# flow/scripts/clock_slew.tcl). On run r12's extraction of its first ECO
+# round, two pins of one net read 326 ps; the next pin of any clock net
+# read 222 ps.
+set eco_clock_net_slew    288
+set eco_clock_net_buffer  BUFx12_ASAP7_75t_L
