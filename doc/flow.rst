@@ -279,10 +279,15 @@ platform            setup_platform.py         kit                     build/plat
 5_2_route           detail_route.tcl          5_1_repair.odb          5_2_route.odb            Routes in detail, checks antennas and places fill.
 5_3_eco, extract    extract_routed.tcl        5_2_route.odb           5_2_route.def, .spef     Writes the DEF and extracts with OpenRCX in a session of
                                                                                                its own, because extraction drops the router's patches.
-5_3_eco, repair     eco.tcl, clock_slew.tcl   5_2_route.odb           5_3_eco.odb              Repairs design rules, sizes up the buffers of leaves whose
-                                                                                               clock pins are slow, repairs setup and hold on the
-                                                                                               extraction, legalizes the changed cells, routes their nets
-                                                                                               and their neighbours' again and refills.
+5_3_eco, repair     eco.tcl, clock_slew.tcl   5_2_route.odb           5_3_eco_unrouted.odb     Repairs design rules, sizes up the buffers of leaves whose
+                                                                                               clock pins are slow, buffers clock nets whose pins exceed
+                                                                                               the slew limit, repairs setup and hold on the extraction,
+                                                                                               legalizes the changed cells, removes their nets' wires and
+                                                                                               routes those nets globally. A repair that changes no cell
+                                                                                               refills and writes 5_3_eco.odb without routing.
+5_3_eco, route      eco_route.tcl,            5_3_eco_unrouted.odb    5_3_eco.odb              Routes in detail in a session of its own and refills. On
+                    eco_stage.sh                                                               DRT-1231 it names the pins' nets (drt_pins.tcl), and the
+                                                                                               next session, at most the third, routes them again too.
 5_4_eco, extract    extract_routed.tcl        5_3_eco.odb             5_3_eco.def, .spef       Extracts the first ECO round's routing.
 5_4_eco, repair     eco.tcl (round 2)         5_3_eco.odb             5_4_eco.odb              Repairs and routes again as the first round, only where a
                                                                                                slew, capacitance or clock-pin slew limit is broken, setup
@@ -356,9 +361,16 @@ the branch balance reads its arrivals on a global  r11: branch means within 10 p
 route of the whole design                          estimate, 30 ps apart on the sign-off extraction
 a second ECO round (5_4_eco) on the extraction of  r11: 4 pins over the slew limit at SS on a net
 the first round's routing                          that the ECO made and routed without extracting
-the ECO routes again the nets of the cells within  r12: the router stopped with DRT-1231 on two
-3 um of each changed cell                          untouched pins; with this rule it stopped again on
-                                                   the same pins, so the cause is still open
+the ECO's detailed route runs in sessions of its   r12: the router stopped with DRT-1231 on two
+own; one stopped by DRT-1231 names the pins'       untouched pins, and routing again the nets of the
+nets, and the next session routes them again too   cells within 3 um of each changed cell (commits
+                                                   f8a4163 to baba3ab, now removed) did not prevent
+                                                   it; 'signoff help closing' gives this remedy
 the ECO sizes up the buffer of each leaf whose     r12: two register clock pins at 66.8 ps at TT on
 register clock pins exceed 66 ps at SS             the routed extraction; no stage repaired them
+the ECO buffers each clock net whose pins exceed   r12: two leaf-buffer inputs of one capture clock
+288 ps at SS (the 320 ps limit less the ECO's      net at 326 ps at SS after the first ECO round;
+10% margin), at the centroid of those pins         design repair leaves clock nets alone
+an ECO round that changes no cell does not route   r12: the second round changed nothing and routed
+                                                   the whole design again
 =================================================  ==================================================

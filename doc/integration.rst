@@ -10,10 +10,11 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The block is not signed off. Its latest sign-off run, r11, misses the
-clock-pin slew limit at TT on 6 pins and the slew limit at SS on 4 pins,
-and each figure below names the run that made it. Where a figure has not
-been measured, the tables say so.
+The latest run, r12, passes `signoff run` (SIGNOFF PASS). Three of the
+project's own checks fail on it: the tx_clk skew budget of section 5, the
+correlation of global-route and extracted slack, and the margin table;
+the README lists them. Each figure below names the run that made it.
+Where a figure has not been measured, the tables say so.
 
 1 Outline
 =========
@@ -120,25 +121,25 @@ mean insertion delay that sign-off reports at each corner, and the skew,
 where skew is the spread of the register clock-pin arrivals in the
 project's clock report (SS) and sign-off's own skew figure. The
 specification's skew budget is 55 ps for each clock at SS (the txdsp Block
-Specification, section 8.3). All figures are of run r11.
+Specification, section 8.3). All figures are of run r12.
 
 =========  ======  =====================  ===========================================
 Clock      Corner  Mean insertion ps      Skew ps
 =========  ======  =====================  ===========================================
-tx_clk     SS      433.5                  160.4 (clock report), 148.8 (sign-off)
-tx_clk     TT      312.3                  not reported
-tx_clk     FF      244.9                  not reported
-link_clk   SS      185.9                  32.5 (clock report)
-link_clk   TT      132.9                  not reported
-link_clk   FF      104.0                  not reported
+tx_clk     SS      436.8                  120.2 (clock report), 111.1 (sign-off)
+tx_clk     TT      314.8                  not reported
+tx_clk     FF      246.6                  not reported
+link_clk   SS      194.6                  32.8 (clock report)
+link_clk   TT      140.2                  not reported
+link_clk   FF      110.5                  not reported
 =========  ======  =====================  ===========================================
 
-The tx_clk skew is beyond the budget. Of its 160.4 ps, 130.1 ps lie in the
-branch of the offsets store, whose clock nets the global route detoured,
-and six of its clock pins exceed the 60 ps clock-pin slew limit at TT
-(worst 140.3 ps). The free tree spreads 62.2 ps. A top that balances its
-clock to this block should take the mean insertion above and treat the
-offsets branch as late by up to 130 ps.
+The tx_clk skew is beyond the budget. Of its 120.2 ps, the capture
+branch spreads 105.9 ps and the offsets store's branch 90.0 ps, whose
+clock nets the global route detoured; the free tree spreads 53.5 ps. No
+clock pin exceeds the 60 ps clock-pin slew limit at TT (worst 54.9 ps). A
+top that balances its clock to this block should take the mean insertion
+above and treat register arrivals as spread from 429.0 to 549.2 ps at SS.
 
 6 Port Timing
 =============
@@ -156,8 +157,8 @@ port with the worst sign-off setup slack at SS and gives, at SS, TT and FF,
 the model's own figure (setup or hold constraint at an input,
 clock-to-output at an output), the slack that a top computes from it with
 the budget, and sign-off's slack at the same port. It is rebuilt with the
-views of each run and is not copied here. In run r11 every port met setup
-and hold in both modes at every corner.
+views of each run and is not copied here. In run r12 every port met setup
+and hold in both modes at every corner, in the model and at sign-off.
 
 7 Resets
 ========
@@ -233,7 +234,7 @@ fakeram7_128x64   5      1.5 mW        7.5 mW
 all               8                    19.5 mW
 ================  =====  ============  ============
 
-Run r11's power analysis of the sustained workload read 72.4 mW for the
+Run r12's power analysis of the sustained workload read 72.8 mW for the
 block, of which 44.4 mW in the SRAMs and 4.3 mW in the clock. No IR drop
 run with that SRAM power is recorded. The kit has no layout for the SRAMs,
 so their cells are empty in the block's GDS.
@@ -241,7 +242,7 @@ so their cells are empty in the block's GDS.
 8.2 IR drop
 -----------
 
-Static IR drop was 1.47% (10.3 mV) in run r11, within the specification's
+Static IR drop was 1.47% (10.3 mV) in run r12, within the specification's
 2% on each rail. It was fed at the block's own M9 pins, 12 stripes a rail,
 with no bump plan, so inside a top it is a lower bound. The whole 2% was
 given to the block, because it is one flat level.
@@ -252,7 +253,7 @@ given to the block, because it is one flat level.
 Hold inside a block reads 4 to 6 ps worse when the top is timed flat, so
 the block keeps 6 ps of hold at FF in every mode on the sign-off
 extraction (the txdsp Block Specification, section 8.3). The ECO aims 8
-ps past zero, and run r11 left +8.5 ps at FF in func and in shift mode.
+ps past zero, and run r12 left +9.7 ps at FF in func and in shift mode.
 
 9 Views
 =======

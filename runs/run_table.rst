@@ -11,7 +11,10 @@ worse of SS and FF, in func mode unless marked sh (shift). Runs r04 to r08
 use the RTL of commit c58a1a8, and runs r09 to r12 the frozen RTL of
 commit 955f45b, each with the flow of the commit given. Run r12's routed
 row is the ECO stage's own extraction of the detailed route before any ECO
-change, and its DRC figure (*) is the router's count. The DRC figures marked * are the router's own
+change, and its DRC figure (*) is the router's count. Trial gc ran the
+tree and global-route stages of a scratch copy of the flow (clock gate
+copies) on r12's placement; its row is the global-route stage after its
+repair. The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -41,4 +44,6 @@ r11   signoff, extracted      6     +2.8     0         +8.5      0          0   
 r12   clock tree              6     +37.8    0         +12.6     not run    not run    not run      9f8e860
 r12   global route repair     6     +15.2    0         +14.9     0          not run    not run      9f8e860
 r12   detailed route, extr.   6     -9.8     -24.3     +5.2      0          0 *        not run      9f8e860
+r12   global route, trial gc  6     -56.6    -275.4    +15.0     0          not run    not run      (scratch)
+r12   signoff, extracted      6     +3.1     0         +9.7      0          0          50.7%        2599d25
 ====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========

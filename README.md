@@ -10,53 +10,54 @@ the taps and the offsets, and a capture buffer records the DAC codes on a
 trigger. Eight SRAMs hold the capture buffer, the symbol history and the
 correction accumulators.
 
-![txdsp placement by unit, run r11](runs/img/r11_units.png)
+![txdsp placement by unit, run r12](runs/img/r12_units.png)
 
-The picture shows the placement of run r11: the three capture SRAMs on the
-west of the north edge, the history and accumulator SRAMs on its east
-half, the cells coloured by the unit they belong to, and the pins on their
-edges (PCS and DAC on the south edge with tx_clk between them, the packet
-link, scan and resets on the north). The die is 248.9 x 126.6 um and the
-core 244.6 x 122.3 um. The metal layers of the same run are in
-runs/img/r11_layout.png.
+The picture shows the placement of run r12: the three capture SRAMs
+hanging from the west of the north edge, the history and accumulator
+SRAMs along its east half, the cells coloured by the unit they belong to,
+and the pins on their edges (PCS and DAC on the south edge with tx_clk
+between them, the packet link, scan and resets on the north). The die is
+248.9 x 126.6 um and the core 244.6 x 122.3 um. The metal layers of the
+same run are in runs/img/r12_layout.png.
 
 ## Targets and results
 
-The design is **not signed off**. The latest complete run, r11 (frozen
-RTL 955f45b, flow 3708ecb), ends in SIGNOFF OPEN: it passes every sign-off
-check but two, whose misses stand in signoff/pending: clock-pin slew at TT on 6 of 8,760 pins,
-and slew at SS on 4 pins of one net. Of the project's own checks, the
-slack correlation, the margin table and the clock skew budget fail and are
-listed there too. Run r11's record (runs/r11_closure_pass.rst) gives the
-cause of each. The table gives each target of the specification against
-the latest measured figure, with the run that made it and the commit of
-its flow.
+`signoff run signoff/txdsp.toml` passes on the latest complete run, r12
+(frozen RTL 955f45b, flow 9f8e860 to the detailed route and 2599d25 for
+the ECO rounds and the final stage): **SIGNOFF PASS**, with 29 checks
+passed and five not applicable (runs/r12_signoff.txt). Three of the
+project's own checks fail on the same run and stand in signoff/pending:
+the tx_clk skew budget, the slack correlation and the margin table, so the
+closure that the specification asks for is not complete. Run r12's record
+(runs/r12_clock_routing.rst) gives the cause of each. The table gives each
+target of the specification against the latest measured figure, with the
+run that made it and the commit of its flow.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r11 bench, 3708ecb |
-| Symbol register to DAC register | at most 7 cycles | 6 | r11 bench, 3708ecb |
-| Size | about 50,000 cells | 58,819 synthesized, 63,467 placed without taps and fill | r11, 3708ecb |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +2.8 ps SS, +214.6 ps TT, +299.0 ps FF | r11 sign-off, 3708ecb |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +29.8 ps SS, +19.2 ps TT, +8.5 ps FF | r11 sign-off, 3708ecb |
-| Hold, shift | slack >= 0 | +29.8 ps SS, +19.2 ps TT, +8.5 ps FF | r11 sign-off, 3708ecb |
-| Setup, shift, 10 ns | slack >= 0 | +481.5 ps SS | r11 sign-off, 3708ecb |
-| Clock-pin slew at TT | at most 60 ps | 140.3 ps, 6 of 8,760 pins over (**miss**, one detoured offsets leaf) | r11 sign-off, 3708ecb |
-| Slew | Liberty's 0.32 ns | 0.328 ns, 4 pins over at SS (**miss**, one ECO net) | r11 sign-off, 3708ecb |
-| tx_clk skew | at most 55 ps (specification 8.3) | 160.4 ps on the sign-off extraction, 130.1 ps of it in one branch (**miss**) | r11, 3708ecb |
-| link_clk skew | at most 55 ps | 32.5 ps | r11, 3708ecb |
-| Utilization of the routed design | 52% | 50.4% | r11 sign-off, 3708ecb |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r11, 3708ecb |
-| SLVT share | at most 32% of instances | 0% | r11, 3708ecb |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r11, 3708ecb |
-| Power on the sustained workload | (recorded) | 72.4 mW, of which 44.4 mW SRAMs | r11 sign-off, 3708ecb |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r11 sign-off, 3708ecb |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on 65 of 325 windows; LVS passes | r11 sign-off, 3708ecb |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 7.1% on M2 to M7 (M3 +7.1%) | r11, 3708ecb |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 36 endpoints beyond, largest +81.2 ps, mean +11.1 ps (**miss**) | r11, 3708ecb |
-| Margin of each stage against its shift | every margin covers its shift | ECO and hold for the top covered; placement, tree and global route not (**miss**) | r11, 3708ecb |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r11 sign-off, 955f45b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r11 sign-off, 955f45b |
+| Throughput | 48 symbols per cycle | 48 | r12 bench, 2599d25 |
+| Symbol register to DAC register | at most 7 cycles | 6 | r12 bench, 2599d25 |
+| Size | about 50,000 cells | 58,819 synthesized, 64,573 placed without taps and fill | r12, 2599d25 |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +3.1 ps SS, +220.6 ps TT, +283.1 ps FF | r12 sign-off, 2599d25 |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +26.4 ps SS, +19.6 ps TT, +9.7 ps FF | r12 sign-off, 2599d25 |
+| Hold, shift | slack >= 0 | +26.4 ps SS, +19.6 ps TT, +9.7 ps FF | r12 sign-off, 2599d25 |
+| Setup, shift, 10 ns | slack >= 0 | +518.6 ps SS | r12 sign-off, 2599d25 |
+| Clock-pin slew at TT | at most 60 ps | 54.9 ps, none of 8,760 pins over | r12 sign-off, 2599d25 |
+| Slew | Liberty's 0.32 ns | 0.288 ns at SS, none over | r12 sign-off, 2599d25 |
+| tx_clk skew | at most 55 ps (specification 8.3) | 120.2 ps on the sign-off extraction; capture branch 105.9 ps, offsets store 90.0 ps (**miss**) | r12, 2599d25 |
+| link_clk skew | at most 55 ps | 32.8 ps | r12, 2599d25 |
+| Utilization of the routed design | 52% | 50.7% | r12 sign-off, 2599d25 |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r12, 2599d25 |
+| SLVT share | at most 32% of instances | 0% | r12, 2599d25 |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r12, 2599d25 |
+| Power on the sustained workload | (recorded) | 72.8 mW, of which 44.4 mW SRAMs | r12 sign-off, 2599d25 |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r12 sign-off, 2599d25 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on 65 of 325 windows; LVS passes | r12 sign-off, 2599d25 |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 6.9% on M2 to M7 (M3 +6.9%) | r12, 2599d25 |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 83 endpoints beyond, largest +51.5 ps, mean +19.6 ps (**miss**) | r12, 2599d25 |
+| Margin of each stage against its shift | every margin covers its shift | ECO and hold for the top covered; placement, tree and global route not (**miss**) | r12, 2599d25 |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r12 sign-off, 955f45b |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r12 sign-off, 955f45b |
 
 ## Status
 
@@ -65,52 +66,59 @@ second reading of the plan called for (design review rows DR-11 to DR-15):
 the transmit reset now waits for the link port to close, and the history
 reaches 256 cycles back at link_in. Coverage and mutants run in CI.
 
-Run r11 took the frozen RTL from ORFS synthesis through the project's own
-stages to a routed, filled GDS with no router violations, and `make
-signoff` ran every check of `signoff run signoff/txdsp.toml` on it (both
-modes, the SS, TT and FF corners, power on the sustained workload, IR
-drop, DRC, LVS, gate simulation and equivalence), then the project's own
-checks and the hand-off views. Against run r10, hold in shift mode is now
-met (it was the scan_in ports, repaired now with the shift constraints),
-the clock-pin slew misses fell from 82 pins to 6 and the slew misses from
-44 pins to 4, the tree stage added 3,820 hold buffers instead of 8,615,
-and the SRAMs are clocked within 14 ps of their registers. txdsp is the
-only level, so its timing is the flat timing.
+Run r12 took the frozen RTL through the project's own stages to a routed,
+filled GDS, and `make signoff` ran every check of `signoff run
+signoff/txdsp.toml` on it (both modes, the SS, TT and FF corners, power
+on the sustained workload, IR drop, DRC, LVS, gate simulation and
+equivalence): SIGNOFF PASS. Against run r11 (SIGNOFF OPEN, two misses),
+no register clock pin is over the 60 ps clock-pin slew limit at TT (54.9
+ps, was 140.3 ps on 6 pins) and no pin over the slew limit at SS (0.288
+ns, was 0.328 ns on 4 pins). The causes and the changes:
+
+- A leaf whose registers lie on both sides of an SRAM is split at the
+  SRAM, and the clock nets above the leaves route on M5 to M7, which cross
+  the SRAMs.
+- The ECO sizes up the buffer of a leaf whose register clock pins are
+  slow, and buffers a clock net whose pins exceed the slew limit, since
+  its design repair leaves clock nets alone.
+- A second ECO round reads the extraction of the first round's routing and
+  repairs only where a limit is broken or slack is short.
+- The ECO's detailed route runs in sessions of its own: when the router
+  stops with DRT-1231 (a pin without an access point, which came back on
+  the same two untouched flop pins in every attempt), the next session
+  routes those pins' nets again too.
+
+txdsp is the only level, so its timing is the flat timing.
 
 The own checks on the same run: the four-state reset check, the SLVT share
 and routed utilization, the scan shift simulation (on the chains as
-reordered after the tree) and the layer capacitance pass; the slack
-correlation, the margin table and the clock budget fail. All three trace
-back to the global route of the clock nets, whose detours in one branch
-spread tx_clk's arrivals from 61.0 ps on the tree's estimate to 166.8 ps,
-and whose estimate reads the clock arrivals 33 to 43 ps later than
-extraction. Each own check was seen to fail on a broken input
-(`make checks-bad-inputs`, `make scan-shift-bad`, `make
+reordered after the tree) and the layer capacitance pass; the tx_clk skew
+budget, the slack correlation and the margin table fail. All three trace
+back to the clock nets above the leaves, whose global routes detour where
+signal wires crowd: tx_clk's arrivals spread 120.2 ps on the sign-off
+extraction (160.4 ps in r11) against the 55 ps budget, the capture branch
+taking 105.9 ps and the offsets store's 90.0 ps; the global route reads
+the offsets store's registers about 40 ps worse than the extraction; and
+the setup slack falls 174.2 ps from the tree's estimate to the global
+route, against a margin of 35 ps. Each own check was seen to fail on a
+broken input (`make checks-bad-inputs`, `make scan-shift-bad`, `make
 correlation-bad-inputs`, `make clock-budget-bad-input`, `make
 views-bad-input`, tests/floorplan_bad_input.sh).
 
-Run r12 (flow of commits 9f8e860 to baba3ab, runs/r12_clock_routing.rst)
-took the same placement through the changed tree stage and global route to
-a detailed route with no router violation, but its first ECO round
-stopped twice with DRT-1231 (a pin without an access point) on two flop
-pins that the ECO had not touched, so it has no sign-off yet. It splits every leaf that an SRAM parts
-(16 leaves, among them r11's slew-miss leaf), routes the clock nets above
-the leaves on M5 to M7, balances the branches on a global route, and adds
-a second ECO round on the extraction of the first. On its global route the
-offsets branch spread 84.2 ps instead of 139.0 ps, but the capture branch
-rose to 159.4 ps, so tx_clk still spread 163.3 ps: signal congestion on M5
-to M7 still detours the clock nets, which routed alone take 23% to 98% of
-those lengths. On the routed design's own extraction, two register clock
-pins read 66.8 ps at TT, over the 60 ps limit. The record lists the next
-steps: clock nets routed before the signal nets and kept, the capture
-branch's clock gate split between its two groups of registers, and leaf
-buffers sized in the ECO.
+A trial that copied the capture branch's clock gate for each group of its
+registers (trial gc, runs/r12_clock_routing.rst section 8) narrowed each
+group but left setup 56.6 ps short after the global-route repair, and did
+not go into the flow. The release run (`make signoff` from a clean
+checkout with build/ empty) has not been made.
 
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
-run and each is read back by the tool that consumes it. The integration
-notes (doc/integration.rst) and the flow bring-up record (doc/flow.rst)
-still give run r10's figures where they name it.
+run and each is read back by the tool that consumes it; on run r12 all 15
+were read back, and every port met setup and hold in the Liberty models
+and at sign-off (build/views/port_timing.txt). The integration notes
+(doc/integration.rst) give run r12's clock, power, IR and hold figures and
+the outline of run r10, which the floorplan settings still produce; the
+flow bring-up record (doc/flow.rst) names the run of each of its figures.
 
 One mutant survives (rtl/link_port_control.sv, the FLUSH term of
 fifo_clear): the pointers are already cleared in the cycle before FLUSH and
@@ -147,36 +155,39 @@ a closed port neither pushes nor pops, so no port shows it.
   fitting run (r08). The layer check judges the per-layer fit, and prints
   those group ratios beside it.
 - Sign-off's DRC deck ran on 65 of the die's 325 windows, drawn at random
-  (another --seed draws others), and 37,913 markers in 19 rules that stock
-  blocks also break were not judged (run r11).
+  (another --seed draws others), and 37,985 markers in 19 rules that stock
+  blocks also break were not judged (run r12).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
   derates instead of corner data.
-- The global route detours some clock nets: in run r11 a sub-branch of the
-  offsets store ran 3.5 to 6 times its half-perimeter, which spread
-  tx_clk's arrivals over 160.4 ps on the sign-off extraction against the
-  55 ps budget, and left 6 clock pins over the slew limit. In run r12,
-  with those nets on M5 to M7, the capture branch's nets ran up to 5 times
-  their half-perimeter instead.
+- The global route detours clock nets above the leaves where signal wires
+  crowd, 2 to 5 times their half-perimeter on M5 to M7 in run r12, so the
+  arrivals that the tree stage balances move by up to 100 ps on the global
+  route and come back earlier on the extraction. This is behind the three
+  failing own checks (tx_clk skew 120.2 ps, slack correlation, margin
+  table).
 - The capture branch's clock gate sits at the centroid of 784 registers
-  that lie in two groups, so its nets above the leaves span up to 235 um.
-- Until the last commit no stage repaired a register clock-pin slew, since
-  the ECO's design repair leaves clock nets alone; two leaves of 41.6 and
-  50.9 um half-perimeter read 78.2 and 70.0 ps at SS on run r12's routed
-  extraction. The ECO now sizes up such leaves' buffers (clock_slew.tcl),
-  which was tried on that extraction alone and has not run in an ECO
-  stage.
-- The ECO's router can stop with DRT-1231 on pins that the ECO did not
-  touch (run r12: u_ffe.dac_level[37]/D and an entry_s4 SI pin), and
-  routing the nets of the cells beside each changed cell again did not
-  prevent it.
+  spread along the south edge and north of the capture SRAMs, so its nets
+  above the leaves span up to 235 um; one of them needed an ECO buffer for
+  slew (run r12). Copies of the gate for each group of registers (trial
+  gc) left setup 56.6 ps short on the global route.
+- Clock gates and tree buffers can be legalized into an SRAM's pin
+  channel, where the hold buffers of the SRAM inputs crowd (trial gc).
+- The ECO's router stopped with DRT-1231 on two flop pins that the ECO had
+  not touched (u_ffe.dac_level[37]/D and an entry_s4 SI pin) in every
+  attempt of run r12. A new route session that routes those pins' nets
+  again ends it, at the cost of one more detailed route (about 35
+  minutes); why the pins lose their access points was not found.
+- The ECO's detailed route reroutes the whole design's markers, so a round
+  that changes a few dozen nets still takes 30 to 70 minutes on 12
+  threads (run r12).
 - The branch balance adds one BUFx4 (20 to 25 ps) at a time, so branch
   means end up to 16 ps past the target (run r12).
 - The ECO's own design-repair buffers are timed on wire-load models in its
   session (EST-0027), since only the extraction's nets have parasitics; the
-  second ECO round (from commit 9f8e860) reads them extracted, but has not
-  yet run to the end in a complete run.
+  second ECO round reads them extracted (run r12: no limit broken, setup
+  +2.3 ps, hold +9.7 ps at FF).
 - The SRAM clock buffers hang two levels above the nearest leaf by rule,
   not by measured arrival.
 
@@ -196,10 +207,11 @@ The test command, which CI runs, is
 It runs the model's tests, `signoff run signoff/txdsp.toml --only
 lock,design,bench,coverage` and `--only mutants`, the four-state reset check, the flow through global placement and scan stitching
 with its checks (`make flow-ci`, which ends with `signoff --early` on the
-placed database) and the floorplan check against broken copies. It took
-19 minutes from a clean clone with an empty HOME at commit b192dac, and
-18 minutes at commit 73c9b21, each with the flow on 3 threads beside
-other runs. Other targets:
+placed database), the floorplan check against broken copies, and the
+ECO route's reading of the router's DRT-1231 lines against broken ones
+(`make drt-pins-test`). It took 19 minutes from a clean clone with an
+empty HOME at commit 2599d25, with the flow on 3 threads beside an ECO
+run on 12. Other targets:
 
 | Target | What it does |
 |---|---|
