@@ -235,9 +235,10 @@ that test failed.
      - medium
      - Open: the drc check is to be run on the release GDS with further
        --seed values until every window has been judged once.
-     - run r12's GDS (not a release): seeds 2, 3 and 4 besides sign-off's
-       own draw, SEED_RESULTS; which windows the draws share was not
-       read, so coverage of all 325 is not shown
+     - run r12's GDS (not a release): sign-off's own draw and seeds 2, 3
+       and 4 (`signoff run --only drc --seed N`), each on 65 windows, each
+       with 0 judged markers; which windows the draws share was not read,
+       so coverage of all 325 is not shown
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block
        reads a few ps worse when the chip is timed flat.

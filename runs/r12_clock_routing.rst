@@ -332,6 +332,13 @@ on the global route, as in run r11; the data and clock parts of that
 difference were not split for this run. The three failing own checks
 stand in signoff/pending with these figures.
 
+Sign-off's drc check judges 65 of the die's 325 windows of 10 um, drawn at
+random. Three more draws on the same GDS (`signoff run --only drc --seed
+N`, N = 2, 3, 4, each with its own --out) passed, each with 0 judged
+markers on its 65 windows, in 12 to 22 minutes each. Which windows the
+four draws share was not read from the tool's output, so it is not shown
+that every window has been judged (review finding RV-04 stays open).
+
 8 Trial gc: Clock Gate Copies
 =============================
 

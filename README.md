@@ -154,9 +154,11 @@ a closed port neither pushes nor pops, so no port shows it.
   nets that run 80% on M3 were estimated 20% above their extraction in the
   fitting run (r08). The layer check judges the per-layer fit, and prints
   those group ratios beside it.
-- Sign-off's DRC deck ran on 65 of the die's 325 windows, drawn at random
-  (another --seed draws others), and 37,985 markers in 19 rules that stock
-  blocks also break were not judged (run r12).
+- Sign-off's DRC deck runs on 65 of the die's 325 windows, drawn at
+  random, and 37,985 markers in 19 rules that stock blocks also break were
+  not judged (run r12). Three more draws (--seed 2, 3, 4) on r12's GDS had
+  no judged marker either, but which windows the four draws share was not
+  read, so not every window is shown to be judged (RV-04).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
