@@ -276,7 +276,10 @@ at TT and slew at SS, no longer failed, and they were removed.
 
 Verdict: SIGNOFF PASS, 29 checks passed, and frozen, antenna, rebuilt,
 levels and faults not applicable (the lines of the run's output are in
-runs/r12_signoff.txt).
+runs/r12_signoff.txt). A second whole run on the same layout with
+--record (its own --out) gave SIGNOFF PASS again with the same figures,
+and wrote them to runs/signoff.csv, which the record check compares with
+later runs.
 
 ================================  ==============================  ==============================
 Figure                            r11 (flow 3708ecb)              r12 (flow 2599d25)
@@ -394,10 +397,10 @@ Run r12 is the first layout of txdsp that `signoff run` passes (SIGNOFF
 PASS), and it replaces run r11 as the latest signed-off layout. Three of
 the project's own checks still fail on it and stand in signoff/pending:
 the tx_clk skew budget (120.2 ps against 55 ps), the slack correlation
-and the margin table. All three trace back to the clock nets above the
+and the margin table. All three point to the clock nets above the
 leaves: their global routes detour where signal wires crowd, so the
-arrivals that the tree stage balances on its estimates move by up to 100
-ps on the global route, and the extraction then reads them earlier again.
+arrivals that the tree stage balances on its estimates move by up to 140
+ps on the global route (section 4), and the extraction then reads them earlier again.
 What r12 showed:
 
 - The leaf split at SRAMs split every leaf that an SRAM parted (16

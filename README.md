@@ -93,8 +93,8 @@ txdsp is the only level, so its timing is the flat timing.
 The own checks on the same run: the four-state reset check, the SLVT share
 and routed utilization, the scan shift simulation (on the chains as
 reordered after the tree) and the layer capacitance pass; the tx_clk skew
-budget, the slack correlation and the margin table fail. All three trace
-back to the clock nets above the leaves, whose global routes detour where
+budget, the slack correlation and the margin table fail. All three point
+to the clock nets above the leaves, whose global routes detour where
 signal wires crowd: tx_clk's arrivals spread 120.2 ps on the sign-off
 extraction (160.4 ps in r11) against the 55 ps budget, the capture branch
 taking 105.9 ps and the offsets store's 90.0 ps; the global route reads
@@ -165,10 +165,10 @@ a closed port neither pushes nor pops, so no port shows it.
   derates instead of corner data.
 - The global route detours clock nets above the leaves where signal wires
   crowd, 2 to 5 times their half-perimeter on M5 to M7 in run r12, so the
-  arrivals that the tree stage balances move by up to 100 ps on the global
-  route and come back earlier on the extraction. This is behind the three
-  failing own checks (tx_clk skew 120.2 ps, slack correlation, margin
-  table).
+  arrivals that the tree stage balances move by up to 140 ps on the global
+  route and come back earlier on the extraction. The three failing own
+  checks (tx_clk skew 120.2 ps, slack correlation, margin table) point to
+  it.
 - The capture branch's clock gate sits at the centroid of 784 registers
   spread along the south edge and north of the capture SRAMs, so its nets
   above the leaves span up to 235 um; one of them needed an ECO buffer for
@@ -213,7 +213,8 @@ placed database), the floorplan check against broken copies, and the
 ECO route's reading of the router's DRT-1231 lines against broken ones
 (`make drt-pins-test`). It took 19 minutes from a clean clone with an
 empty HOME at commit 2599d25, with the flow on 3 threads beside an ECO
-run on 12. Other targets:
+run on 12, and 23 minutes at commit 676cc48 beside a whole sign-off
+run. Other targets:
 
 | Target | What it does |
 |---|---|
