@@ -181,9 +181,10 @@ a closed port neither pushes nor pops, so no port shows it.
   attempt of run r12. A new route session that routes those pins' nets
   again ends it, at the cost of one more detailed route (about 35
   minutes); why the pins lose their access points was not found.
-- The ECO's detailed route reroutes the whole design's markers, so a round
-  that changes a few dozen nets still takes 30 to 70 minutes on 12
-  threads (run r12).
+- The ECO's detailed route passes over the whole design, so a round that
+  changes a few dozen nets still takes about 35 minutes a route session on
+  12 threads, and run r12's first round took 71 minutes with its second
+  session.
 - The branch balance adds one BUFx4 (20 to 25 ps) at a time, so branch
   means end up to 16 ps past the target (run r12).
 - The ECO's own design-repair buffers are timed on wire-load models in its
