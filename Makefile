@@ -88,5 +88,21 @@ own-checks:
 	$(MAKE) --no-print-directory clock-budget $(CLOCK_BUDGETS) || status=1; \
 	exit $$status
 
+# ----------------------------------------------------------------------------
+# DRC windows
+# ----------------------------------------------------------------------------
+# Sign-off's drc check judges a draw of the die's 10 um windows; each
+# `signoff run ... --only drc --seed N --out build/signoff/drc_seedN` draws
+# others. This lists which windows the draws judged together, and writes
+# those that none judged.
+DRC_FOLDERS ?= $(wildcard build/signoff/full/drc build/signoff/drc_seed*/drc)
+
+.PHONY: drc-windows drc-windows-test
+drc-windows:
+	$(PYTHON) flow/scripts/drc_windows.py $(DRC_FOLDERS) --out build/signoff/drc_windows_missing.txt
+
+drc-windows-test:
+	$(PYTHON) tests/drc_windows_test.py
+
 clean:
 	rm -rf build/flow build/signoff build/cases
