@@ -3,9 +3,10 @@
 # drc_windows_test.py  flow/scripts/drc_windows.py on drawn windows
 # ============================================================================
 #
-# Writes small GDS windows of a 35 x 25 um die (4 x 3 grid cells) with the
-# klayout module, in the form that sign-off's drc folder holds them: every
-# shape that touches the window, whole, and the die boundary on layer 235.
+# Writes small GDS windows of a 35 x 25 um die (4 x 3 windows of 8.75 x
+# 8.33 um) with the klayout module, in the form that sign-off's drc folder
+# holds them: every shape that touches the window, whole, and the die
+# boundary on layer 235.
 # The script must name the grid cells of good windows and list the cells
 # that no run judged, and must fail on four broken inputs.
 #
@@ -21,9 +22,10 @@ import klayout.db as db
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.environ.get("DRC_WINDOWS_SCRIPT", os.path.join(ROOT, "flow", "scripts", "drc_windows.py"))
 DIE = (35.0, 25.0)
+PITCH = (DIE[0] / 4, DIE[1] / 3)
 
 
-def write_window(path, x, y, boundary=True, sliver_only=False):
+def write_window(path, x, y, boundary=True, sliver_only=False, lower_part=False):
     """A window at grid cell (x, y): a vertical strap that spans the die
     height on layer 50, a horizontal rail that spans the die width on
     layer 20, and cells' shapes on layer 2 inside the window and its 1 um
@@ -32,15 +34,16 @@ def write_window(path, x, y, boundary=True, sliver_only=False):
     layout.dbu = 0.001
     top = layout.create_cell("txdsp")
     um = lambda v: int(round(v / layout.dbu))
-    x0, y0 = x * 10.0, y * 10.0
+    x0, y0 = x * PITCH[0], y * PITCH[1]
+    x1, y1 = x0 + PITCH[0], y0 + (3.5 if lower_part else PITCH[1])
     if boundary:
         top.shapes(layout.layer(235, 0)).insert(db.Box(0, 0, um(DIE[0]), um(DIE[1])))
     if sliver_only:
         top.shapes(layout.layer(2, 0)).insert(db.Box(um(x0 + 4), um(y0 + 4), um(x0 + 4.1), um(y0 + 4.1)))
     else:
-        top.shapes(layout.layer(50, 0)).insert(db.Box(um(x0 - 0.8), 0, um(min(x0 + 10.8, DIE[0])), um(DIE[1])))
-        top.shapes(layout.layer(20, 0)).insert(db.Box(0, um(y0 - 0.9), um(DIE[0]), um(min(y0 + 10.9, DIE[1]))))
-        top.shapes(layout.layer(2, 0)).insert(db.Box(um(x0 - 1), um(y0 - 1), um(min(x0 + 11, DIE[0])), um(min(y0 + 11, DIE[1]))))
+        top.shapes(layout.layer(50, 0)).insert(db.Box(um(max(x0 - 0.8, 0)), 0, um(min(x1 + 0.8, DIE[0])), um(DIE[1])))
+        top.shapes(layout.layer(20, 0)).insert(db.Box(0, um(max(y0 - 0.9, 0)), um(DIE[0]), um(min(y1 + 0.9, DIE[1]))))
+        top.shapes(layout.layer(2, 0)).insert(db.Box(um(max(x0 - 1, 0)), um(max(y0 - 1, 0)), um(min(x1 + 1, DIE[0])), um(min(y1 + 1, DIE[1]))))
     layout.write(path)
 
 
@@ -59,13 +62,15 @@ def main():
         os.makedirs(good_b)
         for index, (x, y) in enumerate([(0, 0), (3, 2), (1, 1)]):
             write_window(os.path.join(good_a, f"window{index}.gds"), x, y)
-        for index, (x, y) in enumerate([(1, 1), (2, 0)]):
+        for index, (x, y) in enumerate([(1, 1), (2, 0), (2, 1)]):
             write_window(os.path.join(good_b, f"window{index}.gds"), x, y)
+        write_window(os.path.join(good_b, "window3.gds"), 2, 2, lower_part=True)
         out = os.path.join(tmp, "missing.txt")
         code, text = run(good_a, good_b, out=out)
         missing = [line.split()[:2] for line in open(out) if not line.startswith("#")] if code == 0 else []
-        expected = [[str(x), str(y)] for x in range(4) for y in range(3) if (x, y) not in {(0, 0), (3, 2), (1, 1), (2, 0)}]
-        if code != 0 or "4 of 12 windows judged by these runs, 8 by none" not in text or missing != expected:
+        judged = {(0, 0), (3, 2), (1, 1), (2, 0), (2, 1), (2, 2)}
+        expected = [[str(x), str(y)] for x in range(4) for y in range(3) if (x, y) not in judged]
+        if code != 0 or "6 of 12 windows judged by these runs, 6 by none" not in text or missing != expected:
             failures.append(f"good windows: exit {code}, missing {missing}\n{text}")
 
         bad_cases = {
