@@ -209,7 +209,13 @@ that test failed.
        M5 to M7, balance on a global route) passes sign-off but spreads
        them over 163.3 ps on its global route and 120.2 ps on the sign-off
        extraction, the capture branch 105.9 ps and the offsets store 90.0
-       ps of it (runs/r12_clock_routing.rst); the budget is not met
+       ps of it (runs/r12_clock_routing.rst); the budget is not met. The
+       release run r13 rebuilt r12's layout bit for bit (the same 120.2
+       ps). Its record traces the 18 late leaves to clock buffers that the
+       tree builder put in the SRAMs' pin bands, whose nets the global
+       route detoured; trial pb, which moves them out, spread tx_clk over
+       91.0 ps on the global route against 163.3 ps, and has not been run
+       to the end (runs/r13_release.rst, sections 7 and 8)
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.
@@ -220,8 +226,9 @@ that test failed.
        that the fakeram model's 50 ps hold needs.
      - run r11 (hold classes of the tree, repair and ECO stages): 3,820
        hold buffers at the tree against 8,615, 4,245 in all against about
-       9,450, of which 2,440 serve SRAM inputs; run r12: 3,891 at the
-       tree, 5,303 in all after the ECO, of which 2,474 serve SRAM inputs
+       9,450, of which 2,440 serve SRAM inputs; runs r12 and r13: 3,891
+       at the tree, 5,303 in all after the ECO, of which 2,474 serve SRAM
+       inputs
    * - RV-03 README picture unreadable
      - The picture of run r10's GDS showed every metal layer and the grid,
        so macros, units and pin sides could not be read.
@@ -229,16 +236,20 @@ that test failed.
      - A placement picture with the SRAMs outlined, the cells coloured by
        unit and the pin groups marked on their edges (make picture), with
        the metal picture kept in the run record.
-     - runs/img/r12_units.png (run r12; r11's picture is kept beside it)
+     - runs/img/r13_units.png (the release run r13; the pictures of runs
+       r11 and r12 are kept beside it, and the metal picture of r13 is
+       runs/img/r13_layout.png)
    * - RV-04 DRC judged on a sample of windows
      - Sign-off's DRC judged 65 of the die's 325 windows of 10 um.
      - medium
      - Open: the drc check is to be run on the release GDS with further
        --seed values until every window has been judged once.
-     - run r12's GDS (not a release): sign-off's own draw and seeds 2, 3
-       and 4 (`signoff run --only drc --seed N`), each on 65 windows, each
-       with 0 judged markers; which windows the draws share was not read,
-       so coverage of all 325 is not shown
+     - run r12's GDS, which the release run r13 rebuilt (runs/r13_release.rst,
+       section 9): sign-off's own draw and seeds 2 to 9 (`signoff run
+       --only drc --seed N`), each on 65 windows, each with 0 judged
+       markers. `make drc-windows` names the windows of each draw: the
+       nine judged 224 of the 325 windows together, and 101, most of them
+       over or beside the SRAMs, have not been drawn; open
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block
        reads a few ps worse when the chip is timed flat.
@@ -246,7 +257,8 @@ that test failed.
      - The block keeps 6 ps of hold at FF in every mode on the sign-off
        extraction, and the ECO aims at 8 ps on its own (8.3). The margin
        table checks sign-off's figure.
-     - run r12 (make margin-table): +9.7 ps at FF in func and shift
+     - runs r12 and r13 (make margin-table): +9.7 ps at FF in func and
+       shift
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

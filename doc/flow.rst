@@ -12,9 +12,12 @@ against a setup margin with a written reason, and the correlation checks of
 section 3 judge the estimates that those margins rest on.
 
 Each figure below names the run that made it: r10 (flow of commit
-9829845), the first complete run, r11 (flow of commit 3708ecb), the latest
-complete run, or r12 (flow of commit 9f8e860), which has reached the
-detailed route. The figures of the release run will replace them.
+9829845), the first complete run, r11 (flow of commit 3708ecb), r12 (flow
+of commits 9f8e860 and 2599d25), the first run that `signoff run` passes,
+or r13, the release run: `make signoff` from a clean clone of commit
+85e67e2 with build/ empty (runs/r13_release.rst). Run r13 rebuilt run r12
+bit for bit from the committed files (section 1 of its record), so r12's
+figures are r13's.
 
 1 Technology Set-up
 ===================
@@ -101,23 +104,28 @@ tree stage and its repair estimate clock wires with the fitted M5 values,
 the layer that the trunks take.
 
 The table below gives the kit's and the fitted values, and the flow's
-capacitance against a fit to the extraction of run r10's routed nets over
-20 um (sign-off extraction at SS), which the layer check judges against the
-specification's 8%.
+capacitance against a fit to the extraction of the routed nets over 20 um
+(sign-off extraction at SS) of runs r10 and r13 (10,528 nets in r13),
+which the layer check judges against the specification's 8%.
 
-======  ==========  ==========  ===========  ===========  ==========  ====================
-Layer   Kit ohm/um  Fit ohm/um  Kit fF/um    Fit fF/um    Fit - kit   r10, flow against
-                                                                      extraction
-======  ==========  ==========  ===========  ===========  ==========  ====================
-M2      46.2        29.7        0.1845       0.1757       -4.8%       +0.5%
-M3      36.3        31.3        0.1540       0.1589       +3.2%       +1.5%
-M4      20.3        18.0        0.1894       0.1938       +2.3%       -0.1%
-M5      19.3        19.0        0.1716       0.1850       +7.8%       -0.4%
-M6      11.9        11.9        0.1761       0.1962       +11.4%      +1.0%
-M7      12.5        12.5        0.1470       0.1889       +28.5%      +2.0%
-signal  32.3        22.2        0.1733       0.1809       +4.3%       not judged
-clock   51.4        19.0 (M5)   0.1445       0.1850 (M5)  +28.0%      not judged
-======  ==========  ==========  ===========  ===========  ==========  ====================
+======  ==========  ==========  ===========  ===========  ==========  ==========  ==========
+Layer   Kit ohm/um  Fit ohm/um  Kit fF/um    Fit fF/um    Fit - kit   r10, flow   r13, flow
+                                                                      against     against
+                                                                      extraction  extraction
+======  ==========  ==========  ===========  ===========  ==========  ==========  ==========
+M2      46.2        29.7        0.1845       0.1757       -4.8%       +0.5%       -3.4%
+M3      36.3        31.3        0.1540       0.1589       +3.2%       +1.5%       +6.9%
+M4      20.3        18.0        0.1894       0.1938       +2.3%       -0.1%       -1.7%
+M5      19.3        19.0        0.1716       0.1850       +7.8%       -0.4%       +0.9%
+M6      11.9        11.9        0.1761       0.1962       +11.4%      +1.0%       +2.4%
+M7      12.5        12.5        0.1470       0.1889       +28.5%      +2.0%       +3.5%
+signal  32.3        22.2        0.1733       0.1809       +4.3%       not judged  not judged
+clock   51.4        19.0 (M5)   0.1445       0.1850 (M5)  +28.0%      not judged  not judged
+======  ==========  ==========  ===========  ===========  ==========  ==========  ==========
+
+In run r13 the M3 capacitance reads 6.9% above the extraction, within the
+limit but closer to it than in run r10, where the extraction was fitted
+on a different placement (the fit is run r08's).
 
 The signal-wire row is the placement estimate, weighted by run r08's use of
 each layer. The fitted cut resistances are 17.5, 17.8 and 17.7 ohm on V1 to
@@ -129,8 +137,9 @@ V3, 12.2 on V4 and V5 and 8.6 on V6, against the kit's 17.2, 11.8 and 8.2.
 One capacitance per layer cannot fit every net. In run r08, nets that ran
 80% or more on one layer were estimated at 1.10 times their extraction on
 M2 (50 nets) and 1.20 on M3 (312 nets), and between 0.99 and 1.07 on M4 to
-M7. The layer check prints these group ratios beside the per-layer figures,
-but judges only the per-layer fit.
+M7; in run r13, at 1.14 on M2 (63 nets), 1.20 on M3 (361 nets) and
+between 1.00 and 1.05 on M4 to M7. The layer check prints these group
+ratios beside the per-layer figures, but judges only the per-layer fit.
 
 3 Correlation Record
 ====================
@@ -138,27 +147,30 @@ but judges only the per-layer fit.
 The 200 worst setup endpoints after the last repair round on the global
 route are timed again on the final database with the sign-off extraction
 at SS (`make slack-correlation`). The specification's limit is 27 ps at
-every endpoint. The table below gives the figures of runs r10 and r11,
-with the difference taken as extracted slack less global-route slack.
+every endpoint. The table below gives the figures of runs r10, r11 and
+r13, with the difference taken as extracted slack less global-route slack.
 
-==========================================  ================  ==============  ==============
-Figure                                      Limit             Run r10         Run r11
-==========================================  ================  ==============  ==============
-largest difference                          27 ps             +48.0 ps        +81.2 ps
-mean difference                             --                +13.1 ps        +11.1 ps
-endpoints beyond 27 ps                      0 of 200          33 of 200       36 of 200
-==========================================  ================  ==============  ==============
-
-Run r12 has not reached a final database, so its correlation was not
-measured.
+==========================  ==========  ============  ============  ============
+Figure                      Limit       Run r10       Run r11       Run r13
+==========================  ==========  ============  ============  ============
+largest difference          27 ps       +48.0 ps      +81.2 ps      +51.5 ps
+mean difference             --          +13.1 ps      +11.1 ps      +19.6 ps
+endpoints beyond 27 ps      0 of 200    33 of 200     36 of 200     83 of 200
+==========================  ==========  ============  ============  ============
 
 The global-route estimate reads pessimistic on average, so the check fails
 on the safe side. On 163 of run r11's endpoints the data paths agree
 (mean -0.1 ps), while the launch clock reads 42.5 ps and the capture
-clock 33.2 ps later on the global route than extracted. The pessimism
-therefore lies in the estimate of the clock nets, whose global routes step
-between M4 and M5 and, in one branch, detour. The layer fit of section 2
-was made on signal nets and does not correct it.
+clock 33.2 ps later on the global route than extracted. In run r13 the
+same split over all 200 endpoints reads the launch clock 43.6 ps and the
+capture clock 32.0 ps later on the global route, and the data paths 3.1
+ps slower; 71 of the 83 endpoints beyond the limit are offsets-store
+registers reached from the transmit reset synchronizer, whose data path
+also reads about 20 ps slower there (runs/r13_release.rst, section 7.2).
+The pessimism therefore lies mostly in the estimate of the clock nets,
+whose global routes detour round the SRAMs' pin bands (section 7.1 of the
+same record). The layer fit of section 2 was made on signal nets and does
+not correct it.
 
 4 Stage Margins
 ===============
@@ -169,31 +181,29 @@ the slack that the next stage first measures. The margin table
 stage's first figure: the tree before repair, the global route before
 repair, the ECO's extraction of the routed design, and for the ECO the
 sign-off extraction. The table below gives the margins that the settings
-hold, which run r11 used, and the shifts that runs r10 and r11 measured.
+hold, which runs r11 to r13 used, the losses that runs r10 and r11
+measured, and the release run's own figures.
 
-============  ==================  ======  =======  =======  ======  =======  =======
-Stage         Setting             Margin  r10      r11      r11     r11      r11
-                                          lost     left     next    lost     covered
-============  ==================  ======  =======  =======  ======  =======  =======
-placement     place_setup_margin  55.0    51.3     +52.5    -4.8    57.3     no
-clock tree    cts_setup_margin    35.0    128.6    +36.4    -190.4  226.8    no
-global route  grt_setup_margin    15.0    12.6     +15.2    -7.8    23.0     no
-ECO           eco_setup_margin    0.0     --       +2.6     +2.8    -0.2     yes
-============  ==================  ======  =======  =======  ======  =======  =======
+============  ==================  ======  ======  ======  =======  =======  ======  =======
+Stage         Setting             Margin  r10     r11     r13      r13      r13     r13
+                                          lost    lost    left     next     lost    covered
+============  ==================  ======  ======  ======  =======  =======  ======  =======
+placement     place_setup_margin  55.0    51.3    57.3    +52.5    -4.8     57.3    no
+clock tree    cts_setup_margin    35.0    128.6   226.8   +37.8    -136.4   174.2   no
+global route  grt_setup_margin    15.0    12.6    23.0    +15.2    -9.8     25.0    no
+ECO           eco_setup_margin    0.0     --      -0.2    +2.3     +3.1     -0.8    yes
+============  ==================  ======  ======  ======  =======  =======  ======  =======
 
-Figures are in ps, worst setup slack at SS. The tree's loss in both runs
-is that of the clock nets' global route (section 3), which widened
-tx_clk's arrival spread from 61.0 ps to 166.8 ps in run r11. Sign-off's
-hold at FF was +8.5 ps in func and shift, which keeps the 6 ps left for
-the top.
-
-Run r12 (flow of commit 9f8e860, runs/r12_clock_routing.rst) kept r11's
-placement, and its tree stage's setup again read -4.8 ps before repair.
-The tree left +37.8 ps and its global route read -136.4 ps before repair,
-a loss of 174.2 ps; the repaired global route left +15.2 ps and the ECO's
-extraction of the routed design read -9.8 ps, a loss of 25.0 ps. Neither
-margin covers its shift. The tree's loss again comes from the clock nets'
-global route, now in the capture branch.
+Figures are in ps, worst setup slack at SS. Run r13 kept the placement of
+runs r11 and r12 (the same stages rebuilt it bit for bit), so its
+placement loss is r11's. The tree's loss in every run is that of the clock
+nets' global route (section 3), which widened tx_clk's arrival spread
+from 64.1 ps on the tree's estimate to 163.3 ps in run r13 (61.0 to 166.8
+ps in run r11). Sign-off's hold at FF was +9.7 ps in func and shift in run
+r13, which keeps the 6 ps left for the top. Trial pb (runs/r13_release.rst,
+section 8), which moves the clock buffers out of the SRAMs' pin bands,
+read -67.7 ps on the global route before repair instead of -136.4 ps,
+from the same tree margin; it has not yet been run to the end.
 
 Each margin's written reason, as the settings now state it, is given
 below.

@@ -10,11 +10,14 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The latest run, r12, passes `signoff run` (SIGNOFF PASS). Three of the
-project's own checks fail on it: the tx_clk skew budget of section 5, the
-correlation of global-route and extracted slack, and the margin table;
-the README lists them. Each figure below names the run that made it.
-Where a figure has not been measured, the tables say so.
+The release run, r13, is `make signoff` from a clean clone of commit
+85e67e2 with build/ empty. It rebuilt run r12's layout bit for bit and
+passes `signoff run` (SIGNOFF PASS). Three of the project's own checks
+fail on it: the tx_clk skew budget of section 5, the correlation of
+global-route and extracted slack, and the margin table; the README lists
+them, so the block is not signed off as its specification asks. Each
+figure below names the run that made it. Where a figure has not been
+measured, the tables say so.
 
 1 Outline
 =========
@@ -22,19 +25,20 @@ Where a figure has not been measured, the tables say so.
 The outline is 2:1 with the long side south. The core is sized from the
 scan netlist for 52% utilization of the routed design (the txdsp Block
 Specification, section 7.1), and a margin of eight rows surrounds it. The
-table below gives the outline of run r10, which the floorplan settings
-still produce.
+table below gives the outline of the release run, r13, which the
+floorplan settings have produced unchanged since run r10.
 
-=========================  ==========================  ==========
-Item                       Value                       Run
-=========================  ==========================  ==========
-die                        248.94 x 126.63 um          r10
-core                       244.62 x 122.31 um          r10
-core origin                (2.16, 2.16) um             r10
-die edge to core           2.16 um on each side        r10
-rows                       453 of 0.27 um              r10
-utilization, routed        51.6%                       r10
-=========================  ==========================  ==========
+=========================  ===================================  ==========
+Item                       Value                                Run
+=========================  ===================================  ==========
+die                        248.94 x 126.63 um (31,523 um2)      r13
+core                       244.62 x 122.31 um                   r13
+core origin                (2.16, 2.16) um                      r13
+die edge to core           2.16 um on each side                 r13
+rows                       453 of 0.27 um, cut into 1,510       r13
+                           segments round the SRAMs
+utilization, routed        50.7%                                r13
+=========================  ===================================  ==========
 
 The three capture SRAMs stand as columns flush with the north edge of the
 core in its west part, and the five history and accumulator SRAMs form a
@@ -121,7 +125,8 @@ mean insertion delay that sign-off reports at each corner, and the skew,
 where skew is the spread of the register clock-pin arrivals in the
 project's clock report (SS) and sign-off's own skew figure. The
 specification's skew budget is 55 ps for each clock at SS (the txdsp Block
-Specification, section 8.3). All figures are of run r12.
+Specification, section 8.3). All figures are of the release run r13
+(the same as run r12's, whose layout it rebuilt).
 
 =========  ======  =====================  ===========================================
 Clock      Corner  Mean insertion ps      Skew ps
@@ -157,7 +162,7 @@ port with the worst sign-off setup slack at SS and gives, at SS, TT and FF,
 the model's own figure (setup or hold constraint at an input,
 clock-to-output at an output), the slack that a top computes from it with
 the budget, and sign-off's slack at the same port. It is rebuilt with the
-views of each run and is not copied here. In run r12 every port met setup
+views of each run and is not copied here. In run r13 every port met setup
 and hold in both modes at every corner, in the model and at sign-off.
 
 7 Resets
@@ -234,7 +239,7 @@ fakeram7_128x64   5      1.5 mW        7.5 mW
 all               8                    19.5 mW
 ================  =====  ============  ============
 
-Run r12's power analysis of the sustained workload read 72.8 mW for the
+Run r13's power analysis of the sustained workload read 72.8 mW for the
 block, of which 44.4 mW in the SRAMs and 4.3 mW in the clock. No IR drop
 run with that SRAM power is recorded. The kit has no layout for the SRAMs,
 so their cells are empty in the block's GDS.
@@ -242,7 +247,7 @@ so their cells are empty in the block's GDS.
 8.2 IR drop
 -----------
 
-Static IR drop was 1.47% (10.3 mV) in run r12, within the specification's
+Static IR drop was 1.47% (10.3 mV) in run r13, within the specification's
 2% on each rail. It was fed at the block's own M9 pins, 12 stripes a rail,
 with no bump plan, so inside a top it is a lower bound. The whole 2% was
 given to the block, because it is one flat level.
@@ -253,7 +258,7 @@ given to the block, because it is one flat level.
 Hold inside a block reads 4 to 6 ps worse when the top is timed flat, so
 the block keeps 6 ps of hold at FF in every mode on the sign-off
 extraction (the txdsp Block Specification, section 8.3). The ECO aims 8
-ps past zero, and run r12 left +9.7 ps at FF in func and in shift mode.
+ps past zero, and run r13 left +9.7 ps at FF in func and in shift mode.
 
 9 Views
 =======

@@ -8,42 +8,50 @@ and the setup uncertainty. Hold, overflow and DRC are given once the clock
 tree, global route and detailed route exist, and stand as "not run" before.
 Area is the utilization with macros and taps over the core. Hold is the
 worse of SS and FF, in func mode unless marked sh (shift). Runs r04 to r08
-use the RTL of commit c58a1a8, and runs r09 to r12 the frozen RTL of
-commit 955f45b, each with the flow of the commit given. Run r12's routed
-row is the ECO stage's own extraction of the detailed route before any ECO
-change, and its DRC figure (*) is the router's count. Trial gc ran the
-tree and global-route stages of a scratch copy of the flow (clock gate
-copies) on r12's placement; its row is the global-route stage after its
-repair. The DRC figures marked * are the router's own
+use the RTL of commit c58a1a8, and runs r09 to r13 the frozen RTL of
+commit 955f45b, each with the flow of the commit given. The routed rows
+of runs r12 and r13 are the ECO stage's own extraction of the detailed
+route before any ECO change, and their DRC figures (*) are the router's
+counts. Trials gc, pb and pb2 ran the tree and global-route stages of a
+scratch copy of the flow on r12's placement; their rows are the
+global-route stage after its repair. Run r13 is the release run, `make
+signoff` from a clean clone with build/ empty, and rebuilt run r12's
+layout bit for bit (runs/r13_release.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
 
-====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========
-Run   Stage reached           TAPS  WNS ps   TNS ps    Hold ps   Overflow   DRC        Utilization  Commit
-====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========
-r01   synthesis               6-10  not run  not run   not run   not run    not run    not run      986f9a6
-r02   detailed placement      8     +22.2    0         not run   not run    not run    48.5%        66862a7
-r03   detailed placement      6     +21.0    0         not run   not run    not run    48.8%        986f9a6
-r04   detailed placement      6     +21.5    0         not run   not run    not run    48.7%        fb68b0f
-r05   detailed placement      6     +15.7    0         not run   not run    not run    49.0%        fb68b0f
-r06   clock tree              6     +17.0    0         +10.5     not run    not run    not run      fb68b0f
-r06   global route            6     +4.2     0         +0.8      0          not run    not run      fb68b0f
-r07   detailed route (stop)   6     not run  not run   not run   0          21,209 *   not run      fb68b0f
-r08   global route, trial a   6     -3.2     -16.6     -6.9      0          2,365 *    not run      9d3a4b6
-r09   detailed placement      6     +51.8    0         not run   not run    not run    not run      9d3a4b6
-r09   clock tree (stop)       6     +26.0    0         +11.6     not run    not run    not run      9d3a4b6
-r10   detailed placement      6     +45.4    0         not run   not run    not run    not run      9829845
-r10   clock tree              6     +36.1    0         +9.4      not run    not run    not run      9829845
-r10   global route repair     6     +0.4     0         +0.1      0          not run    not run      9829845
-r10   signoff, extracted      6     +3.3     0         -20.7 sh  0          0          51.6%        9829845
-r11   detailed placement      6     +52.5    0         not run   not run    not run    48.9%        3708ecb
-r11   clock tree              6     +36.4    0         +14.8     not run    not run    not run      3708ecb
-r11   global route repair     6     +15.2    0         +15.0     0          not run    not run      3708ecb
-r11   signoff, extracted      6     +2.8     0         +8.5      0          0          50.4%        3708ecb
-r12   clock tree              6     +37.8    0         +12.6     not run    not run    not run      9f8e860
-r12   global route repair     6     +15.2    0         +14.9     0          not run    not run      9f8e860
-r12   detailed route, extr.   6     -9.8     -24.3     +5.2      0          0 *        not run      9f8e860
-r12   global route, trial gc  6     -56.6    -275.4    +15.0     0          not run    not run      (scratch)
-r12   signoff, extracted      6     +3.1     0         +9.7      0          0          50.7%        2599d25
-====  ======================  ====  =======  ========  ========  =========  =========  ===========  ==========
+====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========
+Run   Stage reached            TAPS  WNS ps   TNS ps    Hold ps   Overflow   DRC        Utilization  Commit
+====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========
+r01   synthesis                6-10  not run  not run   not run   not run    not run    not run      986f9a6
+r02   detailed placement       8     +22.2    0         not run   not run    not run    48.5%        66862a7
+r03   detailed placement       6     +21.0    0         not run   not run    not run    48.8%        986f9a6
+r04   detailed placement       6     +21.5    0         not run   not run    not run    48.7%        fb68b0f
+r05   detailed placement       6     +15.7    0         not run   not run    not run    49.0%        fb68b0f
+r06   clock tree               6     +17.0    0         +10.5     not run    not run    not run      fb68b0f
+r06   global route             6     +4.2     0         +0.8      0          not run    not run      fb68b0f
+r07   detailed route (stop)    6     not run  not run   not run   0          21,209 *   not run      fb68b0f
+r08   global route, trial a    6     -3.2     -16.6     -6.9      0          2,365 *    not run      9d3a4b6
+r09   detailed placement       6     +51.8    0         not run   not run    not run    not run      9d3a4b6
+r09   clock tree (stop)        6     +26.0    0         +11.6     not run    not run    not run      9d3a4b6
+r10   detailed placement       6     +45.4    0         not run   not run    not run    not run      9829845
+r10   clock tree               6     +36.1    0         +9.4      not run    not run    not run      9829845
+r10   global route repair      6     +0.4     0         +0.1      0          not run    not run      9829845
+r10   signoff, extracted       6     +3.3     0         -20.7 sh  0          0          51.6%        9829845
+r11   detailed placement       6     +52.5    0         not run   not run    not run    48.9%        3708ecb
+r11   clock tree               6     +36.4    0         +14.8     not run    not run    not run      3708ecb
+r11   global route repair      6     +15.2    0         +15.0     0          not run    not run      3708ecb
+r11   signoff, extracted       6     +2.8     0         +8.5      0          0          50.4%        3708ecb
+r12   clock tree               6     +37.8    0         +12.6     not run    not run    not run      9f8e860
+r12   global route repair      6     +15.2    0         +14.9     0          not run    not run      9f8e860
+r12   detailed route, extr.    6     -9.8     -24.3     +5.2      0          0 *        not run      9f8e860
+r12   global route, trial gc   6     -56.6    -275.4    +15.0     0          not run    not run      (scratch)
+r12   signoff, extracted       6     +3.1     0         +9.7      0          0          50.7%        2599d25
+r12   global route, trial pb   6     +15.4    0         +14.7     0          not run    not run      (scratch)
+r12   global route, trial pb2  6     +14.2    0         +14.0     0          not run    not run      (scratch)
+r13   clock tree               6     +37.8    0         +12.6     not run    not run    not run      85e67e2
+r13   global route repair      6     +15.2    0         +14.9     0          not run    not run      85e67e2
+r13   detailed route, extr.    6     -9.8     -24.3     +5.2      0          0 *        not run      85e67e2
+r13   signoff, extracted       6     +3.1     0         +9.7      0          0          50.7%        85e67e2
+====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

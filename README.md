@@ -10,54 +10,86 @@ the taps and the offsets, and a capture buffer records the DAC codes on a
 trigger. Eight SRAMs hold the capture buffer, the symbol history and the
 correction accumulators.
 
-![txdsp placement by unit, run r12](runs/img/r12_units.png)
+![txdsp placement by unit, release run r13](runs/img/r13_units.png)
 
-The picture shows the placement of run r12: the three capture SRAMs
-hanging from the west of the north edge, the history and accumulator
-SRAMs along its east half, the cells coloured by the unit they belong to,
-and the pins on their edges (PCS and DAC on the south edge with tx_clk
-between them, the packet link, scan and resets on the north). The die is
-248.9 x 126.6 um and the core 244.6 x 122.3 um. The metal layers of the
-same run are in runs/img/r12_layout.png.
+The picture shows the placement of the release run, r13: the three
+capture SRAMs hanging from the west of the north edge, the history and
+accumulator SRAMs along its east half, the cells coloured by the unit they
+belong to, and the pins on their edges (PCS and DAC on the south edge
+with tx_clk between them, the packet link, scan and resets on the north).
+The die is 248.9 x 126.6 um and the core 244.6 x 122.3 um. The metal
+layers of the same run are in runs/img/r13_layout.png.
+
+## Release status
+
+**txdsp is not signed off.** The release run, r13, is `make signoff` from
+a clean clone of commit 85e67e2 with build/ empty (runs/r13_release.rst).
+`signoff run signoff/txdsp.toml` passes on it: **SIGNOFF PASS**, with 28
+checks passed and six not applicable (runs/r13_signoff.txt); the lock
+check had nothing to compare in the clean clone, and `signoff lock` in the
+working tree at the same signoff/ files passed. Three of
+the project's own checks fail on the same run and stand in
+signoff/pending, each with its best figure and cause:
+
+- tx_clk skew: 120.2 ps on the sign-off extraction against the 55 ps
+  budget. 426 registers on 18 leaves arrive about 40 to 60 ps after the
+  rest, because the tree builder put clock buffers above those leaves in
+  the SRAMs' pin bands, and the routes of their nets detour round the SRAM
+  pin nets there. Attempts so far: the branch balance (r11), leaves split
+  at SRAMs with the clock nets held to M5 to M7 (r12), clock gate copies
+  (trial gc) and buffers moved out of the pin bands (trials pb and pb2,
+  at the global route only).
+- Slack correlation: 83 of 200 endpoints differ by more than 27 ps
+  between global-route and extracted slack, largest +51.5 ps. The global
+  route reads the clock 32 to 44 ps late on average, for the same
+  detoured clock nets; the estimate itself has not yet been changed.
+- Margin table: the clock tree's setup margin (35 ps) does not cover the
+  174.2 ps that the global route then loses, for the same cause;
+  placement (57.3 ps against 55) and global route (25.0 against 15) miss
+  by less. The margins have not been reset from the measured shifts,
+  since the shifts are to be reduced at their cause first.
+
+Because these three remain, `signoff run signoff/txdsp.toml --release`
+was not run: the release bars admit no open item. Run r13 rebuilt run
+r12's layout from the committed files: every stage database is
+byte-identical, and the GDS differs only in the dates of its headers. So
+every figure below is the same in both runs; the
+tables name r13 and the commit of its flow, 85e67e2. A change that moves
+the clock buffers out of the pin bands (trial pb) halved tx_clk's spread
+on the global route, from 163.3 to 91.0 ps, and is the next run's first
+change; it has not been run to sign-off.
+
+The hand-off views were built from run r13's final database by `make
+views` (which `make signoff` runs) and each was read back by the tool that
+consumes it; section "Building and testing" says how to build them.
 
 ## Targets and results
 
-`signoff run signoff/txdsp.toml` passes on the latest complete run, r12
-(frozen RTL 955f45b, flow 9f8e860 to the detailed route and 2599d25 for
-the ECO rounds and the final stage): **SIGNOFF PASS**, with 29 checks
-passed and five not applicable (runs/r12_signoff.txt). Three of the
-project's own checks fail on the same run and stand in signoff/pending:
-the tx_clk skew budget, the slack correlation and the margin table, so the
-closure that the specification asks for is not complete. Run r12's record
-(runs/r12_clock_routing.rst) gives the cause of each. The table gives each
-target of the specification against the latest measured figure, with the
-run that made it and the commit of its flow.
-
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r12 bench, 2599d25 |
-| Symbol register to DAC register | at most 7 cycles | 6 | r12 bench, 2599d25 |
-| Size | about 50,000 cells | 58,819 synthesized, 64,573 placed without taps and fill | r12, 2599d25 |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +3.1 ps SS, +220.6 ps TT, +283.1 ps FF | r12 sign-off, 2599d25 |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +26.4 ps SS, +19.6 ps TT, +9.7 ps FF | r12 sign-off, 2599d25 |
-| Hold, shift | slack >= 0 | +26.4 ps SS, +19.6 ps TT, +9.7 ps FF | r12 sign-off, 2599d25 |
-| Setup, shift, 10 ns | slack >= 0 | +518.6 ps SS | r12 sign-off, 2599d25 |
-| Clock-pin slew at TT | at most 60 ps | 54.9 ps, none of 8,760 pins over | r12 sign-off, 2599d25 |
-| Slew | Liberty's 0.32 ns | 0.288 ns at SS, none over | r12 sign-off, 2599d25 |
-| tx_clk skew | at most 55 ps (specification 8.3) | 120.2 ps on the sign-off extraction; capture branch 105.9 ps, offsets store 90.0 ps (**miss**) | r12, 2599d25 |
-| link_clk skew | at most 55 ps | 32.8 ps | r12, 2599d25 |
-| Utilization of the routed design | 52% | 50.7% | r12 sign-off, 2599d25 |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r12, 2599d25 |
-| SLVT share | at most 32% of instances | 0% | r12, 2599d25 |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r12, 2599d25 |
-| Power on the sustained workload | (recorded) | 72.8 mW, of which 44.4 mW SRAMs | r12 sign-off, 2599d25 |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r12 sign-off, 2599d25 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on 65 of 325 windows; LVS passes | r12 sign-off, 2599d25 |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 6.9% on M2 to M7 (M3 +6.9%) | r12, 2599d25 |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 83 endpoints beyond, largest +51.5 ps, mean +19.6 ps (**miss**) | r12, 2599d25 |
-| Margin of each stage against its shift | every margin covers its shift | ECO and hold for the top covered; placement, tree and global route not (**miss**) | r12, 2599d25 |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r12 sign-off, 955f45b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r12 sign-off, 955f45b |
+| Throughput | 48 symbols per cycle | 48 | r13 bench, 85e67e2 |
+| Symbol register to DAC register | at most 7 cycles | 6 | r13 bench, 85e67e2 |
+| Size | about 50,000 cells | 58,819 synthesized, 64,573 placed without taps and fill | r13, 85e67e2 |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +3.1 ps SS, +220.6 ps TT, +283.1 ps FF | r13 sign-off, 85e67e2 |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +26.4 ps SS, +19.6 ps TT, +9.7 ps FF | r13 sign-off, 85e67e2 |
+| Hold, shift | slack >= 0 | +26.4 ps SS, +19.6 ps TT, +9.7 ps FF | r13 sign-off, 85e67e2 |
+| Setup, shift, 10 ns | slack >= 0 | +518.6 ps SS | r13 sign-off, 85e67e2 |
+| Clock-pin slew at TT | at most 60 ps | 54.9 ps, none of 8,760 pins over | r13 sign-off, 85e67e2 |
+| Slew | Liberty's 0.32 ns | 0.288 ns at SS, none over | r13 sign-off, 85e67e2 |
+| tx_clk skew | at most 55 ps (specification 8.3) | 120.2 ps on the sign-off extraction; capture branch 105.9 ps, offsets store 90.0 ps (**miss**) | r13, 85e67e2 |
+| link_clk skew | at most 55 ps | 32.8 ps | r13, 85e67e2 |
+| Utilization of the routed design | 52% | 50.7% | r13 sign-off, 85e67e2 |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r13, 85e67e2 |
+| SLVT share | at most 32% of instances | 0% | r13, 85e67e2 |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r13, 85e67e2 |
+| Power on the sustained workload | (recorded) | 72.8 mW, of which 44.4 mW SRAMs | r13 sign-off, 85e67e2 |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r13 sign-off, 85e67e2 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in 9 draws of 65 windows, 224 of the 325 windows judged together; LVS passes | r13 sign-off, 85e67e2 |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 6.9% on M2 to M7 (M3 +6.9%) | r13, 85e67e2 |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 83 endpoints beyond, largest +51.5 ps, mean +19.6 ps (**miss**) | r13, 85e67e2 |
+| Margin of each stage against its shift | every margin covers its shift | ECO and hold for the top covered; placement, tree and global route not (**miss**) | r13, 85e67e2 |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r13 sign-off, 955f45b |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r13 sign-off, 955f45b |
 
 ## Status
 
@@ -66,14 +98,11 @@ second reading of the plan called for (design review rows DR-11 to DR-15):
 the transmit reset now waits for the link port to close, and the history
 reaches 256 cycles back at link_in. Coverage and mutants run in CI.
 
-Run r12 took the frozen RTL through the project's own stages to a routed,
-filled GDS, and `make signoff` ran every check of `signoff run
-signoff/txdsp.toml` on it (both modes, the SS, TT and FF corners, power
-on the sustained workload, IR drop, DRC, LVS, gate simulation and
-equivalence): SIGNOFF PASS. Against run r11 (SIGNOFF OPEN, two misses),
-no register clock pin is over the 60 ps clock-pin slew limit at TT (54.9
-ps, was 140.3 ps on 6 pins) and no pin over the slew limit at SS (0.288
-ns, was 0.328 ns on 4 pins). The causes and the changes:
+Run r12 was the first layout that `signoff run` passed, and the release
+run r13 rebuilt it from a clean clone. Against run r11 (SIGNOFF OPEN, two
+misses), no register clock pin is over the 60 ps clock-pin slew limit at
+TT (54.9 ps, was 140.3 ps on 6 pins) and no pin over the slew limit at SS
+(0.288 ns, was 0.328 ns on 4 pins). The causes and the changes:
 
 - A leaf whose registers lie on both sides of an SRAM is split at the
   SRAM, and the clock nets above the leaves route on M5 to M7, which cross
@@ -90,35 +119,34 @@ ns, was 0.328 ns on 4 pins). The causes and the changes:
 
 txdsp is the only level, so its timing is the flat timing.
 
-The own checks on the same run: the four-state reset check, the SLVT share
-and routed utilization, the scan shift simulation (on the chains as
-reordered after the tree) and the layer capacitance pass; the tx_clk skew
-budget, the slack correlation and the margin table fail. All three point
-to the clock nets above the leaves, whose global routes detour where
-signal wires crowd: tx_clk's arrivals spread 120.2 ps on the sign-off
-extraction (160.4 ps in r11) against the 55 ps budget, the capture branch
-taking 105.9 ps and the offsets store's 90.0 ps; the global route reads
-the offsets store's registers about 40 ps worse than the extraction; and
-the setup slack falls 174.2 ps from the tree's estimate to the global
-route, against a margin of 35 ps. Each own check was seen to fail on a
-broken input (`make checks-bad-inputs`, `make scan-shift-bad`, `make
-correlation-bad-inputs`, `make clock-budget-bad-input`, `make
-views-bad-input`, tests/floorplan_bad_input.sh).
+The own checks on run r13: the four-state reset check, the SLVT share and
+routed utilization, the scan shift simulation (on the chains as reordered
+after the tree) and the layer capacitance pass; the tx_clk skew budget,
+the slack correlation and the margin table fail, as listed above. Each own
+check was seen to fail on a broken input (`make checks-bad-inputs`, `make
+scan-shift-bad`, `make correlation-bad-inputs`, `make
+clock-budget-bad-input`, `make views-bad-input`,
+tests/floorplan_bad_input.sh).
 
-A trial that copied the capture branch's clock gate for each group of its
-registers (trial gc, runs/r12_clock_routing.rst section 8) narrowed each
-group but left setup 56.6 ps short after the global-route repair, and did
-not go into the flow. The release run (`make signoff` from a clean
-checkout with build/ empty) has not been made.
+Run r13's record traces the late registers of tx_clk to their clock nets
+(section 7): the 18 late leaves hang from nets above the leaves that were
+routed 1.6 to 4.3 times their half-perimeter, the worst
+(clknet_1_0_0_u_capture.pipeline_clk) 220 um for 51 um, from a buffer in
+the pin band east of capture SRAM 2 round the SRAM to the north edge and
+back. Trial pb moved the twelve clock buffers and gates in the pin bands
+out of them, and on the global route tx_clk then spread 91.0 ps against
+163.3 ps, with setup -67.7 ps before the stage's repair against -136.4
+ps; trial pb2, which also fed the loads across an SRAM from a copy below
+it, made them later still and was rejected (section 8).
 
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
-run and each is read back by the tool that consumes it; on run r12 all 15
+run and each is read back by the tool that consumes it; on run r13 all 15
 were read back, and every port met setup and hold in the Liberty models
 and at sign-off (build/views/port_timing.txt). The integration notes
-(doc/integration.rst) give run r12's clock, power, IR and hold figures and
-the outline of run r10, which the floorplan settings still produce; the
-flow bring-up record (doc/flow.rst) names the run of each of its figures.
+(doc/integration.rst) give run r13's outline, clock, power, IR and hold
+figures; the flow bring-up record (doc/flow.rst) names the run of each of
+its figures.
 
 One mutant survives (rtl/link_port_control.sv, the FLUSH term of
 fifo_clear): the pointers are already cleared in the cycle before FLUSH and
@@ -154,28 +182,33 @@ a closed port neither pushes nor pops, so no port shows it.
   nets that run 80% on M3 were estimated 20% above their extraction in the
   fitting run (r08). The layer check judges the per-layer fit, and prints
   those group ratios beside it.
-- Sign-off's DRC deck runs on 65 of the die's 325 windows, drawn at
-  random, and 37,985 markers in 19 rules that stock blocks also break were
-  not judged (run r12). Three more draws (--seed 2, 3, 4) on r12's GDS had
-  no judged marker either, but which windows the four draws share was not
-  read, so not every window is shown to be judged (RV-04).
+- Sign-off's DRC deck runs on 65 of the die's 325 windows a draw, and
+  markers in rules that stock blocks also break are not judged. Nine draws
+  on the release layout (sign-off's own and seeds 2 to 9) had no judged
+  marker and together judged 224 of the 325 windows (`make drc-windows`
+  names them); the draws favour windows without SRAMs, and 101 windows,
+  most of them over or beside the SRAMs, have not been judged (RV-04).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
   derates instead of corner data.
-- The global route detours clock nets above the leaves where signal wires
-  crowd, 2 to 5 times their half-perimeter on M5 to M7 in run r12, so the
-  arrivals that the tree stage balances move by up to 140 ps on the global
-  route and come back earlier on the extraction. The three failing own
-  checks (tx_clk skew 120.2 ps, slack correlation, margin table) point to
-  it.
+- The global route detours clock nets above the leaves round the SRAMs'
+  pin bands, up to 4.3 times their half-perimeter in the routed design
+  (runs r12 and r13), so the arrivals that the tree stage balances move by
+  up to 140 ps on the global route and come back earlier on the
+  extraction. The three failing own checks (tx_clk skew 120.2 ps, slack
+  correlation, margin table) point to it.
 - The capture branch's clock gate sits at the centroid of 784 registers
   spread along the south edge and north of the capture SRAMs, so its nets
   above the leaves span up to 235 um; one of them needed an ECO buffer for
   slew (run r12). Copies of the gate for each group of registers (trial
   gc) left setup 56.6 ps short on the global route.
-- Clock gates and tree buffers can be legalized into an SRAM's pin
-  channel, where the hold buffers of the SRAM inputs crowd (trial gc).
+- The tree builder and the clock gate placement put clock buffers above
+  the leaves and a clock gate in the SRAMs' pin bands (twelve cells in
+  runs r12 and r13), where the SRAM pin nets take the horizontal tracks.
+  Trial pb moves them out and halved tx_clk's spread on the global route,
+  but it is not in the flow yet, and the leaves between the capture SRAMs
+  stay about 50 ps late in it.
 - The ECO's router stopped with DRT-1231 on two flop pins that the ECO had
   not touched (u_ffe.dac_level[37]/D and an entry_s4 SI pin) in every
   attempt of run r12. A new route session that routes those pins' nets
@@ -214,8 +247,8 @@ placed database), the floorplan check against broken copies, and the
 ECO route's reading of the router's DRT-1231 lines against broken ones
 (`make drt-pins-test`). It took 19 minutes from a clean clone with an
 empty HOME at commit 2599d25, with the flow on 3 threads beside an ECO
-run on 12, and 23 minutes at commit 676cc48 beside a whole sign-off
-run. Other targets:
+run on 12, and 25 minutes at commit e11fefa beside the release run's
+detailed route. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -232,6 +265,7 @@ run. Other targets:
 | `make final-clock-report`, `make clock-budget` | clock report on the sign-off extraction, held to the skew budgets |
 | `make correlation-bad-inputs`, `make checks-bad-inputs`, `make views-bad-input`, `make clock-budget-bad-input` | each own check against an input with a known fault |
 | `make cell-count TAPS_SWEEP="6 8 10"` | one synthesis for each TAPS |
+| `make drc-windows`, `make drc-windows-test` | which of the die's windows the sign-off drc draws under build/signoff judged; the same on drawn windows and broken inputs |
 
 The layer RC that the flow reads after the kit's values,
 flow/platform/layer_rc.tcl, is generated by flow/platform/fit_layer_rc.py
@@ -239,7 +273,16 @@ from the DEF and the extraction of a routed database
 (flow/platform/extract_routed.tcl writes both), and is committed with the
 run that it came from.
 
-Every result is rebuilt under build/ from the committed files.
+Every result is rebuilt under build/ from the committed files: the
+release run r13 rebuilt run r12's layout bit for bit from a clean clone.
+
+To build the hand-off views, run `make signoff` (the whole flow, sign-off
+and the views) or, on a build/ that already holds a signed-off final
+database and its sign-off extraction, `make views`; they appear under
+build/views (GDS, LEF, Liberty for each mode and corner, both netlists,
+SPEF for each corner, SDC for each mode, the pin table and
+port_timing.txt), and `make tech-lists` adds the technology lists under
+build/views/lists.
 
 ## Layout of the repository
 
