@@ -210,7 +210,7 @@ that test failed.
        them over 163.3 ps on its global route and 120.2 ps on the sign-off
        extraction, the capture branch 105.9 ps and the offsets store 90.0
        ps of it (runs/r12_clock_routing.rst); the budget is not met. The
-       release run r13 rebuilt r12's layout bit for bit (the same 120.2
+       release run r13 rebuilt r12's layout byte for byte (the same 120.2
        ps). Its record traces the 18 late leaves to clock buffers that the
        tree builder put in the SRAMs' pin bands, whose nets the global
        route detoured; trial pb, which moves them out, spread tx_clk over

@@ -15,9 +15,10 @@ Each figure below names the run that made it: r10 (flow of commit
 9829845), the first complete run, r11 (flow of commit 3708ecb), r12 (flow
 of commits 9f8e860 and 2599d25), the first run that `signoff run` passes,
 or r13, the release run: `make signoff` from a clean clone of commit
-85e67e2 with build/ empty (runs/r13_release.rst). Run r13 rebuilt run r12
-bit for bit from the committed files (section 1 of its record), so r12's
-figures are r13's.
+85e67e2 with build/ empty (runs/r13_release.rst). Run r13 rebuilt run
+r12's databases byte for byte from the committed files, and its GDS but
+for the dates in the headers (section 6 of its record), so r12's figures
+are r13's.
 
 1 Technology Set-up
 ===================
@@ -195,7 +196,7 @@ ECO           eco_setup_margin    0.0     --      -0.2    +2.3     +3.1     -0.8
 ============  ==================  ======  ======  ======  =======  =======  ======  =======
 
 Figures are in ps, worst setup slack at SS. Run r13 kept the placement of
-runs r11 and r12 (the same stages rebuilt it bit for bit), so its
+runs r11 and r12 (the same stages rebuilt it byte for byte), so its
 placement loss is r11's. The tree's loss in every run is that of the clock
 nets' global route (section 3), which widened tx_clk's arrival spread
 from 64.1 ps on the tree's estimate to 163.3 ps in run r13 (61.0 to 166.8

@@ -11,7 +11,8 @@ The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
 The release run, r13, is `make signoff` from a clean clone of commit
-85e67e2 with build/ empty. It rebuilt run r12's layout bit for bit and
+85e67e2 with build/ empty. It rebuilt run r12's layout byte for byte (the GDS
+but for header dates) and
 passes `signoff run` (SIGNOFF PASS). Three of the project's own checks
 fail on it: the tx_clk skew budget of section 5, the correlation of
 global-route and extracted slack, and the margin table; the README lists

@@ -16,7 +16,7 @@ counts. Trials gc, pb and pb2 ran the tree and global-route stages of a
 scratch copy of the flow on r12's placement; their rows are the
 global-route stage after its repair. Run r13 is the release run, `make
 signoff` from a clean clone with build/ empty, and rebuilt run r12's
-layout bit for bit (runs/r13_release.rst). The DRC figures marked * are the router's own
+layout byte for byte, the GDS but for header dates (runs/r13_release.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.

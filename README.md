@@ -274,7 +274,8 @@ from the DEF and the extraction of a routed database
 run that it came from.
 
 Every result is rebuilt under build/ from the committed files: the
-release run r13 rebuilt run r12's layout bit for bit from a clean clone.
+release run r13 rebuilt run r12's databases byte for byte from a clean clone,
+and its GDS but for the dates in the headers.
 
 To build the hand-off views, run `make signoff` (the whole flow, sign-off
 and the views) or, on a build/ that already holds a signed-off final
