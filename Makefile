@@ -95,7 +95,7 @@ own-checks:
 # `signoff run ... --only drc --seed N --out build/signoff/drc_seedN` draws
 # others. This lists which windows the draws judged together, and writes
 # those that none judged.
-DRC_FOLDERS ?= $(wildcard build/signoff/full/drc build/signoff/drc_seed*/drc)
+DRC_FOLDERS ?= $(wildcard build/signoff/full/drc) $(shell ls -dv build/signoff/drc_seed*/drc 2>/dev/null)
 
 .PHONY: drc-windows drc-windows-test
 drc-windows:

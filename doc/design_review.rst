@@ -245,10 +245,10 @@ that test failed.
      - Open: the drc check is to be run on the release GDS with further
        --seed values until every window has been judged once.
      - run r12's GDS, which the release run r13 rebuilt (runs/r13_release.rst,
-       section 9): sign-off's own draw and seeds 2 to 9 (`signoff run
+       section 9): sign-off's own draw and seeds 2 to 11 (`signoff run
        --only drc --seed N`), each on 65 windows, each with 0 judged
        markers. `make drc-windows` names the windows of each draw: the
-       nine judged 224 of the 325 windows together, and 101, most of them
+       eleven judged 233 of the 325 windows together, and 92, most of them
        over or beside the SRAMs, have not been drawn; open
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block

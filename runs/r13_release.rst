@@ -299,7 +299,7 @@ folder and names the window of each, so that the windows that all draws
 together judged can be counted; `make drc-windows-test` checks it on
 drawn windows and broken inputs.
 
-The sign-off draw ran in both runs on the same windows; seeds 2 to 9
+The sign-off draw ran in both runs on the same windows; seeds 2 to 11
 ran on run r12's GDS, which the release run rebuilt with only the dates
 in its headers changed (section 6), so they judge the release GDS as
 well. Each draw passed, with 0 judged markers:
@@ -318,18 +318,21 @@ seed 6         0                  37,978        11            198            29 
 seed 7         0                  37,324        12            210            34 min
 seed 8         0                  38,212        8             218            35 min
 seed 9         0                  38,440        6             224            35 min
+seed 10        0                  36,924        5             229            17 min
+seed 11        0                  39,635        4             233            16 min
 =============  =================  ============  ============  =============  ==========
 
-Seeds 5 to 9 ran on 3 or 4 cores beside the release run; the sign-off
-draw (the release run's own) and seeds 2 to 4 had the whole machine.
+Seeds 5 to 9 ran on 3 or 4 cores beside the release run, seeds 10 and
+11 on 6 cores after it; the sign-off draw (the release run's own) and
+seeds 2 to 4 had the whole machine.
 
-The nine draws judged 224 of the 325 windows, and 101 have not been
+The eleven draws judged 233 of the 325 windows, and 92 have not been
 judged; `make drc-windows` lists them in
-build/signoff/drc_windows_missing.txt. The draws are not uniform: nine
-uniform draws of 65 would leave about 44 windows undrawn, and these left
-101. Windows without an SRAM are drawn most: of the 214 windows that no
-SRAM covers, 177 have been judged, of the 94 that an SRAM covers in part
-46, and of the 17 that lie wholly over an SRAM 1. The SRAMs have no
+build/signoff/drc_windows_missing.txt. The draws are not uniform: eleven
+uniform draws of 65 would leave about 28 windows undrawn, and these left
+92. Windows without an SRAM are drawn most: of the 214 windows that no
+SRAM covers, 185 have been judged, of the 94 that an SRAM covers in part
+47, and of the 17 that lie wholly over an SRAM 1. The SRAMs have no
 layout in this kit, so the last hold only the grid and the wires above
 M4. Review finding RV-04 stays open
 until every window has been judged.
@@ -358,4 +361,5 @@ Next, in this order:
    branch of their own.
 3. Correct the global route's estimate of the clock nets once their
    detours are gone, then set each stage's margin from the measured shift.
-4. Draw DRC windows until every window has been judged (section 9).
+4. Draw DRC windows until every window has been judged (section 9): 92
+   remain after eleven draws.

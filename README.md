@@ -84,7 +84,7 @@ consumes it; section "Building and testing" says how to build them.
 | Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r13, 85e67e2 |
 | Power on the sustained workload | (recorded) | 72.8 mW, of which 44.4 mW SRAMs | r13 sign-off, 85e67e2 |
 | Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r13 sign-off, 85e67e2 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in 9 draws of 65 windows, 224 of the 325 windows judged together; LVS passes | r13 sign-off, 85e67e2 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in 11 draws of 65 windows, 233 of the 325 windows judged together; LVS passes | r13 sign-off, 85e67e2 |
 | Pre-route layer capacitance against extraction | within 8% per layer | within 6.9% on M2 to M7 (M3 +6.9%) | r13, 85e67e2 |
 | Global-route slack of 200 worst endpoints against extraction | within 27 ps | 83 endpoints beyond, largest +51.5 ps, mean +19.6 ps (**miss**) | r13, 85e67e2 |
 | Margin of each stage against its shift | every margin covers its shift | ECO and hold for the top covered; placement, tree and global route not (**miss**) | r13, 85e67e2 |
@@ -183,11 +183,12 @@ a closed port neither pushes nor pops, so no port shows it.
   fitting run (r08). The layer check judges the per-layer fit, and prints
   those group ratios beside it.
 - Sign-off's DRC deck runs on 65 of the die's 325 windows a draw, and
-  markers in rules that stock blocks also break are not judged. Nine draws
-  on the release layout (sign-off's own and seeds 2 to 9) had no judged
-  marker and together judged 224 of the 325 windows (`make drc-windows`
-  names them); the draws favour windows without SRAMs, and 101 windows,
-  most of them over or beside the SRAMs, have not been judged (RV-04).
+  markers in rules that stock blocks also break are not judged. Eleven
+  draws on the release layout (sign-off's own and seeds 2 to 11) had no
+  judged marker and together judged 233 of the 325 windows (`make
+  drc-windows` names them); the draws favour windows without SRAMs, and
+  92 windows, most of them over or beside the SRAMs, have not been judged
+  (RV-04).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
