@@ -275,12 +275,17 @@ platform            setup_platform.py         kit                     build/plat
 3_4_detail_place    detail_place.tcl          3_3_resize.odb          3_4_detail_place.odb     Legalizes, mirrors and records the slack.
 4_1_cts, tree       cts.tcl                   3_4_detail_place.odb    4_1_cts_tree.odb         Moves each clock gate to its registers, builds the trees,
                                                                                                splits leaves over 40 um and leaves that an SRAM parts,
-                                                                                               buffers each SRAM clock pin from two levels above its
-                                                                                               nearest leaf and reorders the chains by leaf.
-4_1_cts, balance    cts_balance.tcl           4_1_cts_tree.odb        4_1_cts_balanced.odb     Routes the design globally and adds delay buffers ahead of
+                                                                                               moves clock gates and buffers above the leaves out of the
+                                                                                               SRAMs' pin bands, buffers each SRAM clock pin from two
+                                                                                               levels above its nearest leaf and reorders the chains by
+                                                                                               leaf.
+4_1_cts, leaves     cts_leaf_balance.tcl      4_1_cts_tree.odb        4_1_cts_leaves.odb       Routes the design globally and adds delay buffers ahead of
+                                                                                               each leaf more than 20 ps earlier than its branch's mean.
+4_1_cts, balance    cts_balance.tcl           4_1_cts_leaves.odb      4_1_cts_balanced.odb     Routes the design globally and adds delay buffers ahead of
                                                                                                the clock branches that are early on that route.
-4_1_cts, repair     cts_repair.tcl            4_1_cts_balanced.odb    4_1_cts.odb              Reads the SDC with the tree built and repairs setup and
-                                                                                               hold in func at SS and FF.
+4_1_cts, repair     cts_repair.tcl            4_1_cts_balanced.odb    4_1_cts.odb              Reads the SDC with the tree built, records the slack on
+                                                                                               placement estimates, routes the design globally and
+                                                                                               repairs setup and hold in func at SS and FF on that route.
 4_1_cts, shift      shift_hold.tcl            4_1_cts.odb             4_1_cts.odb              Repairs hold with the shift constraints.
 5_1_global_route    global_route.tcl          4_1_cts.odb             5_1_global_route.odb     Routes globally with the layer adjustments and repairs once
                                                                                                on its estimates when setup or hold is short.
@@ -384,4 +389,25 @@ the ECO buffers each clock net whose pins exceed   r12: two leaf-buffer inputs o
 10% margin), at the centroid of those pins         design repair leaves clock nets alone
 an ECO round that changes no cell does not route   r12: the second round changed nothing and routed
                                                    the whole design again
+=================================================  ==================================================
+
+5.6 Changes since run r13
+-------------------------
+
+=================================================  ==================================================
+Change                                             Reason
+=================================================  ==================================================
+the tree stage moves clock gates and clock         r12, r13: twelve such cells lay in the 16 um band
+buffers above the leaves out of the 16 um band     beside an SRAM's pin edge, and the nets that they
+beside each SRAM's pin edge (clear_pin_bands)      drove took global routes of 1.6 to 4.3 times their
+                                                   half-perimeter; 426 registers on 18 leaves were
+                                                   clocked 40 to 60 ps after the rest (run r13's
+                                                   record, section 7.1; trial pb, section 8)
+a leaf balance in a session of its own, before     trial pb: with the cells out of the bands, tx_clk's
+the branch balance, on a global route: a leaf      leaves still spread from 462 to 553 ps on the
+more than 20 ps earlier than its branch's mean     global route, the early ones near the root; the
+gets delay buffers                                 branch balance does not reach inside a branch
+the repair after the tree reads a global route of  r13: the repaired tree lost 174.2 ps of setup
+the whole design; its first figure is still read   slack to the global route against a 35 ps margin;
+on placement estimates                             trial pb 103.2 ps
 =================================================  ==================================================

@@ -137,18 +137,23 @@ $(FLOW_RUN)/3_2_scan_stitch.odb: $(FLOW_RUN)/3_1_global_place.odb flow-force
 $(eval $(call flow_stage,3_3_resize,$(FLOW_RUN)/3_2_scan_stitch.odb,resize.tcl,$(SETTINGS_PLACE)))
 $(eval $(call flow_stage,3_4_detail_place,$(FLOW_RUN)/3_3_resize.odb,detail_place.tcl,$(SETTINGS_PLACE)))
 
-# The tree, its branch balance and its repair run in sessions of their own,
-# so that the later two read the SDC with the tree already in the database.
+# The tree, its leaf balance, its branch balance and its repair run in
+# sessions of their own, so that the later three read the SDC with the tree
+# already in the database.
 $(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
 	@$(RUN_STAGE) 4_1_cts --stamp $(FLOW_STAMPS)/4_1_cts \
-	    --in $< $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_balance.tcl $(FLOW_DIR)/scripts/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SHIFT) \
+	    --in $< $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_leaf_balance.tcl $(FLOW_DIR)/scripts/cts_balance.tcl \
+	        $(FLOW_DIR)/scripts/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SHIFT) \
 	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/clock_balance.tcl \
 	        $(FLOW_DIR)/scripts/scan_reorder.tcl $(FLOW_DIR)/scripts/hold_classes.tcl \
+	        $(FLOW_DIR)/scripts/route_resources.tcl \
 	        $(FLOW_DIR)/scripts/clock_report_stage.tcl $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl \
 	    --out $@ --log $(FLOW_LOGS)/4_1_cts.log -- \
 	    sh -c 'env STAGE_IN=$< STAGE_TREE=$(FLOW_RUN)/4_1_cts_tree.odb STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts.tcl \
-	        && env STAGE_IN=$(FLOW_RUN)/4_1_cts_tree.odb STAGE_OUT=$(FLOW_RUN)/4_1_cts_balanced.odb \
+	        && env STAGE_IN=$(FLOW_RUN)/4_1_cts_tree.odb STAGE_OUT=$(FLOW_RUN)/4_1_cts_leaves.odb \
+	            STAGE_REPORTS=$(FLOW_REPORTS) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_leaf_balance.tcl \
+	        && env STAGE_IN=$(FLOW_RUN)/4_1_cts_leaves.odb STAGE_OUT=$(FLOW_RUN)/4_1_cts_balanced.odb \
 	            STAGE_REPORTS=$(FLOW_REPORTS) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_balance.tcl \
 	        && env STAGE_IN=$(FLOW_RUN)/4_1_cts_balanced.odb STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_repair.tcl \

@@ -261,7 +261,7 @@ right after the leaf split:
 Figure (SS unless marked)                         r12         trial pb    trial pb2
 ================================================  ==========  ==========  ==========
 tree: tx_clk spread (tree estimate)               64.1 ps     64.1 ps     106.2 ps
-tree: setup after repair                          +37.8 ps    +35.0 ps    +35.5 ps
+tree: setup after repair                          +37.8 ps    +35.5 ps    +35.5 ps
 tree: hold buffers                                3,891       3,863       4,299
 global route: setup before repair                 -136.4 ps   -67.7 ps    -123.7 ps
 global route: setup after the stage's repair      +4.2 ps     +15.4 ps    +14.2 ps

@@ -291,3 +291,300 @@ proc balance_branches {port root_net buffer first_delay rounds {routed 0}} {
         puts [format "balance: %-40s mean %.1f ps" [expr {$branch eq "" ? "free tree" : $branch}] $mean]
     }
 }
+
+# ------------------------------------------------------------------ SRAM pin bands
+# A clock net above the leaves: one whose loads are all clock buffers or
+# clock gates.
+proc above_leaves {net} {
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $load] && ![string match ICG* $load]} { return 0 }
+    }
+    return 1
+}
+
+# The clock output of a clock buffer or clock gate, or nothing for other cells
+proc clock_cell_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst findITerm GCLK] }
+    if {[string match BUF* $master]} { return [$inst findITerm Y] }
+    return ""
+}
+
+# The band beside each SRAM's pin edge, band um wide and as tall as the
+# SRAM, as {xlo ylo xhi yhi side macro} in database units. The pin edge is
+# the side of the SRAM nearer the mean of its signal pins.
+proc sram_pin_bands {band} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set width [expr {round($band * $units)}]
+    set bands {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set sum 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} continue
+            set sum [expr {$sum + $x}]
+            incr count
+        }
+        if {$count == 0} continue
+        if {$sum / $count > ([$box xMin] + [$box xMax]) / 2.0} {
+            lappend bands [list [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax] right [$inst getName]]
+        } else {
+            lappend bands [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax] left [$inst getName]]
+        }
+    }
+    return $bands
+}
+
+proc in_band {x y bands} {
+    foreach band $bands {
+        lassign $band xlo ylo xhi yhi
+        if {$x >= $xlo && $x <= $xhi && $y >= $ylo && $y <= $yhi} { return $band }
+    }
+    return ""
+}
+
+# Clock buffers above the leaves and clock gates are moved out of the SRAMs'
+# pin bands, where the SRAM pins' nets take the horizontal tracks: in run
+# r12 a capture-branch net driven from such a band took a global route of
+# 316 um for 51 um of half-perimeter, and its registers were clocked about
+# 50 ps after the rest. Each cell goes to the nearest place outside every
+# band: past the band's far side, or below or above the SRAM.
+proc clear_pin_bands {band} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set bands [sram_pin_bands $band]
+    set core [$block getCoreArea]
+    set margin [expr {round(1.0 * $units)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set output [clock_cell_output $inst]
+        if {$output eq ""} continue
+        if {![string match ICG* [[$inst getMaster] getName]] && ![above_leaves [$output getNet]]} continue
+        if {[$output getNet] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set band [in_band $x $y $bands]
+        if {$band eq ""} continue
+        lassign $band xlo ylo xhi yhi side macro
+        set w [[$inst getMaster] getWidth]
+        set h [[$inst getMaster] getHeight]
+        set candidates {}
+        if {$side eq "right"} {
+            lappend candidates [list [expr {$xhi + $margin}] $y]
+        } else {
+            lappend candidates [list [expr {$xlo - $margin - $w}] $y]
+        }
+        lappend candidates [list $x [expr {$ylo - $margin - $h}]] [list $x [expr {$yhi + $margin}]]
+        set best ""
+        set best_distance 1e18
+        foreach candidate $candidates {
+            lassign $candidate cx cy
+            if {$cx < [$core xMin] || $cx + $w > [$core xMax] || $cy < [$core yMin] || $cy + $h > [$core yMax]} continue
+            if {[in_band $cx $cy $bands] ne ""} continue
+            set inside 0
+            foreach box $macros {
+                if {$cx + $w > [$box xMin] && $cx < [$box xMax] && $cy + $h > [$box yMin] && $cy < [$box yMax]} { set inside 1 }
+            }
+            if {$inside} continue
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "pin bands: [$inst getName] in the band of $macro has no place outside it"
+            continue
+        }
+        $inst setLocation {*}$best
+        $inst setPlacementStatus PLACED
+        puts [format "pin bands: %s out of the band of %s, %.1f um" [$inst getName] $macro [expr {$best_distance / double($units)}]]
+        incr moved
+    }
+    return $moved
+}
+
+# Clock gates and clock buffers above the leaves that lie in a pin band
+proc count_in_pin_bands {band} {
+    set block [ord::get_db_block]
+    set bands [sram_pin_bands $band]
+    set left {}
+    foreach inst [$block getInsts] {
+        set output [clock_cell_output $inst]
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        if {![string match ICG* [[$inst getMaster] getName]] && ![above_leaves [$output getNet]]} continue
+        lassign [$inst getLocation] x y
+        if {[in_band $x $y $bands] ne ""} { lappend left [$inst getName] }
+    }
+    return $left
+}
+
+# ------------------------------------------------------------------ leaf balance
+# Leaves of one clock port: nets from a clock buffer to register clock pins
+# alone, as a dict of net name to {branch arrivals}: the clock gate above
+# the leaf (empty for the free tree) and the late arrivals at SS of its
+# registers.
+proc leaf_arrivals {port} {
+    set block [ord::get_db_block]
+    set arrivals [dict create]
+    set roots [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $roots $name]} {
+            dict set roots $name [clock_branch $inst]
+        }
+        lassign [dict get $roots $name] root gate
+        if {$root ne $port} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        dict lappend arrivals $name $arrival
+    }
+    set leaves [dict create]
+    dict for {name values} $arrivals {
+        set net [$block findNet $name]
+        set driver ""
+        set pure 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} { set pure 0 }
+        }
+        if {!$pure || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        dict set leaves $name [list [lindex [dict get $roots $name] 1] $values]
+    }
+    return $leaves
+}
+
+proc leaf_driver {name} {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The tree builder balances each tree by its own wire estimate, and the
+# leaves of one branch spread on a global route: on the global route of
+# trial pb (run r13's record, section 8) tx_clk's leaves lay between 462
+# and 553 ps, the early ones near the root. Each leaf whose mean arrival
+# lies more than band ps before the mean of its branch (the registers under
+# the same clock gate, or the free tree) gets a delay buffer ahead of it,
+# added only while the leaf lacks more than half of the delay that its last
+# buffer gave. Late leaves are left as they are: feeding them from one
+# level higher (a first attempt, on the tree of run r14) loaded the nets
+# above them and moved other leaves of the same nets later, so that after
+# it the farthest leaf lay 78.3 ps from its branch's mean against 35.3 ps
+# before. The arrivals are read on a global route of the whole design, and
+# the changed nets are routed again after each round.
+proc branch_targets {leaves} {
+    set members [dict create]
+    dict for {name entry} $leaves {
+        lassign $entry branch values
+        dict lappend members $branch {*}$values
+    }
+    set targets [dict create]
+    dict for {branch values} $members {
+        dict set targets $branch [mean $values]
+    }
+    return $targets
+}
+
+proc report_leaf_spread {port leaves targets label} {
+    set low 1e9
+    set high -1e9
+    set worst 0.0
+    dict for {name entry} $leaves {
+        lassign $entry branch values
+        set m [mean $values]
+        set low [expr {min($low, $m)}]
+        set high [expr {max($high, $m)}]
+        set worst [expr {max($worst, abs($m - [dict get $targets $branch]))}]
+    }
+    puts [format "leaf balance: %s %s, %d leaves, leaf means %.1f to %.1f ps, farthest %.1f ps from its branch mean" \
+        $port $label [dict size $leaves] $low $high $worst]
+}
+
+proc balance_leaves {port band buffer first_delay rounds} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set leaves [leaf_arrivals $port]
+    set targets [branch_targets $leaves]
+    dict for {branch target} $targets {
+        puts [format "leaf balance: %s branch %s, mean %.1f ps" $port [expr {$branch eq "" ? "free tree" : $branch}] $target]
+    }
+    report_leaf_spread $port $leaves $targets "before"
+    set branch_of [dict create]
+    set means [dict create]
+    dict for {name entry} $leaves {
+        lassign $entry branch values
+        dict set branch_of $name $branch
+        dict set means $name [mean $values]
+    }
+    set step [dict create]
+    set delayed [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set inserted 0
+        dict for {name m} $means {
+            set target [dict get $targets [dict get $branch_of $name]]
+            if {$target - $m <= $band} continue
+            if {![dict exists $step $name]} { dict set step $name $first_delay }
+            if {$target - $m <= [dict get $step $name] / 2.0} continue
+            set input [[leaf_driver $name] findITerm A]
+            set upper [$input getNet]
+            set load_pin ""
+            foreach pin [get_pins -of_objects [get_nets [$upper getName]]] {
+                if {[sta::sta_to_db_pin $pin] eq $input} { set load_pin $pin }
+            }
+            lassign [$input getAvgXY] ok x y
+            insert_buffer -buffer_cell $buffer -load_pins $load_pin \
+                -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                -buffer_name leaf_delay_${round}_ -net_name clknet_leaf_delay_${round}_
+            dict set delayed $name 1
+            puts [format "leaf balance: round %d, %s %.1f ps early, one %s" $round $name [expr {$target - $m}] $buffer]
+            incr inserted
+        }
+        if {$inserted == 0} break
+        estimate_clock_parasitics 1
+        set previous $means
+        set leaves [leaf_arrivals $port]
+        set means [dict create]
+        dict for {name entry} $leaves { dict set means $name [mean [lindex $entry 1]] }
+        dict for {name m} $means {
+            if {[dict exists $delayed $name] && [dict exists $previous $name]} {
+                set gain [expr {$m - [dict get $previous $name]}]
+                if {$gain > 1.0} { dict set step $name $gain }
+            }
+        }
+        report_leaf_spread $port $leaves $targets "after round $round"
+    }
+    global_route -end_incremental
+    set late 0
+    set early 0
+    dict for {name m} $means {
+        set target [dict get $targets [dict get $branch_of $name]]
+        if {$m > $target + $band} { incr late }
+        if {$m < $target - $band} { incr early }
+    }
+    puts [format "leaf balance: %s, %d delay buffers, %d leaves still late and %d early" \
+        $port [llength [get_cells -quiet leaf_delay_*]] $late $early]
+}

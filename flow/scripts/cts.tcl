@@ -56,6 +56,14 @@ detailed_placement
 split_wide_leaves $cts_cluster_diameter
 detailed_placement
 
+# Clock gates and the buffers above the leaves leave the SRAMs' pin bands.
+puts "pin bands: [clear_pin_bands $clock_pin_band] cells moved"
+detailed_placement
+set left [count_in_pin_bands $clock_pin_band]
+if {[llength $left]} {
+    puts "pin bands: left in a band after legalization: $left"
+}
+
 # ------------------------------------------------------------------ SRAM clock pins on
 # Each SRAM gets a buffer of its own beside its clock pin, driven from a net
 # some levels above the leaf nearest the pin among the leaves of its own

@@ -5,6 +5,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
+source $::env(FLOW_SCRIPTS)/route_resources.tcl
 
 # ------------------------------------------------------------------ port delays from the tree
 # The SDC is read with the tree built, so that the port delays count from
@@ -12,14 +13,37 @@ source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 set ::clock_tree_built 1
 load_stage func {ss ff}
 set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
 
+# The repair reads a global route of the whole design, with the layer
+# ranges and resources of the global-route stage, or placement estimates.
+# The first figure is read on placement estimates, as placement read its
+# own, so that it measures what the tree did to the slack.
+set routed [expr {$cts_repair_estimate eq "global_routing"}]
+proc estimate_tree_parasitics {routed} {
+    if {$routed} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+estimate_parasitics -placement
 puts "cts: before repair"
 report_slacks
 record_slack before
 write_endpoints [stage_report 4_1_cts_endpoints_before.txt] 50
+if {$routed} {
+    set_route_resources
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+    puts "cts: before repair, on the global route"
+    report_slacks
+    record_slack routed
+}
 
 # ------------------------------------------------------------------ setup and hold
+if {$routed} {
+    global_route -start_incremental
+}
 repair_timing -setup -setup_margin $cts_setup_margin
 if {[sta::worst_slack -max] < $cts_setup_margin} {
     unset_dont_use [get_lib_cells $slvt_pattern]
@@ -38,9 +62,12 @@ if {double($slvt) / $total > $slvt_cap} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {$routed} {
+    global_route -end_incremental
+}
 global_connect
 
-estimate_parasitics -placement
+estimate_tree_parasitics $routed
 puts "cts: after repair"
 report_slacks
 record_slack after

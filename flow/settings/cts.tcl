@@ -28,12 +28,37 @@ set balance_buffer        BUFx4_ASAP7_75t_L
 set balance_first_delay   20
 set balance_rounds        4
 
+# Inside each clock named here, before the branch balance, each leaf whose
+# mean arrival lies more than 20 ps before the mean of its branch gets
+# delay buffers, on a global route of the design. The specification's skew
+# budget for tx_clk is 55 ps; 40 ps between leaf means would leave 15 ps
+# for the spread inside a leaf (under 7 ps on the global route of trial
+# pb) and for the move to the extraction. Late leaves are not moved (see
+# balance_leaves).
+set leaf_balance_clocks   {tx_clk}
+set leaf_balance_band     20
+
+# Clock gates and clock buffers above the leaves stay out of the band of
+# 16 um beside each SRAM's pin edge, where the SRAM pins' nets take the
+# horizontal tracks: in run r12, twelve such cells lay within 16 um of a
+# pin edge, and the nets that they drove took global routes of 1.6 to 4.3
+# times their half-perimeter (run r13's record, section 7.1).
+set clock_pin_band        16
+
 # The balance reads arrivals on a global route of the design
 # (global_routing), the estimate that the global-route stage times, or on
 # placement estimates (placement).
 set balance_estimate      global_routing
 
 # ------------------------------------------------------------------ timing repair after the tree
+# The repair after the tree reads placement estimates (placement) or a
+# global route of the whole design (global_routing). On placement
+# estimates, the repaired tree lost 174.2 ps of setup slack to the global
+# route in run r13 and 103.2 ps in trial pb, most of it in clock nets that
+# the global route takes round the SRAMs; repaired on the route itself,
+# the tree stage sees those nets as the next stage does.
+set cts_repair_estimate   global_routing
+
 # Setup repair aims 35 ps past zero. The worst slack fell 32 ps from the
 # repaired tree to the global route's estimates in run r06, and legalization
 # after the tree took 2.7 ps.
