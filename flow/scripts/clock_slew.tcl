@@ -62,10 +62,22 @@ proc slow_clock_pins {limit} {
 # extraction, over the Liberty limit of 320 ps. Each clock net whose input
 # pins exceed the limit gets a buffer at the centroid of those pins, which
 # then drives them. Returns the names of the buffers inserted.
-proc split_slow_clock_nets {limit buffer} {
+#
+# With pins set to registers, only register clock pins count, against the
+# clock-pin slew limit. In run r14 two registers of the offsets store
+# (offsets[191] and [260]) sat on a leaf west of capture SRAM 2 whose
+# other 23 registers and buffer lay east of it; sizing the leaf's buffer
+# up to the largest listed size left them at 88.5 ps at TT against 60 ps.
+proc split_slow_clock_nets {limit buffer {pins all}} {
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
     set inserted {}
+    set registers [dict create]
+    if {$pins eq "registers"} {
+        foreach pin [all_registers -clock_pins] {
+            dict set registers [get_full_name $pin] 1
+        }
+    }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set slow {}
@@ -77,6 +89,7 @@ proc split_slow_clock_nets {limit buffer} {
             if {$pin eq "NULL" || $pin eq ""} {
                 error "eco: clock pin [$iterm getName] is not in the timing graph"
             }
+            if {$pins eq "registers" && ![dict exists $registers [get_full_name $pin]]} continue
             set slew [get_property $pin slew_max]
             if {$slew eq "" || $slew <= $limit} continue
             lappend slow $pin

@@ -66,6 +66,7 @@ if {$repair} {
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     size_slow_leaves $eco_clock_slew $eco_clock_sizes
+    split_slow_clock_nets $eco_clock_slew $eco_clock_net_buffer registers
     split_slow_clock_nets $eco_clock_net_slew $eco_clock_net_buffer
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0

@@ -11,6 +11,11 @@
 # slowest pin fell from 78.2 to 63.3 ps at SS.
 set eco_clock_slew        66
 set eco_clock_sizes       {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Register clock pins still over 66 ps at SS with the largest size get a
+# buffer of eco_clock_net_buffer at their centroid, which then drives them
+# (split_slow_clock_nets with registers): in run r14 two registers of one
+# leaf, across capture SRAM 2 from the rest of it, stayed at 88.5 ps at TT
+# behind a BUFx16f.
 
 # Clock nets whose input pins exceed Liberty's 320 ps slew limit at SS, less
 # the 10% slew margin that the ECO's design repair keeps (eco_slew_margin),
