@@ -215,7 +215,12 @@ that test failed.
        tree builder put in the SRAMs' pin bands, whose nets the global
        route detoured; trial pb, which moves them out, spread tx_clk over
        91.0 ps on the global route against 163.3 ps, and has not been run
-       to the end (runs/r13_release.rst, sections 7 and 8)
+       to the end (runs/r13_release.rst, sections 7 and 8). Run r14 (clock
+       cells out of the pin bands, early leaves balanced inside each
+       branch, the tree repaired on a global route) spread tx_clk over
+       70.3 ps on its global route and 77.0 ps on the sign-off extraction;
+       the budget is still not met, and run r14 failed sign-off on the
+       clock-pin slew of two registers (runs/r14_clock_leaves.rst); open
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.
@@ -228,7 +233,9 @@ that test failed.
        hold buffers at the tree against 8,615, 4,245 in all against about
        9,450, of which 2,440 serve SRAM inputs; runs r12 and r13: 3,891
        at the tree, 5,303 in all after the ECO, of which 2,474 serve SRAM
-       inputs
+       inputs; run r14: 3,259 at the tree, 4,169 in
+       all after the ECO, of which 2,803 serve SRAM inputs
+       (runs/r14_clock_leaves.rst, section 6)
    * - RV-03 README picture unreadable
      - The picture of run r10's GDS showed every metal layer and the grid,
        so macros, units and pin sides could not be read.
@@ -258,7 +265,9 @@ that test failed.
        extraction, and the ECO aims at 8 ps on its own (8.3). The margin
        table checks sign-off's figure.
      - runs r12 and r13 (make margin-table): +9.7 ps at FF in func and
-       shift
+       shift. Run r14: +2.0 ps at FF at the PCS input ports, where the
+       ECO's own extraction read +8.5 ps, so the 6 ps was not kept in
+       that run; the release run r13 keeps it
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

@@ -206,6 +206,28 @@ section 8), which moves the clock buffers out of the SRAMs' pin bands,
 read -67.7 ps on the global route before repair instead of -136.4 ps,
 from the same tree margin; it has not yet been run to the end.
 
+Run r14 (flow 11bbc77, runs/r14_clock_leaves.rst), which failed sign-off
+on the clock-pin slew of two registers, measured these shifts with the
+same margins:
+
+============  ======  =======  =======  ======  =======
+Stage         Margin  r14      r14      r14     r14
+                      left     next     lost    covered
+============  ======  =======  =======  ======  =======
+placement     55.0    +52.5    -14.2    66.7    no
+clock tree    35.0    -83.2    -110.4   27.2    yes
+global route  15.0    +23.4    +9.9     13.5    yes
+ECO           0.0     +10.2    +11.8    -1.6    yes
+============  ======  =======  =======  ======  =======
+
+The tree row is covered only because the tree stage's own last figure,
+on the route of the nets that its hold repair and mirroring changed, is
+already -83.2 ps; its setup repair had reached +35.1 ps on the route it
+kept up to date. Sign-off's hold at FF was +2.0 ps in func and shift, at
+the PCS input ports, which does not keep the 6 ps left for the top. The
+margins were not reset from these shifts: the tree's loss is still to be
+reduced at its cause (the record's section 7).
+
 Each margin's written reason, as the settings now state it, is given
 below.
 
@@ -411,3 +433,25 @@ the repair after the tree reads a global route of  r13: the repaired tree lost 1
 the whole design; its first figure is still read   slack to the global route against a 35 ps margin;
 on placement estimates                             trial pb 103.2 ps
 =================================================  ==================================================
+
+Run r14 ran these three changes (runs/r14_clock_leaves.rst).
+
+5.7 Changes after run r14, not yet run
+--------------------------------------
+
+=================================================  ==================================================
+Change                                             Reason
+=================================================  ==================================================
+an SRAM parts a leaf when sinks beside both of     r14: a leaf of the offsets store with two registers
+its opposite edges lie within its span; sinks      west of capture SRAM 2 and 23 east of and below it
+beyond its ends go to the side of its centre line  passed the old rule, which asked every sink to lie
+(macro_sides)                                      within the span; the two read 88.5 ps of clock-pin
+                                                   slew at TT and failed sign-off. On r14's tree the
+                                                   new rule parts six leaves more.
+the ECO gives register clock pins still over       r14: the largest listed leaf buffer (BUFx16f) left
+66 ps at SS after the leaf buffer's sizing a       those two pins over the limit in both ECO rounds;
+buffer at their centroid                           tried on r14's first-round database, the repair
+                                                   session buffered them at (62.7, 45.2) um
+=================================================  ==================================================
+
+Neither change has been run through the flow; the next run judges them.

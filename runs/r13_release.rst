@@ -244,7 +244,8 @@ this run.
 Both trials ran the flow's own tree stage and global-route stage (flow
 commit 85e67e2) on run r12's placement, on 4 threads beside the release
 run, with the additions in runs/trials/pb_clock_pin_bands.tcl called
-right after the leaf split:
+right after the leaf split (trial pb's own procedures moved into
+flow/scripts/clock_balance.tcl at flow commit 11bbc77):
 
 - Trial pb moves every clock buffer above the leaves, and every clock
   gate, that lies in the 16 um band beside an SRAM's pin edge to the

@@ -8,15 +8,20 @@ and the setup uncertainty. Hold, overflow and DRC are given once the clock
 tree, global route and detailed route exist, and stand as "not run" before.
 Area is the utilization with macros and taps over the core. Hold is the
 worse of SS and FF, in func mode unless marked sh (shift). Runs r04 to r08
-use the RTL of commit c58a1a8, and runs r09 to r13 the frozen RTL of
+use the RTL of commit c58a1a8, and runs r09 to r14 the frozen RTL of
 commit 955f45b, each with the flow of the commit given. The routed rows
-of runs r12 and r13 are the ECO stage's own extraction of the detailed
+of runs r12 to r14 are the ECO stage's own extraction of the detailed
 route before any ECO change, and their DRC figures (*) are the router's
 counts. Trials gc, pb and pb2 ran the tree and global-route stages of a
 scratch copy of the flow on r12's placement; their rows are the
 global-route stage after its repair. Run r13 is the release run, `make
 signoff` from a clean clone with build/ empty, and rebuilt run r12's
-layout byte for byte, the GDS but for header dates (runs/r13_release.rst). The DRC figures marked * are the router's own
+layout byte for byte, the GDS but for header dates (runs/r13_release.rst). Run r14's tree row is read on
+the tree stage's own global route, where earlier tree rows are on
+placement estimates; trial t1 ran the tree's repair and the global-route
+stage of a scratch copy of the flow on run r14's balanced tree
+(runs/r14_clock_leaves.rst, section 7.3). Run r14's sign-off failed on
+the clock-pin slew at TT (2 pins). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -54,4 +59,9 @@ r13   clock tree               6     +37.8    0         +12.6     not run    not
 r13   global route repair      6     +15.2    0         +14.9     0          not run    not run      85e67e2
 r13   detailed route, extr.    6     -9.8     -24.3     +5.2      0          0 *        not run      85e67e2
 r13   signoff, extracted       6     +3.1     0         +9.7      0          0          50.7%        85e67e2
+r14   clock tree               6     -83.2    -2590.3   -2.4      not run    not run    not run      11bbc77
+r14   global route, trial t1   6     +15.3    0         +14.4     0          not run    not run      (scratch)
+r14   global route repair      6     +23.4    0         +15.0     0          not run    not run      11bbc77
+r14   detailed route, extr.    6     +9.9     0         +5.8      0          0 *        not run      11bbc77
+r14   signoff, extracted       6     +11.8    0         +2.0      0          0          50.4%        11bbc77
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -32,17 +32,19 @@ the project's own checks fail on the same run and stand in
 signoff/pending, each with its best figure and cause:
 
 - tx_clk skew: 120.2 ps on the sign-off extraction against the 55 ps
-  budget. 426 registers on 18 leaves arrive about 40 to 60 ps after the
+  budget (77.0 ps in run r14, which fails sign-off). 426 registers on 18 leaves arrive about 40 to 60 ps after the
   rest, because the tree builder put clock buffers above those leaves in
   the SRAMs' pin bands, and the routes of their nets detour round the SRAM
   pin nets there. Attempts so far: the branch balance (r11), leaves split
   at SRAMs with the clock nets held to M5 to M7 (r12), clock gate copies
-  (trial gc) and buffers moved out of the pin bands (trials pb and pb2,
-  at the global route only).
+  (trial gc), buffers moved out of the pin bands (trials pb and pb2,
+  at the global route only), a leaf balance by retapping (stopped) and
+  run r14's pin bands with an early-leaf balance.
 - Slack correlation: 83 of 200 endpoints differ by more than 27 ps
   between global-route and extracted slack, largest +51.5 ps. The global
   route reads the clock 32 to 44 ps late on average, for the same
   detoured clock nets; the estimate itself has not yet been changed.
+  Run r14: 20 of 200, largest +53.7 ps, mean +7.8 ps.
 - Margin table: the clock tree's setup margin (35 ps) does not cover the
   174.2 ps that the global route then loses, for the same cause;
   placement (57.3 ps against 55) and global route (25.0 against 15) miss
@@ -54,10 +56,21 @@ was not run: the release bars admit no open item. Run r13 rebuilt run
 r12's layout from the committed files: every stage database is
 byte-identical, and the GDS differs only in the dates of its headers. So
 every figure below is the same in both runs; the
-tables name r13 and the commit of its flow, 85e67e2. A change that moves
-the clock buffers out of the pin bands (trial pb) halved tx_clk's spread
-on the global route, from 163.3 to 91.0 ps, and is the next run's first
-change; it has not been run to sign-off.
+tables name r13 and the commit of its flow, 85e67e2.
+
+The closure run after it, r14 (flow commit 11bbc77, `make signoff` in the
+working tree from an empty build/, runs/r14_clock_leaves.rst), moved the
+clock cells out of the SRAMs' pin bands, balanced early leaves inside each
+branch and repaired the tree on a global route. On the sign-off
+extraction tx_clk spread 77.0 ps against 120.2 ps, the slack correlation
+missed on 20 of 200 endpoints against 83, and setup at SS read +11.8 ps;
+the margin table's tree and global-route rows were covered. Run r14
+fails sign-off (**SIGNOFF FAIL**, clocks: 88.5 ps of clock-pin slew at TT
+on two registers of one leaf that capture SRAM 2 parts), and its hold at
+FF, +2.0 ps at the PCS ports, does not keep the 6 ps for the top, so the
+targets below stay run r13's. Two changes for the leaf and the slow pins
+are committed after run r14 and have not been run in the flow (that
+record, section 9).
 
 The hand-off views were built from run r13's final database by `make
 views` (which `make signoff` runs) and each was read back by the tool that
@@ -199,6 +212,17 @@ a closed port neither pushes nor pops, so no port shows it.
   up to 140 ps on the global route and come back earlier on the
   extraction. The three failing own checks (tx_clk skew 120.2 ps, slack
   correlation, margin table) point to it.
+- Data nets go the same way: in run r14, 36 of the 67 nets on the worst
+  global-route paths whose guides exceed twice their half-perimeter start
+  in the channel between capture SRAMs 1 and 2, and run below capture
+  SRAM 2 on M2 to M4 instead of over it on M6, where the guides use about
+  half the tracks; why has not been found. A fresh global route of the
+  same placement therefore reads 30 to 100 ps from the route that a
+  repair read, and run r14's tree stage ended at -83.2 ps on its own
+  route (runs/r14_clock_leaves.rst, section 7).
+- Sign-off's FF timing of run r14 read the hold at the PCS input ports
+  6.5 ps below the ECO's own extraction, which the ECO's 8 ps hold target
+  does not cover; the cause has not been read.
 - The capture branch's clock gate sits at the centroid of 784 registers
   spread along the south edge and north of the capture SRAMs, so its nets
   above the leaves span up to 235 um; one of them needed an ECO buffer for
@@ -207,9 +231,14 @@ a closed port neither pushes nor pops, so no port shows it.
 - The tree builder and the clock gate placement put clock buffers above
   the leaves and a clock gate in the SRAMs' pin bands (twelve cells in
   runs r12 and r13), where the SRAM pin nets take the horizontal tracks.
-  Trial pb moves them out and halved tx_clk's spread on the global route,
-  but it is not in the flow yet, and the leaves between the capture SRAMs
-  stay about 50 ps late in it.
+  Trial pb moved them out and halved tx_clk's spread on the global route;
+  the flow does so since run r14, which spread tx_clk over 77.0 ps on the
+  sign-off extraction, still 22 ps over the budget.
+- In run r14 one leaf of the offsets store held two registers west of
+  capture SRAM 2 and 23 east of and below it; the rule that splits leaves
+  at SRAMs passed it, and those two read 88.5 ps of clock-pin slew at TT,
+  which failed sign-off. The rule and an ECO fallback were changed after
+  the run and have not been run in the flow.
 - The ECO's router stopped with DRT-1231 on two flop pins that the ECO had
   not touched (u_ffe.dac_level[37]/D and an entry_s4 SI pin) in every
   attempt of run r12. A new route session that routes those pins' nets
