@@ -371,6 +371,17 @@ been run through the flow or signed off; each was tried only as stated.
   clknet_leaf_26_u_ffe.u_offsets.store_clk over 66 ps" and left setup
   +10.2 ps and hold +8.5 ps on its estimate.
 
+The tree stage was started once more with these changes (flow commit
+f49ac6d, `make cts`, on run r14's placement) before this record was
+closed. Its leaf split parted 31 leaves against run r14's 25, and its
+leaf balance then read a tx_clk leaf 81.4 ps later than its branch's
+mean before any delay buffer (run r14: 35.3 ps) and ended with 27 delay
+buffers and 26 leaves still late (run r14: 35 and 15). Which leaf is
+late has not been read; if it is a part split off across an SRAM and fed
+from the other side of it, the new rule makes leaves later, not earlier.
+The change is to be judged at the global route of the next run, and
+reverted if the spread grows.
+
 10 State and Next
 =================
 
