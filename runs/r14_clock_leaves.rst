@@ -379,8 +379,11 @@ mean before any delay buffer (run r14: 35.3 ps) and ended with 27 delay
 buffers and 26 leaves still late (run r14: 35 and 15). Which leaf is
 late has not been read; if it is a part split off across an SRAM and fed
 from the other side of it, the new rule makes leaves later, not earlier.
-The change is to be judged at the global route of the next run, and
-reverted if the spread grows.
+The stage ended with setup -35.8 ps on its own route (run r14: -83.2
+ps), FF hold -8.5 ps, 3,157 hold buffers, and tx_clk spread over 54.7 ps
+on placement estimates (run r14: 73.9 ps); its global route has not been
+run. The change is to be judged at the global route of the next run, and
+reverted if the spread grows there.
 
 10 State and Next
 =================
