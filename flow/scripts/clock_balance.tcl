@@ -46,12 +46,6 @@ proc leaf_span {driver sinks} {
 
 # A leaf whose sinks lie on both sides of an SRAM has to be routed round
 # it, since the SRAM blocks M1 to M4: such a leaf is split at the SRAM.
-# An SRAM parts a leaf when sinks beside both of its opposite edges lie
-# within its span; sinks beyond the SRAM's ends go to the side of the
-# SRAM's centre line that they lie on. In run r14 a leaf of the offsets
-# store had two registers beside capture SRAM 2's west edge and 23 beside
-# and below its east edge; a rule that asked every sink to lie within the
-# span passed it, and the two read 88.5 ps of clock-pin slew at TT.
 # Returns the sinks west and east (or south and north) of the first SRAM
 # that parts them, or nothing.
 proc macro_sides {sinks macros} {
@@ -60,27 +54,25 @@ proc macro_sides {sinks macros} {
         foreach axis {0 1} {
             set low {}
             set high {}
-            set low_beside 0
-            set high_beside 0
-            set min   [expr {$axis ? [$box yMin] : [$box xMin]}]
-            set max   [expr {$axis ? [$box yMax] : [$box xMax]}]
-            set smin  [expr {$axis ? [$box xMin] : [$box yMin]}]
-            set smax  [expr {$axis ? [$box xMax] : [$box yMax]}]
-            set centre [expr {($min + $max) / 2.0}]
+            set across 1
             foreach sink $sinks {
                 lassign [$sink getAvgXY] ok x y
                 set along [expr {$axis ? $y : $x}]
                 set side  [expr {$axis ? $x : $y}]
-                set beside [expr {$side >= $smin && $side <= $smax}]
-                if {$along < $centre} {
+                set min   [expr {$axis ? [$box yMin] : [$box xMin]}]
+                set max   [expr {$axis ? [$box yMax] : [$box xMax]}]
+                set smin  [expr {$axis ? [$box xMin] : [$box yMin]}]
+                set smax  [expr {$axis ? [$box xMax] : [$box yMax]}]
+                if {$side < $smin || $side > $smax} { set across 0 }
+                if {$along <= $min} {
                     lappend low $sink
-                    if {$beside && $along <= $min} { set low_beside 1 }
-                } else {
+                } elseif {$along >= $max} {
                     lappend high $sink
-                    if {$beside && $along >= $max} { set high_beside 1 }
+                } else {
+                    set across 0
                 }
             }
-            if {$low_beside && $high_beside} {
+            if {$across && [llength $low] && [llength $high]} {
                 return [list $low $high [$inst getName]]
             }
         }

@@ -7,14 +7,28 @@ source $::env(FLOW_SCRIPTS)/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 set ::clock_tree_built 1
+
+# The extraction is read before the SDC, as sign-off reads it: the SDC's
+# port delays count from the register whose clock arrival lies nearest the
+# mean (at_mean_arrival), and that register is chosen when the SDC is read.
+# Read after the SDC, up to run r14, the choice came from arrivals without
+# parasitics: on r14's routed database with sign-off's FF extraction, FF hold
+# at pcs_sym[47] read 6.7 ps against sign-off's 2.0 ps, and 2.1 ps with the
+# extraction read first. load_stage reads the SDC, so read_sdc reads the
+# extraction first for that call. The kit has one extraction rule set, so
+# both corners read the same SPEF.
+rename read_sdc eco_read_sdc
+proc read_sdc {args} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    eco_read_sdc {*}$args
+}
 load_stage func {ss ff}
+rename read_sdc {}
+rename eco_read_sdc read_sdc
 source $::env(FLOW_SCRIPTS)/route_resources.tcl
 set_route_resources
-
-# The kit has one extraction rule set, so both corners read the same SPEF.
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
 puts "eco: extracted"
 report_slacks
 record_slack extracted
