@@ -139,7 +139,8 @@ $(eval $(call flow_stage,3_4_detail_place,$(FLOW_RUN)/3_3_resize.odb,detail_plac
 
 # The tree, its leaf balance, its branch balance and its repair run in
 # sessions of their own, so that the later three read the SDC with the tree
-# already in the database.
+# already in the database. The scan chain lists ordered by leaf are outputs
+# too: the scan-shift check reads them beside the routed database.
 $(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
 	@$(RUN_STAGE) 4_1_cts --stamp $(FLOW_STAMPS)/4_1_cts \
 	    --in $< $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_leaf_balance.tcl $(FLOW_DIR)/scripts/cts_balance.tcl \
@@ -148,7 +149,8 @@ $(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
 	        $(FLOW_DIR)/scripts/scan_reorder.tcl $(FLOW_DIR)/scripts/hold_classes.tcl \
 	        $(FLOW_DIR)/scripts/route_resources.tcl \
 	        $(FLOW_DIR)/scripts/clock_report_stage.tcl $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl \
-	    --out $@ --log $(FLOW_LOGS)/4_1_cts.log -- \
+	    --out $@ $(FLOW_RUN)/cts_chains/scan_chains.txt $(FLOW_RUN)/cts_chains/scan_parity.txt \
+	    --log $(FLOW_LOGS)/4_1_cts.log -- \
 	    sh -c 'env STAGE_IN=$< STAGE_TREE=$(FLOW_RUN)/4_1_cts_tree.odb STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts.tcl \
 	        && env STAGE_IN=$(FLOW_RUN)/4_1_cts_tree.odb STAGE_OUT=$(FLOW_RUN)/4_1_cts_leaves.odb \
