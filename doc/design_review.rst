@@ -220,7 +220,10 @@ that test failed.
        branch, the tree repaired on a global route) spread tx_clk over
        70.3 ps on its global route and 77.0 ps on the sign-off extraction;
        the budget is still not met, and run r14 failed sign-off on the
-       clock-pin slew of two registers (runs/r14_clock_leaves.rst); open
+       clock-pin slew of two registers (runs/r14_clock_leaves.rst). Run
+       r15's stricter leaf split spread tx_clk over 100.4 ps on the global
+       route and was withdrawn; run r16, on run r14's tree, reads 77.2 ps
+       and passes sign-off (runs/r16_port_hold.rst); open
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.
@@ -235,7 +238,8 @@ that test failed.
        at the tree, 5,303 in all after the ECO, of which 2,474 serve SRAM
        inputs; run r14: 3,259 at the tree, 4,169 in
        all after the ECO, of which 2,803 serve SRAM inputs
-       (runs/r14_clock_leaves.rst, section 6)
+       (runs/r14_clock_leaves.rst, section 6); run r16: 4,219 after the
+       ECO, the 50 more on port paths (runs/r16_port_hold.rst, section 5)
    * - RV-03 README picture unreadable
      - The picture of run r10's GDS showed every metal layer and the grid,
        so macros, units and pin sides could not be read.
@@ -267,7 +271,11 @@ that test failed.
      - runs r12 and r13 (make margin-table): +9.7 ps at FF in func and
        shift. Run r14: +2.0 ps at FF at the PCS input ports, where the
        ECO's own extraction read +8.5 ps, so the 6 ps was not kept in
-       that run; the release run r13 keeps it
+       that run; the ECO had read its SDC before its extraction, which
+       chose the port budgets' reference register on arrivals without
+       parasitics. Run r16 (ECO reading the extraction first): +7.7 ps
+       (func) and +7.5 ps (shift) at FF, kept
+       (runs/r16_port_hold.rst, section 3)
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

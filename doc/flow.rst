@@ -228,6 +228,13 @@ the PCS input ports, which does not keep the 6 ps left for the top. The
 margins were not reset from these shifts: the tree's loss is still to be
 reduced at its cause (the record's section 7).
 
+Run r16 (flow 21d6bb7, runs/r16_port_hold.rst) kept run r14's stages up
+to the detailed route, so its placement, tree and global-route rows are
+run r14's; its ECO row reads +10.1 ps left and +11.4 ps at sign-off (lost
+-1.3 ps, covered), and sign-off's hold at FF is +7.7 ps (func) and +7.5
+ps (shift), which keeps the 6 ps for the top. Placement stays the one
+row not covered.
+
 Each margin's written reason, as the settings now state it, is given
 below.
 
@@ -436,22 +443,35 @@ on placement estimates                             trial pb 103.2 ps
 
 Run r14 ran these three changes (runs/r14_clock_leaves.rst).
 
-5.7 Changes after run r14, not yet run
---------------------------------------
+5.7 Changes after run r14
+-------------------------
 
 =================================================  ==================================================
-Change                                             Reason
+Change                                             Reason and outcome
 =================================================  ==================================================
 an SRAM parts a leaf when sinks beside both of     r14: a leaf of the offsets store with two registers
 its opposite edges lie within its span; sinks      west of capture SRAM 2 and 23 east of and below it
-beyond its ends go to the side of its centre line  passed the old rule, which asked every sink to lie
-(macro_sides)                                      within the span; the two read 88.5 ps of clock-pin
-                                                   slew at TT and failed sign-off. On r14's tree the
-                                                   new rule parts six leaves more.
-the ECO gives register clock pins still over       r14: the largest listed leaf buffer (BUFx16f) left
-66 ps at SS after the leaf buffer's sizing a       those two pins over the limit in both ECO rounds;
-buffer at their centroid                           tried on r14's first-round database, the repair
-                                                   session buffered them at (62.7, 45.2) um
+beyond its ends go to the side of its centre line  passed the old rule; the two read 88.5 ps of
+(macro_sides), commit f49ac6d; withdrawn in        clock-pin slew at TT. Run r15 ran it to the global
+commit 21d6bb7                                     route: 31 leaves parted (r14: 25), but tx_clk
+                                                   spread 100.4 ps there (r14: 70.3 ps), one
+                                                   offsets-store leaf 70 ps late behind a net that
+                                                   went round capture SRAM 2's north end
+the ECO gives register clock pins still over       r14: the largest listed leaf buffer (BUFx16f)
+66 ps at SS after the leaf buffer's sizing a       left the two pins over the limit in both ECO
+buffer at their centroid (commit f49ac6d)          rounds. Run r16: eco_clkbuf16882 at (62.7, 45.2)
+                                                   um, worst clock-pin slew 45.7 ps, sign-off's
+                                                   clocks check passes
+the ECO reads its extraction before its SDC        r14: the ECO read +8.5 ps of hold at FF and
+(commit 21d6bb7)                                   sign-off +2.0 ps at the PCS ports, because the
+                                                   SDC's reference register (at_mean_arrival) was
+                                                   chosen on arrivals without parasitics. Run r16:
+                                                   the ECO read +2.3 ps before its repair and
+                                                   sign-off +7.7 ps after it
+the tree stage's scan chain lists are among its    r16: restored without them, the stage kept another
+outputs (commit 7921114)                           tree's lists, and the scan-shift check failed
 =================================================  ==================================================
 
-Neither change has been run through the flow; the next run judges them.
+Run r16 ran the second and third on run r14's stage databases up to the
+detailed route (runs/r16_port_hold.rst), and its sign-off passed; the
+fourth was committed while it ran, and changes no stage's result.

@@ -21,7 +21,13 @@ the tree stage's own global route, where earlier tree rows are on
 placement estimates; trial t1 ran the tree's repair and the global-route
 stage of a scratch copy of the flow on run r14's balanced tree
 (runs/r14_clock_leaves.rst, section 7.3). Run r14's sign-off failed on
-the clock-pin slew at TT (2 pins). The DRC figures marked * are the router's own
+the clock-pin slew at TT (2 pins). Run r15 ran the tree and global-route
+stages of commit f49ac6d and was stopped there; run r16 ran the ECO and
+sign-off of commit 21d6bb7 on run r14's stage databases up to the
+detailed route, restored with matching stamps, and its sign-off passed;
+trial cb ran a scratch copy of that flow with the capture channels
+blocked beyond a pin strip, from synthesis to the global route's repair
+(runs/r16_port_hold.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -64,4 +70,8 @@ r14   global route, trial t1   6     +15.3    0         +14.4     0          not
 r14   global route repair      6     +23.4    0         +15.0     0          not run    not run      11bbc77
 r14   detailed route, extr.    6     +9.9     0         +5.8      0          0 *        not run      11bbc77
 r14   signoff, extracted       6     +11.8    0         +2.0      0          0          50.4%        11bbc77
+r15   clock tree               6     -35.8    -241.8    -8.5      not run    not run    not run      f49ac6d
+r15   global route repair      6     +19.3    0         +14.9     0          not run    not run      f49ac6d
+r16   signoff, extracted       6     +11.4    0         +7.5      0          0          50.4%        21d6bb7
+r16   global route, trial cb   6     +24.1    0         +15.0     0          not run    not run      (scratch)
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -32,24 +32,29 @@ the project's own checks fail on the same run and stand in
 signoff/pending, each with its best figure and cause:
 
 - tx_clk skew: 120.2 ps on the sign-off extraction against the 55 ps
-  budget (77.0 ps in run r14, which fails sign-off). 426 registers on 18 leaves arrive about 40 to 60 ps after the
+  budget (77.2 ps in run r16, which passes sign-off but is no release
+  run). 426 registers on 18 leaves arrive about 40 to 60 ps after the
   rest, because the tree builder put clock buffers above those leaves in
   the SRAMs' pin bands, and the routes of their nets detour round the SRAM
   pin nets there. Attempts so far: the branch balance (r11), leaves split
   at SRAMs with the clock nets held to M5 to M7 (r12), clock gate copies
   (trial gc), buffers moved out of the pin bands (trials pb and pb2,
-  at the global route only), a leaf balance by retapping (stopped) and
-  run r14's pin bands with an early-leaf balance.
+  at the global route only), a leaf balance by retapping (stopped),
+  run r14's pin bands with an early-leaf balance, and run r15's stricter
+  leaf split (100.4 ps on the global route).
 - Slack correlation: 83 of 200 endpoints differ by more than 27 ps
   between global-route and extracted slack, largest +51.5 ps. The global
   route reads the clock 32 to 44 ps late on average, for the same
   detoured clock nets; the estimate itself has not yet been changed.
-  Run r14: 20 of 200, largest +53.7 ps, mean +7.8 ps.
+  Run r14: 20 of 200, largest +53.7 ps, mean +7.8 ps; run r16: 23 of
+  200, largest +52.9 ps, mean +7.2 ps.
 - Margin table: the clock tree's setup margin (35 ps) does not cover the
   174.2 ps that the global route then loses, for the same cause;
   placement (57.3 ps against 55) and global route (25.0 against 15) miss
   by less. The margins have not been reset from the measured shifts,
   since the shifts are to be reduced at their cause first.
+  In run r16 only placement misses (66.7 ps against 55), and the hold
+  kept for the top is met (+7.7 ps at FF against 6).
 
 Because these three remain, `signoff run signoff/txdsp.toml --release`
 was not run: the release bars admit no open item. Run r13 rebuilt run
@@ -67,10 +72,25 @@ missed on 20 of 200 endpoints against 83, and setup at SS read +11.8 ps;
 the margin table's tree and global-route rows were covered. Run r14
 fails sign-off (**SIGNOFF FAIL**, clocks: 88.5 ps of clock-pin slew at TT
 on two registers of one leaf that capture SRAM 2 parts), and its hold at
-FF, +2.0 ps at the PCS ports, does not keep the 6 ps for the top, so the
-targets below stay run r13's. Two changes for the leaf and the slow pins
-are committed after run r14 and have not been run in the flow (that
-record, section 9).
+FF, +2.0 ps at the PCS ports, does not keep the 6 ps for the top.
+
+Run r16 (flow commit 21d6bb7, runs/r16_port_hold.rst) passes sign-off:
+**SIGNOFF PASS**, 29 checks passed (runs/r16_signoff.txt). It ran the
+ECO rounds, sign-off, the own checks and the views on run r14's stage
+databases up to the detailed route, restored in the working tree with
+stamps that matched their inputs, so it is not a release run. Its ECO
+buffers register clock pins still over the slew limit after the leaf
+buffer's sizing (worst clock-pin slew 45.7 ps, was 88.5 ps), and reads
+its extraction before its SDC, as sign-off does, so that the port
+budgets count from the same register: hold at FF reads +7.7 ps (func)
+and +7.5 ps (shift), and keeps the 6 ps for the top. Setup at SS is +11.4
+ps. The own checks give tx_clk skew 77.2 ps, 23 of 200 correlation
+misses and the placement row of the margin table (66.7 ps lost against
+55) as fails; the four-state, SLVT, utilization (50.39%), scan shift and
+layer checks pass. The leaf split tried in run r15 made tx_clk spread
+100.4 ps on the global route and was withdrawn. The targets below stay
+run r13's, the last release run, until a release run from a clean clone
+of commit 7921114 or later.
 
 The hand-off views were built from run r13's final database by `make
 views` (which `make signoff` runs) and each was read back by the tool that
@@ -215,14 +235,23 @@ a closed port neither pushes nor pops, so no port shows it.
 - Data nets go the same way: in run r14, 36 of the 67 nets on the worst
   global-route paths whose guides exceed twice their half-perimeter start
   in the channel between capture SRAMs 1 and 2, and run below capture
-  SRAM 2 on M2 to M4 instead of over it on M6, where the guides use about
-  half the tracks; why has not been found. A fresh global route of the
-  same placement therefore reads 30 to 100 ps from the route that a
-  repair read, and run r14's tree stage ended at -83.2 ps on its own
-  route (runs/r14_clock_leaves.rst, section 7).
-- Sign-off's FF timing of run r14 read the hold at the PCS input ports
-  6.5 ps below the ECO's own extraction, which the ECO's 8 ps hold target
-  does not cover; the cause has not been read.
+  SRAM 2 on M2 to M4 instead of over it on M6. In run r15 a clock net
+  above an offsets-store leaf in that channel went round the SRAM's north
+  end (288.9 um of guides for 90.2 um), and that leaf arrived 70 ps late.
+  The placer fills the channel with FFE cells whose nets go east; M6 is
+  the only horizontal layer over the SRAMs, and the router's demand and
+  capacity there have not been read. A fresh global route of the same
+  placement therefore reads 30 to 100 ps from the route that a repair
+  read, and run r14's tree stage ended at -83.2 ps on its own route.
+  Trial cb blocked the capture channels beyond a pin strip: its tree
+  stage ended at +23.0 ps on its own route and its global route lost
+  14.2 ps, but the capture branch then spread 117.1 ps (runs/r16_port_hold.rst,
+  section 6); it is not in the flow.
+- The tree and global-route stages read their SDC before their
+  parasitics, so the register that their port budgets count from is
+  chosen on arrivals without parasitics; the ECO reads the extraction
+  first since run r16, as sign-off does, and its reading of hold at the
+  PCS ports matched sign-off's within 0.1 ps on run r14's database.
 - The capture branch's clock gate sits at the centroid of 784 registers
   spread along the south edge and north of the capture SRAMs, so its nets
   above the leaves span up to 235 um; one of them needed an ECO buffer for
@@ -234,11 +263,17 @@ a closed port neither pushes nor pops, so no port shows it.
   Trial pb moved them out and halved tx_clk's spread on the global route;
   the flow does so since run r14, which spread tx_clk over 77.0 ps on the
   sign-off extraction, still 22 ps over the budget.
-- In run r14 one leaf of the offsets store held two registers west of
-  capture SRAM 2 and 23 east of and below it; the rule that splits leaves
-  at SRAMs passed it, and those two read 88.5 ps of clock-pin slew at TT,
-  which failed sign-off. The rule and an ECO fallback were changed after
-  the run and have not been run in the flow.
+- In runs r14 and r16 one leaf of the offsets store holds two registers
+  west of capture SRAM 2 and 23 east of and below it, which the rule that
+  splits leaves at SRAMs passes. In run r14 the two read 88.5 ps of
+  clock-pin slew at TT and failed sign-off; since run r16 the ECO gives
+  them a buffer of their own (45.7 ps worst clock-pin slew). A stricter
+  split (run r15) made the spread worse and was withdrawn.
+- Run r16's stages up to the detailed route were restored from run r14's
+  build rather than rebuilt, and the tree stage's scan chain lists were
+  at first left from run r15's tree: the scan-shift check failed 4 of 8
+  chains on them and passed 8 of 8 with run r14's lists. The lists are
+  outputs of the tree stage since commit 7921114.
 - The ECO's router stopped with DRT-1231 on two flop pins that the ECO had
   not touched (u_ffe.dac_level[37]/D and an entry_s4 SI pin) in every
   attempt of run r12. A new route session that routes those pins' nets
