@@ -277,7 +277,8 @@ from the SRAMs' south ends to the core's top (24.9 to 33.0 um and 56.7 to
 64.8 um). A first form in floorplan.tcl cut the rows at the blockage,
 and the end caps that tapcell put there failed the placement check
 (DPL-0004, 632 cells). The trial ran synthesis to the global route's
-repair on 4 threads; its placement is in runs/img/cb_units.png.
+repair on 4 threads; its placement is in runs/img/cb_units.png, and
+the code of both trials in runs/trials/cb_capture_channels.tcl.
 
 =====================================  ============  ============
 Figure                                 r14           trial cb
@@ -306,6 +307,26 @@ above the leaves, clknet_2_3_0_u_capture.pipeline_clk, also drives a
 register directly over 120.3 um. The trial is not taken into the flow
 yet: the blockage removes the FFE's crossings, and the capture branch's
 own crossing of the capture SRAMs is the next cause to work on.
+
+Trial cb2 added one change to trial cb, in the tree stage after the pin
+bands are cleared: the leaf buffers inside a capture channel get, branch
+by branch, a buffer of their own at the channel's south mouth, 2 um below
+the SRAMs, so that the net above them would come up the channel rather
+than across an SRAM. It made seven such buffers for 14 leaf buffers
+(three in the western channel, four in the eastern). The tree got worse
+before its repair, and the trial was stopped during the repair:
+
+=========================================  ============  ============
+Figure                                     trial cb      trial cb2
+=========================================  ============  ============
+leaf means, farthest from its branch mean  53.6 ps       85.7 ps
+setup on placement estimates, pre-repair   -25.3 ps      -37.1 ps
+setup on the tree's route, pre-repair      -48.8 ps      -116.2 ps
+=========================================  ============  ============
+
+Which leaf arrived 85.7 ps late was not read. The likely cause is the
+extra stage and the leaf nets up to 80 um along the channel, whose delay
+the balance, which only adds delay to early leaves, cannot take back.
 
 7 What Stands
 =============

@@ -26,7 +26,9 @@ stages of commit f49ac6d and was stopped there; run r16 ran the ECO and
 sign-off of commit 21d6bb7 on run r14's stage databases up to the
 detailed route, restored with matching stamps, and its sign-off passed;
 trial cb ran a scratch copy of that flow with the capture channels
-blocked beyond a pin strip, from synthesis to the global route's repair
+blocked beyond a pin strip, from synthesis to the global route's repair,
+and trial cb2 added buffers at the channels' mouths and was stopped in
+the tree's repair; its row is the tree's route before that repair
 (runs/r16_port_hold.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
@@ -73,5 +75,7 @@ r14   signoff, extracted       6     +11.8    0         +2.0      0          0  
 r15   clock tree               6     -35.8    -241.8    -8.5      not run    not run    not run      f49ac6d
 r15   global route repair      6     +19.3    0         +14.9     0          not run    not run      f49ac6d
 r16   signoff, extracted       6     +11.4    0         +7.5      0          0          50.4%        21d6bb7
+r16   clock tree, trial cb     6     +23.0    0         +6.4      not run    not run    not run      (scratch)
 r16   global route, trial cb   6     +24.1    0         +15.0     0          not run    not run      (scratch)
+r16   clock tree (stop), cb2   6     -116.2   -740.5    -69.1     not run    not run    not run      (scratch)
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========
