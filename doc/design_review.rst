@@ -260,7 +260,10 @@ that test failed.
        --only drc --seed N`), each on 65 windows, each with 0 judged
        markers. `make drc-windows` names the windows of each draw: the
        eleven judged 233 of the 325 windows together, and 92, most of them
-       over or beside the SRAMs, have not been drawn; open
+       over or beside the SRAMs, have not been drawn. Run r16's GDS
+       (runs/r16_port_hold.rst, section 7): sign-off's draw and seeds 2 to
+       19, each with 0 judged markers, judged 253 windows together; 72,
+       54 of them over or beside an SRAM, have not been drawn; open
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block
        reads a few ps worse when the chip is timed flat.

@@ -328,7 +328,37 @@ Which leaf arrived 85.7 ps late was not read. The likely cause is the
 extra stage and the leaf nets up to 80 um along the channel, whose delay
 the balance, which only adds delay to early leaves, cannot take back.
 
-7 What Stands
+7 DRC Draws (Review Finding RV-04)
+==================================
+
+Sign-off's drc check judges a draw of 65 of the die's 325 windows. Seeds
+2 to 19 (`signoff run signoff/txdsp.toml --only drc --seed N -j 4 --out
+build/signoff/drc_seedN`) ran on run r16's GDS after `make signoff`,
+three at a time, 19 to 27 minutes each. Every draw passed with 0 judged
+markers; each left 36,081 to 39,977 markers in 17 to 20 rules that stock
+blocks break too, which the check does not judge. `make drc-windows`
+counted the windows that the draws judged together:
+
+===============  ==================  ==============
+Draws            New windows         Windows so far
+===============  ==================  ==============
+sign-off         65                  65
+seeds 2 to 4     41, 38, 23          167
+seeds 5 to 9     18, 14, 12, 8, 6    225
+seeds 10 to 13   5, 4, 4, 4          242
+seeds 14 to 19   1, 1, 2, 3, 3, 1    253
+===============  ==================  ==============
+
+253 of the 325 windows have been judged and 72 have not
+(build/signoff/drc_windows_missing.txt): 14 of the 17 windows that lie
+wholly over an SRAM, 40 of the 94 that an SRAM covers in part, and 18 of
+the 214 without an SRAM. The draws favour windows without SRAMs, so
+further seeds add one to four windows each. The GDS is run r16's, not a
+release run's; a release run that rebuilds the same layout changes only
+the dates in the GDS headers, as run r13 showed, but that has not been
+checked for run r16.
+
+8 What Stands
 =============
 
 - Run r16 passes sign-off with the hold for the top kept; its stages up

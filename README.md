@@ -219,9 +219,11 @@ a closed port neither pushes nor pops, so no port shows it.
   markers in rules that stock blocks also break are not judged. Eleven
   draws on the release layout (sign-off's own and seeds 2 to 11) had no
   judged marker and together judged 233 of the 325 windows (`make
-  drc-windows` names them); the draws favour windows without SRAMs, and
-  92 windows, most of them over or beside the SRAMs, have not been judged
-  (RV-04).
+  drc-windows` names them). On run r16's GDS, sign-off's draw and seeds 2
+  to 19 had no judged marker and judged 253 windows together; the draws
+  favour windows without SRAMs, and 72 windows, 54 of them over or beside
+  an SRAM, have not been judged (RV-04; runs/r16_port_hold.rst, section
+  7).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
@@ -312,8 +314,9 @@ placed database), the floorplan check against broken copies, and the
 ECO route's reading of the router's DRT-1231 lines against broken ones
 (`make drt-pins-test`). It took 19 minutes from a clean clone with an
 empty HOME at commit 2599d25, with the flow on 3 threads beside an ECO
-run on 12, and 25 minutes at commit e11fefa beside the release run's
-detailed route. Other targets:
+run on 12, 25 minutes at commit e11fefa beside the release run's
+detailed route, and 20 minutes at commit 9b2b260 beside three sign-off
+DRC draws of 4 cores each. Other targets:
 
 | Target | What it does |
 |---|---|
