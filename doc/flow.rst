@@ -168,10 +168,26 @@ capture clock 32.0 ps later on the global route, and the data paths 3.1
 ps slower; 71 of the 83 endpoints beyond the limit are offsets-store
 registers reached from the transmit reset synchronizer, whose data path
 also reads about 20 ps slower there (runs/r13_release.rst, section 7.2).
-The pessimism therefore lies mostly in the estimate of the clock nets,
-whose global routes detour round the SRAMs' pin bands (section 7.1 of the
+The pessimism therefore lay mostly in the estimate of the clock nets,
+whose global routes detoured round the SRAMs' pin bands (section 7.1 of the
 same record). The layer fit of section 2 was made on signal nets and does
 not correct it.
+
+Runs r14 and r16, whose tree keeps its clock cells out of the pin bands,
+missed on 20 and 23 endpoints (largest +53.7 and +52.9 ps, mean +7.8 and
++7.2 ps). Trial es (runs/trial_es_estimate.rst) split run r16's
+differences by cause. 19 of its 23 misses lie already between the
+estimate and the routed database's own extraction, before the ECO. The
+estimator joins every pin to the centre of its gcell by a wire on M2 or
+M3, which the routed nets do not have (13.0 pF over the die): without
+those stubs, signal nets from 0.5 fF up read within 6% of extraction;
+with them, small nets read up to 1.86 times high. The stubs set the mean
+difference, but the endpoints spread by 15 to 16 ps SD about it, so
+keeping a share of each stub (1, 0.5, 0.25, 0) left 23, 21, 19 and 36
+misses. On the data nets of the largest miss the detailed route follows
+the global route's length; two of them extract 15 to 18% below the
+per-layer fit, for a cause not yet established. The estimate has not
+been changed in the flow.
 
 4 Stage Margins
 ===============
