@@ -30,6 +30,7 @@ compare.py              counts the endpoints beyond 27 ps against the
                         another slack file
 net_caps.tcl,           wire capacitance of every net, estimated and
 cap_bins.py             extracted, grouped by size
+over_sram_fit.py        the layer fit again, with wire over the SRAMs apart
 ======================  ====================================================
 
 The copy that keeps every stub (share 1) gave the flow's own global-route
@@ -150,8 +151,30 @@ are not detoured. Two of them extract at 0.151 and 0.158 fF a um, against
 the 0.178 and about 0.19 fF a um that the fitted layer values give over
 their layers (M2 to M5, and M6 and M7), while the third, mostly on M4,
 extracts as estimated. The per-layer fit is an average over the die's
-nets; why these nets extract 15 to 18% below it (fewer neighbours on
-their layers was not measured) has not been established.
+nets, and the nets' own values scatter about it.
+
+over_sram_fit.py fitted the layer values again on the final DEF and
+sign-off's SS extraction (10,241 nets over 20 um), once for the whole die
+and once with wire over the SRAMs' outlines taken apart:
+
+======  =========  =========  =========  ============
+Layer   One fit    Elsewhere  Over SRAM  um over SRAM
+        fF/um      fF/um      fF/um
+======  =========  =========  =========  ============
+M5      0.1818     0.1854     0.1583     4,872
+M6      0.1947     0.1995     0.1450     15,435
+M7      0.1817     0.1865     0.1548     2,241
+======  =========  =========  =========  ============
+
+(M2 to M4 run over no SRAM.) Wire over an SRAM extracts 15 to 27% below
+wire elsewhere on the same layer. _039753_ runs 47 of its 68 um of M7
+over an SRAM's outline: on its routed lengths the two values give 5% above
+its extraction instead of 17%. net7108
+runs over no SRAM and still extracts 14% below the fit. Over all nets
+longer than 20 um, each net's estimate scatters about its extraction by
+16.5% SD with one value a layer and by 15.6% with the two, so the SRAMs
+explain little of the spread; the rest is each net's own surroundings,
+which a value per layer cannot carry.
 
 This corrects an earlier reading. The records of runs r14 and r16 put the
 offsets-store misses down to nets that the global route takes round
@@ -166,8 +189,10 @@ r13's misses (its record, section 7.1).
   extracted capacitance and set the mean difference; correcting them
   alone leaves 19 to 36 misses.
 - The spread (SD 15 to 16 ps) comes from nets whose capacitance per um
-  differs from the per-layer fit, from clock arrivals and from the ECO's
-  (up to 20 ps); a per-net model with a coupling term taken from
+  differs from the per-layer fit (16.5% SD over nets longer than 20 um;
+  wire over the SRAMs extracts 15 to 27% lower on M5 to M7, but taking it
+  apart only brings the scatter to 15.6%), from clock arrivals and from
+  the ECO (up to 20 ps). A per-net model with a coupling term taken from
   the global route's use of each layer, fitted against extraction, would
   address the first and has not been tried.
 - The slack correlation check stays failed, with this as its first attempt
