@@ -31,6 +31,8 @@ compare.py              counts the endpoints beyond 27 ps against the
 net_caps.tcl,           wire capacitance of every net, estimated and
 cap_bins.py             extracted, grouped by size
 over_sram_fit.py        the layer fit again, with wire over the SRAMs apart
+scale_spef.py           the estimate with each net's extracted capacitance
+                        (a diagnostic)
 ======================  ====================================================
 
 The copy that keeps every stub (share 1) gave the flow's own global-route
@@ -176,6 +178,18 @@ longer than 20 um, each net's estimate scatters about its extraction by
 explain little of the spread; the rest is each net's own surroundings,
 which a value per layer cannot carry.
 
+A diagnostic, not an estimate, bounds what capacitance can do:
+scale_spef.py scaled each net's capacitance in the estimate (every stub
+kept) to the net's extracted wire capacitance, leaving the estimate's
+resistances and topology. Timed so, the 200 endpoints read 52 misses
+against the check's extracted slack, largest -46.7 ps, mean -15.3 ps, SD
+13.1 ps (against the routed database's own extraction: 51, -36.0, -15.8,
+11.6). With the right capacitance the estimate is optimistic, so its
+resistance or its topology reads low, and the stubs' capacitance had
+hidden that; and the spread falls only from 15.5 to 13.1 ps. Nets that
+the ECO split keep only part of their wire under their old name, so the
+scaling is rough there.
+
 This corrects an earlier reading. The records of runs r14 and r16 put the
 offsets-store misses down to nets that the global route takes round
 capture SRAM 2; on the data nets of the largest miss that is not so.
@@ -195,5 +209,10 @@ r13's misses (its record, section 7.1).
   the ECO (up to 20 ps). A per-net model with a coupling term taken from
   the global route's use of each layer, fitted against extraction, would
   address the first and has not been tried.
+- With each net's extracted capacitance put into the estimate, the
+  endpoints read 15.3 ps optimistic on average and still spread by 13.1
+  ps SD: the estimate's resistance and topology (vias, pin access, the
+  global route's tree against the router's) carry the larger part, and
+  have not been examined.
 - The slack correlation check stays failed, with this as its first attempt
   on the estimate itself.
