@@ -185,9 +185,11 @@ with them, small nets read up to 1.86 times high. The stubs set the mean
 difference, but the endpoints spread by 15 to 16 ps SD about it, so
 keeping a share of each stub (1, 0.5, 0.25, 0) left 23, 21, 19 and 36
 misses. On the data nets of the largest miss the detailed route follows
-the global route's length; two of them extract 15 to 18% below the
-per-layer fit, for a cause not yet established. The estimate has not
-been changed in the flow.
+the global route's length. With each net's extracted capacitance put
+into the estimate, as a diagnostic, the endpoints read 15.3 ps
+optimistic and still spread 13.1 ps SD, so the estimate's resistance and
+topology carry the larger part of the misses. The estimate has not been
+changed in the flow.
 
 4 Stage Margins
 ===============
