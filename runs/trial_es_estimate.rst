@@ -190,6 +190,16 @@ hidden that; and the spread falls only from 15.5 to 13.1 ps. Nets that
 the ECO split keep only part of their wire under their old name, so the
 scaling is rough there.
 
+An example: on u_ffe.u_offsets.offsets[133] (scaled estimate +92.3 ps,
+routed +57.9 ps), the routed database's worst path comes from the
+transmit reset synchronizer through buffers that drive 16, 58 and 65
+loads. After the scaling their nets carry the extracted capacitance
+(47.8, 44.6 and 48.6 fF in both), yet the buffer on the 58-load net
+(place8160) takes 163.8 ps on the scaled estimate and 188.7 ps on the
+extraction, and the endpoint's gate 95.5 ps against 108.7 ps: the same
+load, spread differently along the wire (`report_checks -from` the
+synchronizer on both).
+
 This corrects an earlier reading. The records of runs r14 and r16 put the
 offsets-store misses down to nets that the global route takes round
 capture SRAM 2; on the data nets of the largest miss that is not so.
