@@ -118,6 +118,12 @@ Stub share     Beyond 27   Largest   Mean    SD
 Against the routed database's own extraction (before the ECO), share 0.5
 leaves 14 of 200 beyond 27 ps (largest -47.5, mean -2.7, SD 15.0).
 
+The placement estimate (Steiner trees with the flow's signal and clock
+wire values, endpoint_slack.tcl with ESTIMATE=placement) on the same
+database is far worse: 129 of 200 beyond 27 ps, largest -162.8 ps, mean
+-38.0 ps, SD 32.6 ps. The same script with ESTIMATE=global_routing gave
+the flow's figures again (23, +52.9, +7.2, 15.5).
+
 The stubs carry the mean: a share near one half brings it to about zero.
 They do not carry the spread. With the endpoints spread by 15 to 16 ps
 about their mean, no share brings every endpoint within 27 ps, and the
