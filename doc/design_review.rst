@@ -2,9 +2,8 @@
 txdsp Design Review
 ===================
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it and who worked concrete cases through it.
-Each fault below was shown with its failing case and fixed in the plan. The
+The plan was reviewed against the requirements before design work began,
+with concrete cases worked through it. Each fault below was shown with its failing case and fixed in the plan. The
 fixes stand in the txdsp Block Specification, whose sections are given in
 parentheses. Testbench runs are those of tb/txdsp_tb.sv, named by their test
 plusarg.
@@ -122,7 +121,7 @@ plusarg.
      - signoff --early in CI, both modes
 
 A second reading of the plan against the requirements gave the cases in the
-table below. Each was worked by hand on the plan. For each case a test was
+table below. Each was worked through the plan step by step. For each case a test was
 written and run on the design as built, and the design was changed only where
 that test failed.
 
@@ -223,7 +222,9 @@ that test failed.
        clock-pin slew of two registers (runs/r14_clock_leaves.rst). Run
        r15's stricter leaf split spread tx_clk over 100.4 ps on the global
        route and was withdrawn; run r16, on run r14's tree, reads 77.2 ps
-       and passes sign-off (runs/r16_port_hold.rst); open
+       and passes sign-off (runs/r16_port_hold.rst); the release run r17,
+       from a clean clone of commit 3932d5d, reads the same 77.2 ps
+       (runs/r17_release.rst); open
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.
@@ -239,7 +240,8 @@ that test failed.
        inputs; run r14: 3,259 at the tree, 4,169 in
        all after the ECO, of which 2,803 serve SRAM inputs
        (runs/r14_clock_leaves.rst, section 6); run r16: 4,219 after the
-       ECO, the 50 more on port paths (runs/r16_port_hold.rst, section 5)
+       ECO, the 50 more on port paths (runs/r16_port_hold.rst, section 5);
+       the release run r17: the same 4,219 (runs/r17_release.rst)
    * - RV-03 README picture unreadable
      - The picture of run r10's GDS showed every metal layer and the grid,
        so macros, units and pin sides could not be read.
@@ -247,9 +249,9 @@ that test failed.
      - A placement picture with the SRAMs outlined, the cells coloured by
        unit and the pin groups marked on their edges (make picture), with
        the metal picture kept in the run record.
-     - runs/img/r13_units.png (the release run r13; the pictures of runs
-       r11 and r12 are kept beside it, and the metal picture of r13 is
-       runs/img/r13_layout.png)
+     - runs/img/r17_units.png (the release run r17; the pictures of runs
+       r11 to r14 are kept beside it, and the metal picture of its layout
+       is runs/img/r16_layout.png, which the release GDS draws again)
    * - RV-04 DRC judged on a sample of windows
      - Sign-off's DRC judged 65 of the die's 325 windows of 10 um.
      - medium
@@ -262,8 +264,11 @@ that test failed.
        eleven judged 233 of the 325 windows together, and 92, most of them
        over or beside the SRAMs, have not been drawn. Run r16's GDS
        (runs/r16_port_hold.rst, section 7): sign-off's draw and seeds 2 to
-       19, each with 0 judged markers, judged 253 windows together; 72,
-       54 of them over or beside an SRAM, have not been drawn; open
+       19, each with 0 judged markers, judged 253 windows together. Seeds
+       20 to 23 on the same GDS, which the release run r17 rebuilt
+       (runs/r17_release.rst), each with 0 judged markers, brought it to
+       259; 66 windows, 14 wholly and 36 partly over an SRAM and 16 away
+       from them, have not been drawn; open
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block
        reads a few ps worse when the chip is timed flat.
@@ -278,7 +283,8 @@ that test failed.
        chose the port budgets' reference register on arrivals without
        parasitics. Run r16 (ECO reading the extraction first): +7.7 ps
        (func) and +7.5 ps (shift) at FF, kept
-       (runs/r16_port_hold.rst, section 3)
+       (runs/r16_port_hold.rst, section 3); the release run r17: the same
+       +7.7 and +7.5 ps, kept (runs/r17_release.rst)
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

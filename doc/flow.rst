@@ -18,7 +18,11 @@ or r13, the release run: `make signoff` from a clean clone of commit
 85e67e2 with build/ empty (runs/r13_release.rst). Run r13 rebuilt run
 r12's databases byte for byte from the committed files, and its GDS but
 for the dates in the headers (section 6 of its record), so r12's figures
-are r13's.
+are r13's. Release 1.0 is run r17, `make signoff` from a clean clone of
+commit 3932d5d (runs/r17_release.rst), which rebuilt the layout of run
+r16 (flow of commit 21d6bb7): its sign-off figures are run r16's, and
+the figures below that name run r16 are run r17's too, except where
+section 4 says otherwise.
 
 1 Technology Set-up
 ===================
@@ -126,7 +130,9 @@ clock   51.4        19.0 (M5)   0.1445       0.1850 (M5)  +28.0%      not judged
 
 In run r13 the M3 capacitance reads 6.9% above the extraction, within the
 limit but closer to it than in run r10, where the extraction was fitted
-on a different placement (the fit is run r08's).
+on a different placement (the fit is run r08's). In the release run r17
+(10,241 nets) the flow's values read +0.4, +4.5, -0.8, +1.8, +0.7 and
++4.0% against the extraction on M2 to M7.
 
 The signal-wire row is the placement estimate, weighted by run r08's use of
 each layer. The fitted cut resistances are 17.5, 17.8 and 17.7 ohm on V1 to
@@ -139,7 +145,8 @@ One capacitance per layer cannot fit every net. In run r08, nets that ran
 80% or more on one layer were estimated at 1.10 times their extraction on
 M2 (50 nets) and 1.20 on M3 (312 nets), and between 0.99 and 1.07 on M4 to
 M7; in run r13, at 1.14 on M2 (63 nets), 1.20 on M3 (361 nets) and
-between 1.00 and 1.05 on M4 to M7. The layer check prints these group
+between 1.00 and 1.05 on M4 to M7; in the release run r17, at 1.19 on M2
+(66 nets), 1.18 on M3 (374 nets) and between 1.02 and 1.05 on M4 to M7. The layer check prints these group
 ratios beside the per-layer figures, but judges only the per-layer fit.
 
 3 Correlation Record
@@ -175,7 +182,7 @@ not correct it.
 
 Runs r14 and r16, whose tree keeps its clock cells out of the pin bands,
 missed on 20 and 23 endpoints (largest +53.7 and +52.9 ps, mean +7.8 and
-+7.2 ps). Trial es (runs/trial_es_estimate.rst) split run r16's
++7.2 ps), and the release run r17 gave run r16's figures again. Trial es (runs/trial_es_estimate.rst) split run r16's
 differences by cause. 19 of its 23 misses lie already between the
 estimate and the routed database's own extraction, before the ECO. The
 estimator joins every pin to the centre of its gcell by a wire on M2 or
@@ -252,6 +259,19 @@ run r14's; its ECO row reads +10.1 ps left and +11.4 ps at sign-off (lost
 -1.3 ps, covered), and sign-off's hold at FF is +7.7 ps (func) and +7.5
 ps (shift), which keeps the 6 ps for the top. Placement stays the one
 row not covered.
+
+The release run r17 (runs/r17_release.rst) rebuilt run r16's layout and
+read every row as run r16 did but the tree's. The tree stage's last
+figure, on the global route that it updates incrementally after its
+repair, read +1.8 ps where run r14 read -83.2 ps from the same placement,
+so the tree lost 112.2 ps to the fresh global route's -110.4 ps, against
+its 35 ps margin, and the row is not covered. The figure does not repeat,
+and the step that differs was not isolated (section 7 of the record).
+Trial pm (runs/trial_pm_placement_margin.rst) set the placement margin
+to 70 ps from the measured 66.7 ps: placement left +66.2 ps and the
+tree's first figure read -15.3 ps on the same offsets-store endpoints,
+so the loss grew with the margin (81.5 ps), and the margin stays at 55
+ps.
 
 Each margin's written reason, as the settings now state it, is given
 below.

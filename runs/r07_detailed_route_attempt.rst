@@ -3,7 +3,7 @@ r07 Detailed Route, Stopped
 ===========================
 
 Detailed route (stage 5_2_route, 8 threads) was started on run F, the
-layout before scan_out was gated, and stopped by hand so that the session's
+layout before scan_out was gated, and stopped before its end so that the
 work could land. The router's own lines were:
 
 ::

@@ -205,7 +205,7 @@ Routing the neighbours' nets again did not prevent it.
 
 'signoff help closing' gives the remedy for DRT-1231 in an ECO: destroy
 the wires of the nets that the router names and route again. Commit
-853a5a2 does this as a rule of the stage rather than by hand. The repair
+853a5a2 does this as a rule of the stage rather than as a one-off step. The repair
 session writes 5_3_eco_unrouted.odb (the changed cells placed, their nets'
 wires removed, the incremental global route's guides kept). A route
 session (eco_route.tcl) reads it and runs the detailed route; when the

@@ -29,7 +29,15 @@ trial cb ran a scratch copy of that flow with the capture channels
 blocked beyond a pin strip, from synthesis to the global route's repair,
 and trial cb2 added buffers at the channels' mouths and was stopped in
 the tree's repair; its row is the tree's route before that repair
-(runs/r16_port_hold.rst). The DRC figures marked * are the router's own
+(runs/r16_port_hold.rst). Run r17 is release 1.0, `make signoff` from a
+clean clone of commit 3932d5d with build/ empty, which rebuilt run r16's
+layout (runs/r17_release.rst); its tree row is the tree stage's last
+figure, which read +1.8 ps there against run r14's -83.2 ps on the same
+placement. Trial pm ran a clean clone of the same flow with a 70 ps
+placement margin to the tree and was stopped there; its row is the
+tree's last figure (runs/trial_pm_placement_margin.rst). Trial es timed
+run r16's databases on altered estimates and has no row
+(runs/trial_es_estimate.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -78,4 +86,9 @@ r16   signoff, extracted       6     +11.4    0         +7.5      0          0  
 r16   clock tree, trial cb     6     +23.0    0         +6.4      not run    not run    not run      (scratch)
 r16   global route, trial cb   6     +24.1    0         +15.0     0          not run    not run      (scratch)
 r16   clock tree (stop), cb2   6     -116.2   -740.5    -69.1     not run    not run    not run      (scratch)
+r17   clock tree               6     +1.8     0         -5.1      not run    not run    not run      3932d5d
+r17   global route repair      6     +23.4    0         +15.0     0          not run    not run      3932d5d
+r17   detailed route, extr.    6     +9.9     0         +5.8      0          0 *        not run      3932d5d
+r17   signoff, extracted       6     +11.4    0         +7.5      0          0          50.4%        3932d5d
+r17   clock tree, trial pm     6     -26.3    -256.4    -7.4      not run    not run    not run      (scratch)
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========
