@@ -14,7 +14,7 @@ The release run, r17, is `make signoff` from a clean clone of commit
 3932d5d with build/ empty. It passes `signoff run` (SIGNOFF PASS). Three
 of the project's own checks fail on it: the tx_clk skew budget of section
 5, the correlation of global-route and extracted slack, and the placement
-row of the margin table; the README lists them, so the block is not
+and tree rows of the margin table; the README lists them, so the block is not
 signed off as its specification asks. Each
 figure below names the run that made it. Where a figure has not been
 measured, the tables say so.

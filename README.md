@@ -54,8 +54,8 @@ Every figure in the targets table below comes from that run.
     the paths that the tree makes critical are not the worst at
     placement. The tree row reads 112.2 ps lost against 35: the tree
     stage's last figure, on its incremental global route, read +1.8 ps
-    here against -83.2 ps in run r16 on the same placement, and did not
-    repeat (runs/r17_release.rst, section 7). The global-route and ECO
+    here against -83.2 ps in run r14 (whose stages run r16 kept) on the
+    same placement, and did not repeat (runs/r17_release.rst, section 7). The global-route and ECO
     rows and the 6 ps of hold kept for the top are covered.
 - Because these remain open, `signoff run signoff/txdsp.toml --release`
   was not run: the release bars admit no open item.
