@@ -265,7 +265,7 @@ that test failed.
        over or beside the SRAMs, have not been drawn. Run r16's GDS
        (runs/r16_port_hold.rst, section 7): sign-off's draw and seeds 2 to
        19, each with 0 judged markers, judged 253 windows together. Seeds
-       20 to 23 on the same GDS, which the release run r17 rebuilt
+       20 to 25 on the same GDS, which the release run r17 rebuilt
        (runs/r17_release.rst), each with 0 judged markers, brought it to
        259; 66 windows, 14 wholly and 36 partly over an SRAM and 16 away
        from them, have not been drawn; open

@@ -227,9 +227,9 @@ Sign-off's drc check judges a draw of 65 of the die's 325 windows. Since
 the release GDS equals run r16's but for its header dates (section 7),
 the draws made on run r16's GDS judge the release layout: sign-off's own
 draw and seeds 2 to 19 (runs/r16_port_hold.rst, section 7), then seeds 20
-to 23 during this run (`signoff run signoff/txdsp.toml --only drc --seed N
--j 4 --out build/signoff/drc_seedN`, seed 23 on 3 cores, 25 to 27 minutes
-each). Every draw passed with 0 judged markers.
+to 25 during and after this run (`signoff run signoff/txdsp.toml --only
+drc --seed N -j 4 --out build/signoff/drc_seedN`, seeds 23 to 25 on 3
+cores, 25 to 27 minutes each). Every draw passed with 0 judged markers.
 
 =========  ==================  =============  ==============
 Seed       Stock markers,      New windows    Windows so far
@@ -240,13 +240,15 @@ to 19      --                  --             253
 21         37,121              3              257
 22         35,433              1              258
 23         37,776              1              259
+24         37,296              0              259
+25         37,080              0              259
 =========  ==================  =============  ==============
 
 259 of the 325 windows have been judged and 66 have not (`make
 drc-windows`): 14 of the 17 windows that lie wholly over an SRAM, 36 of
 the 94 that an SRAM covers in part, and 16 of the 214 without one. The
-draws favour windows without SRAMs and each seed adds one to three, so
-RV-04 stays open. The release run's own draw, sign-off's, read
+draws favour windows without SRAMs, the last seeds added one window or
+none, and RV-04 stays open. The release run's own draw, sign-off's, read
 38,003 stock markers in 19 rules, 0 judged.
 
 9 Release Bars

@@ -179,9 +179,9 @@ a closed port neither pushes nor pops, so no port shows it.
 - Sign-off's DRC deck runs on 65 of the die's 325 windows a draw, and
   markers in rules that stock blocks also break are not judged. On run
   r16's GDS, which the release run r17 rebuilt, sign-off's draw and seeds
-  2 to 23 had no judged marker and judged 259 windows together (`make
-  drc-windows` names them); the draws favour windows without SRAMs, each
-  new seed adds one to three windows, and 66 windows, 50 of them wholly
+  2 to 25 had no judged marker and judged 259 windows together (`make
+  drc-windows` names them); the draws favour windows without SRAMs, the
+  last seeds added one window or none, and 66 windows, 50 of them wholly
   or partly over an SRAM, have not been judged (RV-04;
   runs/r17_release.rst).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
@@ -293,8 +293,10 @@ ECO route's reading of the router's DRT-1231 lines against broken ones
 empty HOME at commit 2599d25, with the flow on 3 threads beside an ECO
 run on 12, 25 minutes at commit e11fefa beside the release run's
 detailed route, 20 minutes at commit 9b2b260 beside three sign-off
-DRC draws of 4 cores each, and 21 minutes at commit 3f287e7 with the
-flow on 4 threads beside the release run r17's detailed route. Other targets:
+DRC draws of 4 cores each, 21 minutes at commit 3f287e7 with the flow
+on 4 threads beside the release run r17's detailed route, and 17 minutes
+at commit 02567eb with the flow on 8 threads beside two DRC draws of 3
+cores each. Other targets:
 
 | Target | What it does |
 |---|---|
