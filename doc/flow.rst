@@ -265,8 +265,10 @@ read every row as run r16 did but the tree's. The tree stage's last
 figure, on the global route that it updates incrementally after its
 repair, read +1.8 ps where run r14 read -83.2 ps from the same placement,
 so the tree lost 112.2 ps to the fresh global route's -110.4 ps, against
-its 35 ps margin, and the row is not covered. The figure does not repeat,
-and the step that differs was not isolated (section 7 of the record).
+its 35 ps margin, and the row is not covered. The figure does not repeat:
+two further runs of the repair step from the same database left the
+same placement and read -10.7 and -10.6 ps on the incremental global
+route that ends the step (section 7 of the record).
 Trial pm (runs/trial_pm_placement_margin.rst) set the placement margin
 to 70 ps from the measured 66.7 ps: placement left +66.2 ps and the
 tree's first figure read -15.3 ps on the same offsets-store endpoints,

@@ -216,9 +216,22 @@ figure is the same. The tree stage's last figure is not repeatable: it
 comes from an incremental global route whose result changed between two
 runs on the same placement, and the margin table reads it as the tree's
 left slack, so the tree row, covered in run r16 (lost 27.2 ps), is not
-covered here (lost 112.2 ps against 35). Which step is not repeatable
-(the mirroring pass, whose count differs, or the incremental route
-itself) was not isolated.
+covered here (lost 112.2 ps against 35).
+
+After the run, the tree stage's repair step (cts_repair.tcl, 8 threads)
+ran twice more from the release run's 4_1_cts_balanced.odb, side by side
+in a scratch folder with the release clone's scripts. Both logs match the
+release run's line for line up to the end of legalization and mirroring:
+the same displacement (3,002.7 um in all, 10.3 um at most) and the same
+HPWL before and after mirroring (561,706.2 and 555,454.8 um), though
+optimize_mirroring counted 22,428 instances in both, against 22,427 and
+22,426. After the incremental global route that ends the step, their last
+figures read -10.7 and -10.6 ps of setup at SS and -32.1 ps of hold at FF,
+against the release run's +1.8 and -5.1 ps. So the placement that the
+step leaves repeats, and the figure taken on the incremental global route
+after it does not: from the same database and the same scripts it read
+-83.2, +1.8, -10.7 and -10.6 ps. The figure is only a report; the global
+route stage routes the design afresh, and its figures repeated exactly.
 
 8 DRC Windows (Review Finding RV-04)
 ====================================
@@ -269,6 +282,7 @@ the README, and is not signed off as its specification asks.
   (23 of 200; trial es split it by cause) and the margin table (placement
   66.7 against 55, trial pm; the tree row now 112.2 against 35 on a
   figure that did not repeat) fail.
-- Next: make the tree stage's last figure repeatable or take the tree's
-  margin from the fresh global route's figure rather than from it; read
-  the estimate's resistance and topology on the correlation's misses.
+- Next: take the tree stage's last figure from a fresh global route
+  rather than from the incremental one, whose result does not repeat;
+  read the estimate's resistance and topology on the correlation's
+  misses.

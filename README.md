@@ -221,10 +221,12 @@ a closed port neither pushes nor pops, so no port shows it.
   misses from the pessimistic side to the optimistic one
   (runs/trial_es_estimate.rst).
 - The tree stage's last figure, read on the global route that the stage
-  updates incrementally after its repair, is not repeatable: on the same
-  placement it read -83.2 ps in run r14 and +1.8 ps in the release run
-  r17, and the margin table takes it as the tree's left slack. The step
-  that differs was not isolated.
+  updates incrementally after its repair, is not repeatable: from the
+  same balanced tree and the same placement after legalization it read
+  -83.2 ps in run r14, +1.8 ps in the release run r17 and -10.7 and
+  -10.6 ps in two further runs of the step, and the margin table takes it
+  as the tree's left slack (runs/r17_release.rst, section 7). The fresh
+  global route of the next stage repeated exactly.
 - The tree and global-route stages read their SDC before their
   parasitics, so the register that their port budgets count from is
   chosen on arrivals without parasitics; the ECO reads the extraction
