@@ -41,34 +41,66 @@ if {$routed} {
 }
 
 # ------------------------------------------------------------------ setup and hold
-if {$routed} {
-    global_route -start_incremental
-}
-repair_timing -setup -setup_margin $cts_setup_margin
-if {[sta::worst_slack -max] < $cts_setup_margin} {
-    unset_dont_use [get_lib_cells $slvt_pattern]
+# One repair round: design repair, setup repair, hold repair and
+# legalization, on the global route of the whole design, which the round
+# routes again only where it changed the design.
+proc repair_round {routed round} {
+    global cts_setup_margin hold_margin slvt_pattern slvt_cap grt_slew_margin
+    if {$routed} {
+        global_route -start_incremental
+    }
+    if {$round > 1} {
+        repair_design -slew_margin $grt_slew_margin
+    }
     repair_timing -setup -setup_margin $cts_setup_margin
-    set_dont_use [get_lib_cells $slvt_pattern]
+    if {[sta::worst_slack -max] < $cts_setup_margin} {
+        unset_dont_use [get_lib_cells $slvt_pattern]
+        repair_timing -setup -setup_margin $cts_setup_margin
+        set_dont_use [get_lib_cells $slvt_pattern]
+    }
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+    lassign [slvt_share] slvt total
+    puts [format "cts: %d of %d instances SLVT (%.1f%%, cap %.0f%%)" $slvt $total [expr {100.0 * $slvt / $total}] [expr {100 * $slvt_cap}]]
+    if {double($slvt) / $total > $slvt_cap} {
+        error "cts: SLVT share over the cap"
+    }
+
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    if {$routed} {
+        global_route -end_incremental
+    }
+    global_connect
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# The nets that a round does not touch keep their routes through the
+# incremental route, although the round's hold buffers have crowded the
+# channels that they cross. So each round ends on a new global route of the
+# whole design, the route that the next stage reads, and a further round
+# follows while its slack is short of the margin or a slew limit is broken
+# (see the rounds setting).
+set round 1
+while 1 {
+    repair_round $routed $round
+    if {$routed} {
+        global_route -congestion_iterations 50
+    }
+    estimate_tree_parasitics $routed
+    puts "cts: after repair round $round"
+    report_slacks
+    set slew_misses [sta::max_slew_violation_count]
+    puts "cts: $slew_misses slew violations"
+    if {$round >= $cts_repair_rounds || !$routed
+        || ([sta::worst_slack -max] >= $cts_setup_margin && $slew_misses == 0)} {
+        break
+    }
+    record_slack "round$round"
+    incr round
+}
 write_hold_classes [stage_report 4_1_cts_hold_classes.txt]
 
-lassign [slvt_share] slvt total
-puts [format "cts: %d of %d instances SLVT (%.1f%%, cap %.0f%%)" $slvt $total [expr {100.0 * $slvt / $total}] [expr {100 * $slvt_cap}]]
-if {double($slvt) / $total > $slvt_cap} {
-    error "cts: SLVT share over the cap"
-}
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-if {$routed} {
-    global_route -end_incremental
-}
-global_connect
-
-estimate_tree_parasitics $routed
 puts "cts: after repair"
-report_slacks
 record_slack after
 save_stage

@@ -59,6 +59,18 @@ set balance_estimate      global_routing
 # the tree stage sees those nets as the next stage does.
 set cts_repair_estimate   global_routing
 
+# The tree's repair ends each round on a new global route of the whole
+# design, and repairs again while that route shows setup slack short of
+# the margin or a broken slew limit, for two rounds at most. In run r17 the
+# incremental route that ended the single round read +1.8 ps, and the
+# global-route stage's new route of the same database read -110.4 ps: 75
+# nets broke the slew limit there, such as a net of four pins from the
+# channel beside u_capture.u_sram2 that the new route took 219 um round the
+# SRAMs where the incremental route had kept 83 um. Two further runs of the
+# round from run r17's balanced tree read -10.7 and -10.6 ps on the
+# incremental route, so that figure does not repeat either.
+set cts_repair_rounds     2
+
 # Setup repair aims 35 ps past zero. The worst slack fell 32 ps from the
 # repaired tree to the global route's estimates in run r06, and legalization
 # after the tree took 2.7 ps.
