@@ -195,8 +195,15 @@ misses. On the data nets of the largest miss the detailed route follows
 the global route's length. With each net's extracted capacitance put
 into the estimate, as a diagnostic, the endpoints read 15.3 ps
 optimistic and still spread 13.1 ps SD, so the estimate's resistance and
-topology carry the larger part of the misses. The estimate has not been
-changed in the flow.
+topology carry the larger part of the misses. Trial rt
+(runs/trial_rt_resistance.rst) split run r17's 200 paths: the clock
+arrivals spread 2.7 and 5.1 ps SD, the data paths 15.1 ps, as stages of
+2.5 to 6.5 ps SD each. The global route's trees hold each net's total
+resistance within 4% of extraction but put 12 to 21% less of it between
+driver and sink, and each sink scatters by 14 to 26% about that. The
+estimate's resistance scaled by 1.1 to 1.4, with a share of each stub,
+left 17 misses at best (SD 13.7 to 17.5 ps throughout). The estimate has
+not been changed in the flow.
 
 4 Stage Margins
 ===============

@@ -48,7 +48,11 @@ Every figure in the targets table below comes from that run.
     27 ps between global-route and extracted slack, largest +52.9 ps, mean
     +7.2 ps. Trial es (runs/trial_es_estimate.rst) found that the
     estimate's pin stubs set the mean but not the spread (15.5 ps SD), so
-    correcting them alone leaves 19 to 36 misses.
+    correcting them alone leaves 19 to 36 misses. Trial rt
+    (runs/trial_rt_resistance.rst) found the spread in the data paths,
+    stage by stage, with the global route's trees putting 12 to 21% less
+    resistance between driver and sink than the routed trees; scaling the
+    estimate's resistance left 17 misses at best.
   - Margin table: placement loses 66.7 ps to the tree against its 55 ps
     margin, and a 70 ps margin (trial pm) made the loss grow with it, since
     the paths that the tree makes critical are not the worst at
@@ -212,7 +216,9 @@ a closed port neither pushes nor pops, so no port shows it.
   section 6); it is not in the flow. The slack correlation's largest
   misses are not of this kind: trial es found their data nets routed at
   the global route's length, and the misses resting more on the
-  estimate's resistance and topology than on its capacitance.
+  estimate's resistance and topology than on its capacitance; trial rt
+  found each sink's path resistance 14 to 26% off its extraction, about
+  a bias of 12 to 21% low, which no value a layer or a die corrects.
 - The global-route estimate joins every pin to the centre of its gcell by
   a wire that the routed nets do not have (13.0 pF over the die in run
   r16), so nets under 1 fF read 1.3 to 1.9 times their extraction and
