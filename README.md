@@ -248,7 +248,12 @@ a closed port neither pushes nor pops, so no port shows it.
   placement: with a 70 ps placement margin (trial pm) placement left
   +66.2 ps and the tree's first figure still read -15.3 ps on the same
   endpoints, so the loss grew with the margin
-  (runs/trial_pm_placement_margin.rst).
+  (runs/trial_pm_placement_margin.rst). Trial pd
+  (runs/trial_pd_placement_loss.rst) split the loss on the tree's 50
+  worst endpoints: 87.0 ps of it, on average, is the skew between the
+  transmit reset synchronizer's last stage, on a late leaf of the free
+  tree, and the offsets-store registers it resets, and 7.6 ps the data
+  paths; placement times with ideal clocks and cannot see it.
 - The tree builder and the clock gate placement put clock buffers above
   the leaves and a clock gate in the SRAMs' pin bands (twelve cells in
   runs r12 and r13), where the SRAM pin nets take the horizontal tracks.
