@@ -39,7 +39,8 @@ tree's last figure (runs/trial_pm_placement_margin.rst). Trial es timed
 run r16's databases on altered estimates and has no row
 (runs/trial_es_estimate.rst), nor has trial rt, which timed run r17's
 databases on estimates with scaled resistance
-(runs/trial_rt_resistance.rst). The DRC figures marked * are the router's own
+(runs/trial_rt_resistance.rst), nor trial pd, which timed run r17's
+placement and balanced tree (runs/trial_pd_placement_loss.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
