@@ -280,7 +280,35 @@ Trial pm (runs/trial_pm_placement_margin.rst) set the placement margin
 to 70 ps from the measured 66.7 ps: placement left +66.2 ps and the
 tree's first figure read -15.3 ps on the same offsets-store endpoints,
 so the loss grew with the margin (81.5 ps), and the margin stays at 55
-ps.
+ps. Trial pd (runs/trial_pd_placement_loss.rst) split that loss on the
+tree's 50 worst endpoints: 87.0 ps of it is skew between the transmit
+reset synchronizer's last stage, on a late leaf of the free tree, and the
+offsets-store registers that it resets, which placement, timed with ideal
+clocks, cannot see.
+
+Run r18 (flow 2786afd, runs/r18_tree_rounds.rst) ends each of the tree's
+repair rounds on a fresh global route of the whole design and repairs a
+second round on it (cts_repair_rounds), so that the tree's last figure is
+read on the route that the next stage reads. It ran from the tree stage
+on, with the stages before it equal to run r17's:
+
+============  ======  =======  =======  ======  =======
+Stage         Margin  r18      r18      r18     r18
+                      left     next     lost    covered
+============  ======  =======  =======  ======  =======
+placement     55.0    +52.5    -14.2    66.7    no
+clock tree    35.0    -0.7     -2.0     1.3     yes
+global route  15.0    +22.3    +3.7     18.6    no
+ECO           0.0     +3.5     +4.9     -1.4    yes
+============  ======  =======  =======  ======  =======
+
+The tree row is covered and its figures repeated between a scratch run of
+the step and the run. The global route's last figure is still read on the
+incremental route of its own repair, where a fresh route of the same
+database reads -65.2 ps, and its row misses by 3.6 ps. Sign-off's hold at
+FF was +7.8 ps in func and +3.7 ps in shift, on a scan-in port path that
+the ECO, which repairs func mode only, does not see; the shift row of the
+hold kept for the top misses.
 
 Each margin's written reason, as the settings now state it, is given
 below.
@@ -361,7 +389,8 @@ platform            setup_platform.py         kit                     build/plat
                                                                                                the clock branches that are early on that route.
 4_1_cts, repair     cts_repair.tcl            4_1_cts_balanced.odb    4_1_cts.odb              Reads the SDC with the tree built, records the slack on
                                                                                                placement estimates, routes the design globally and
-                                                                                               repairs setup and hold in func at SS and FF on that route.
+                                                                                               repairs setup and hold in func at SS and FF on that route,
+                                                                                               in up to two rounds, each ending on a fresh global route.
 4_1_cts, shift      shift_hold.tcl            4_1_cts.odb             4_1_cts.odb              Repairs hold with the shift constraints.
 5_1_global_route    global_route.tcl          4_1_cts.odb             5_1_global_route.odb     Routes globally with the layer adjustments and repairs once
                                                                                                on its estimates when setup or hold is short.
@@ -522,3 +551,20 @@ outputs (commit 7921114)                           tree's lists, and the scan-sh
 Run r16 ran the second and third on run r14's stage databases up to the
 detailed route (runs/r16_port_hold.rst), and its sign-off passed; the
 fourth was committed while it ran, and changes no stage's result.
+
+5.8 Changes after release 1.0
+-----------------------------
+
+=================================================  ==================================================
+Change                                             Reason and outcome
+=================================================  ==================================================
+each repair round of the tree stage ends on a      r17: the tree's last figure, on its incremental
+fresh global route of the whole design, and a      route, read +1.8 ps and the next stage's fresh
+second round (design repair with the 10% slew      route -110.4 ps; from the same database it read
+margin, setup and hold) follows while that route   -83.2, +1.8, -10.7 and -10.6 ps. Run r18: -21.9
+shows setup short of the margin or a slew limit    ps after the first round, -0.7 ps after the
+broken (cts_repair_rounds = 2, commit 2786afd)     second, -2.0 ps at the global route's first
+                                                   figure; the tree row is covered
+=================================================  ==================================================
+
+Run r18 (runs/r18_tree_rounds.rst) ran it from the tree stage on.

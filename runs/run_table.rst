@@ -40,7 +40,12 @@ run r16's databases on altered estimates and has no row
 (runs/trial_es_estimate.rst), nor has trial rt, which timed run r17's
 databases on estimates with scaled resistance
 (runs/trial_rt_resistance.rst), nor trial pd, which timed run r17's
-placement and balanced tree (runs/trial_pd_placement_loss.rst). The DRC figures marked * are the router's own
+placement and balanced tree (runs/trial_pd_placement_loss.rst). Run r18
+ran `make signoff` in the working tree at commit 2786afd, whose tree
+stage ends each repair round on a fresh global route, from run r16's
+stages up to detailed placement (the same content as run r17's), so it
+is not a clean-clone run; its tree row is the fresh route after the
+second round (runs/r18_tree_rounds.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -94,4 +99,8 @@ r17   global route repair      6     +23.4    0         +15.0     0          not
 r17   detailed route, extr.    6     +9.9     0         +5.8      0          0 *        not run      3932d5d
 r17   signoff, extracted       6     +11.4    0         +7.5      0          0          50.4%        3932d5d
 r17   clock tree, trial pm     6     -26.3    -256.4    -7.4      not run    not run    not run      (scratch)
+r18   clock tree               6     -0.7     -0.7      -9.7      not run    not run    not run      2786afd
+r18   global route repair      6     +22.3    0         +14.3     0          not run    not run      2786afd
+r18   detailed route, extr.    6     +3.7     0         +4.7      0          0 *        not run      2786afd
+r18   signoff, extracted       6     +4.9     0         +3.7 sh   0          0          50.5%        2786afd
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -12,6 +12,7 @@
 # An endpoint without a readable path stops the script.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source [file join [file dirname [info script]] .. path_report.tcl]
 if {$::env(TREE)} {
     set ::clock_tree_built 1
 }
@@ -37,29 +38,8 @@ while {[gets $input line] >= 0 && $count < 50} {
     sta::redirect_string_begin
     report_checks -to $pin -path_delay max -digits 2
     set text [sta::redirect_string_end]
-    set latency {}
-    foreach field {arrival setup slack start} {
-        set $field ""
-    }
-    set data 1
-    foreach report_line [split $text \n] {
-        regexp {^Startpoint: (\S+)} $report_line -> start
-        if {[string match "*data arrival time*" $report_line]} {
-            set data 0
-        }
-        if {[regexp {^\s+([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $report_line -> value]} {
-            lappend latency $value
-        }
-        if {$data} {
-            regexp {([-0-9.]+)\s+[\^v]\s+\S+\s+\(\S+\)\s*$} $report_line -> arrival
-        }
-        regexp {^\s+([-0-9.]+)\s+[-0-9.]+\s+library setup time} $report_line -> setup
-        regexp {^\s+([-0-9.]+)\s+slack} $report_line -> slack
-    }
-    if {[llength $latency] != 2 || $arrival eq "" || $setup eq "" || $slack eq "" || $start eq ""} {
-        error "split_estimate: the path report of $name could not be read"
-    }
-    puts $out [join [list $name $slack [lindex $latency 0] $arrival [lindex $latency 1] $setup $start] \t]
+    lassign [split_path_report $name $text] slack launch arrival capture crpr setup start
+    puts $out [join [list $name $slack $launch $arrival $capture $setup $start] \t]
 }
 close $input
 close $out

@@ -11,6 +11,7 @@
 # stops the script.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source [file join [file dirname [info script]] .. path_report.tcl]
 set ::clock_tree_built 1
 load_stage func ss
 read_spef $::env(SPEF)
@@ -34,31 +35,7 @@ while {[gets $input line] >= 0 && $count < 200} {
     set text [sta::redirect_string_end]
     puts $paths "ENDPOINT $name"
     puts $paths $text
-    set latency {}
-    foreach field {arrival setup slack start} {
-        set $field ""
-    }
-    set crpr 0.0
-    set data 1
-    foreach report_line [split $text \n] {
-        regexp {^Startpoint: (\S+)} $report_line -> start
-        if {[string match "*data arrival time*" $report_line]} {
-            set data 0
-        }
-        if {[regexp {^\s+([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $report_line -> value]} {
-            lappend latency $value
-        }
-        if {$data} {
-            regexp {([-0-9.]+)\s+[\^v]\s+\S+\s+\(\S+\)\s*$} $report_line -> arrival
-        }
-        regexp {^\s+([-0-9.]+)\s+[-0-9.]+\s+library setup time} $report_line -> setup
-        regexp {^\s+([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $report_line -> crpr
-        regexp {^\s+([-0-9.]+)\s+slack} $report_line -> slack
-    }
-    if {[llength $latency] != 2 || $arrival eq "" || $setup eq "" || $slack eq "" || $start eq ""} {
-        error "path_split: the path report of $name could not be read"
-    }
-    puts $out [join [list $name $slack [lindex $latency 0] $arrival [lindex $latency 1] $crpr $setup $start] \t]
+    puts $out [join [list $name {*}[split_path_report $name $text]] \t]
 }
 close $input
 close $paths

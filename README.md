@@ -60,7 +60,9 @@ Every figure in the targets table below comes from that run.
     stage's last figure, on its incremental global route, read +1.8 ps
     here against -83.2 ps in run r14 (whose stages run r16 kept) on the
     same placement, and did not repeat (runs/r17_release.rst, section 7). The global-route and ECO
-    rows and the 6 ps of hold kept for the top are covered.
+    rows and the 6 ps of hold kept for the top are covered. Run r18
+    (below) covers the tree row but misses the global-route row and the
+    shift-mode hold kept for the top.
 - Because these remain open, `signoff run signoff/txdsp.toml --release`
   was not run: the release bars admit no open item.
 - The hand-off views were built from run r17's final database by `make
@@ -125,8 +127,19 @@ for each):
   its extraction before its SDC; r16 passes sign-off on r14's restored
   stages.
 - r17 (runs/r17_release.rst): the release run, from a clean clone.
+- r18 (runs/r18_tree_rounds.rst): the flow of commit 2786afd, whose tree
+  stage ends each repair round on a fresh global route and repairs a
+  second round on it, run in the working tree from the tree stage on
+  (not a clean clone). SIGNOFF PASS; the tree row of the margin table is
+  covered (1.3 ps lost), but the global-route row misses (18.6 ps against
+  15, its last figure still on an incremental route), shift-mode hold at
+  FF reads +3.7 ps on a scan-in port path that the ECO does not repair
+  (6 ps are kept for the top), setup at SS is +4.9 ps, tx_clk spreads
+  72.7 ps and the correlation has 30 misses. The committed flow is this
+  one; release 1.0 and the targets table stay on run r17.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
-  (the estimate's pin stubs).
+  (the estimate's pin stubs); trials rt (the estimate's resistance) and
+  pd (the placement row's loss) read existing databases.
 
 The own checks on run r17: the four-state reset check, the SLVT share and
 routed utilization, the scan shift simulation (on the chains as reordered
@@ -226,13 +239,19 @@ a closed port neither pushes nor pops, so no port shows it.
   flow does not correct it: alone, the correction moves the correlation
   misses from the pessimistic side to the optimistic one
   (runs/trial_es_estimate.rst).
-- The tree stage's last figure, read on the global route that the stage
-  updates incrementally after its repair, is not repeatable: from the
-  same balanced tree and the same placement after legalization it read
-  -83.2 ps in run r14, +1.8 ps in the release run r17 and -10.7 and
-  -10.6 ps in two further runs of the step, and the margin table takes it
-  as the tree's left slack (runs/r17_release.rst, section 7). The fresh
-  global route of the next stage repeated exactly.
+- Up to the release flow, the tree stage's last figure, read on the
+  global route that the stage updates incrementally after its repair, was
+  not repeatable: from the same balanced tree and the same placement
+  after legalization it read -83.2 ps in run r14, +1.8 ps in the release
+  run r17 and -10.7 and -10.6 ps in two further runs of the step
+  (runs/r17_release.rst, section 7). Since commit 2786afd each round ends
+  on a fresh global route, which repeated (run r18). The global-route
+  stage still reads its last figure on its incremental route: in run r18
+  +22.3 ps, where a fresh route of the same database reads -65.2 ps.
+- The ECO repairs hold on the extraction in func mode only; shift-mode
+  hold is repaired on estimates at the tree and the global route. In run
+  r18 a scan-in port path read +3.7 ps at FF in shift mode, short of the
+  6 ps kept for the top (runs/r18_tree_rounds.rst, section 4).
 - The tree and global-route stages read their SDC before their
   parasitics, so the register that their port budgets count from is
   chosen on arrivals without parasitics; the ECO reads the extraction
