@@ -214,7 +214,19 @@ total                 4,571      4,219
 The tree's second round added 464 hold buffers, and the 352 more in all
 lie in the scan, port and functional classes.
 
-7 What Stands
+7 Views and Picture
+===================
+
+`make views` wrote the hand-off views from run r18's final database and
+read each back with the tool that consumes it: 15 of 15 read. In the port
+table (build/views/port_timing.txt) every port met setup and hold in both
+modes at every corner in the models, and at sign-off wherever sign-off
+reports the port. Its scan-input row, scan_in[1], reads +20.1 ps of hold
+at FF in shift mode at sign-off; scan_in[6], at +3.7 ps (section 4), is
+not among its rows. `make picture` drew the placement by unit
+(runs/img/r18_units.png); the README keeps the release run's.
+
+8 What Stands
 =============
 
 - The tree stage's last figure now comes from a fresh global route and
