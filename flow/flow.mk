@@ -35,7 +35,7 @@ FLOW_RTL_PATHS = $(sort $(foreach file,$(FLOW_RTL),$(wildcard $(abspath $(if $(f
 FLOW_SDC      := $(TXDSP_ROOT)/constraints/func.sdc $(TXDSP_ROOT)/constraints/shift.sdc
 FLOW_PINS     := $(FLOW_DIR)/pins/pcs_order.txt $(FLOW_DIR)/pins/dac_order.txt
 FLOW_LAYER_RC := $(FLOW_DIR)/platform/layer_rc.tcl
-FLOW_SHIFT    := $(FLOW_DIR)/scripts/shift_hold.tcl $(FLOW_DIR)/scripts/route_resources.tcl
+FLOW_SHIFT    := $(FLOW_DIR)/scripts/shift_hold.tcl $(FLOW_DIR)/scripts/shift_liberty.tcl $(FLOW_DIR)/scripts/route_resources.tcl
 FLOW_COMMON   := $(FLOW_DIR)/scripts/common.tcl $(FLOW_PLATFORM)/txdsp/platform.tcl $(FLOW_SDC) $(FLOW_LAYER_RC)
 
 # Every stage reads all settings, but its digest covers only the settings of

@@ -8,41 +8,10 @@
 # ps short at sign-off.
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
-
-# The clock gate's falling arc holds a condition on ENA and SE, so OpenSTA
-# passes no edge through a gate whose SE is held at 1, and the gated
-# registers would go untimed. Sign-off drops the condition, and this
-# session reads copies of the Liberty with it dropped.
-proc gate_liberty {path folder} {
-    if {[file extension $path] ne ".lib"} { return $path }
-    set in [open $path]
-    set text [read $in]
-    close $in
-    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$count == 0} { return $path }
-    file mkdir $folder
-    set copy [file join $folder [file tail $path]]
-    set out [open $copy w]
-    puts -nonewline $out $text
-    close $out
-    return $copy
-}
+source $::env(FLOW_SCRIPTS)/shift_liberty.tcl
 
 set ::clock_tree_built 1
-set folder [file join [file dirname $::env(STAGE_OUT)] shift_liberty]
-set mended 0
-foreach corner {ss ff} {
-    set copies {}
-    foreach lib [set libs_$corner] {
-        set copy [gate_liberty $lib $folder]
-        if {$copy ne $lib} { incr mended }
-        lappend copies $copy
-    }
-    set libs_$corner $copies
-}
-if {$mended == 0} {
-    error "shift hold: no clock gate arc found to mend"
-}
+shift_libraries [file join [file dirname $::env(STAGE_OUT)] shift_liberty]
 load_stage shift {ss ff}
 source $::env(FLOW_SCRIPTS)/route_resources.tcl
 set_route_resources

@@ -19,10 +19,13 @@ set route_adjustments     {M2 0.55 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 # signal range, since their pins are on M1.
 set clock_route_layers    M5-M7
 
-# Setup repair on global-route estimates aims 15 ps past zero. In run r10
-# the worst slack fell 12.6 ps from the repaired global route (+0.4 ps) to
-# the extraction of the routed design (-12.2 ps).
-set grt_setup_margin      15
+# Setup repair on global-route estimates aims 25 ps past zero. The worst
+# slack fell from the repaired global route to the extraction of the routed
+# design by 12.6 ps in run r10, 25.0 ps in run r12 (whose layout run r13
+# rebuilt), 13.5 ps in runs r14, r16 and r17 (one layout) and 18.6 ps in run
+# r18, so the margin covers the largest of them. At 15 ps, set from run r10
+# alone, runs r12 and r18 lost more than it.
+set grt_setup_margin      25
 
 # Design repair on the global route aims 10% inside the slew limit, because
 # the nets that the repair rounds route again come back longer.
