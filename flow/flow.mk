@@ -188,22 +188,24 @@ $(FLOW_RUN)/5_2_route.odb: $(FLOW_RUN)/5_1_repair.odb flow-force
 
 # Each ECO round reads an extraction of the database before it, made in a
 # session of its own because extraction drops the router's patches. The
-# second round repairs and routes again only where it finds a miss.
-# $(1) stage, $(2) database in (without .odb), $(3) round
+# second round repairs and routes again only where it finds a miss, and then
+# repairs hold in shift mode on the extraction of its result.
+# $(1) stage, $(2) database in (without .odb), $(3) round, $(4) "shift" or empty
 define eco_stage
 $(FLOW_RUN)/$(1).odb: $(FLOW_RUN)/$(2).odb flow-force
 	@$(RUN_STAGE) $(1) --stamp $(FLOW_STAMPS)/$(1) \
 	    --in $$< $(FLOW_DIR)/scripts/eco_stage.sh $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_route.tcl \
+	        $(FLOW_DIR)/scripts/eco_edit.tcl $(FLOW_DIR)/scripts/eco_shift.tcl $(FLOW_DIR)/scripts/shift_liberty.tcl \
 	        $(FLOW_DIR)/scripts/drt_pins.tcl $(FLOW_DIR)/scripts/clock_slew.tcl $(FLOW_DIR)/scripts/route_resources.tcl \
 	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl \
 	        $(FLOW_COMMON) $(SETTINGS_ECO) \
 	    --out $$@ --log $(FLOW_LOGS)/$(1).log -- \
 	    env STAGE_REPORTS=$(FLOW_REPORTS) OPENROAD_ROUTE='$(OPENROAD_ROUTE)' \
-	        sh $(FLOW_DIR)/scripts/eco_stage.sh $$< $$@ $(3)
+	        sh $(FLOW_DIR)/scripts/eco_stage.sh $$< $$@ $(3) $(4)
 endef
 
 $(eval $(call eco_stage,5_3_eco,5_2_route,1))
-$(eval $(call eco_stage,5_4_eco,5_3_eco,2))
+$(eval $(call eco_stage,5_4_eco,5_3_eco,2,shift))
 
 $(eval $(call flow_stage,6_final,$(FLOW_RUN)/5_4_eco.odb,final.tcl,$(SETTINGS_REPAIR)))
 

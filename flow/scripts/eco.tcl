@@ -6,27 +6,10 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+source $::env(FLOW_SCRIPTS)/eco_edit.tcl
 set ::clock_tree_built 1
 
-# The extraction is read before the SDC, as sign-off reads it: the SDC's
-# port delays count from the register whose clock arrival lies nearest the
-# mean (at_mean_arrival), and that register is chosen when the SDC is read.
-# Read after the SDC, up to run r14, the choice came from arrivals without
-# parasitics: on r14's routed database with sign-off's FF extraction, FF hold
-# at pcs_sym[47] read 6.7 ps against sign-off's 2.0 ps, and 2.1 ps with the
-# extraction read first. load_stage reads the SDC, so read_sdc reads the
-# extraction first for that call. The kit has one extraction rule set, so
-# both corners read the same SPEF.
-rename read_sdc eco_read_sdc
-proc read_sdc {args} {
-    foreach corner {ss ff} {
-        read_spef -corner $corner $::env(ECO_SPEF)
-    }
-    eco_read_sdc {*}$args
-}
-load_stage func {ss ff}
-rename read_sdc {}
-rename eco_read_sdc read_sdc
+eco_load_extracted func $::env(ECO_SPEF)
 source $::env(FLOW_SCRIPTS)/route_resources.tcl
 set_route_resources
 puts "eco: extracted"
@@ -64,17 +47,12 @@ if {$round > 1} {
 
 if {$repair} {
     # ------------------------------------------------------------------ repair
-    # Cells that stay are locked, so that legalization moves only new and
-    # resized ones, and their nets alone are routed again. Design repair comes
-    # first and keeps a slew margin, because long nets routed again after the
-    # global-route repair broke the slew limit at sign-off in run r10. Setup
-    # repair removes no buffer, since a removed buffer's nets would keep their
-    # old wires.
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+    # Design repair comes first and keeps a slew margin, because long nets
+    # routed again after the global-route repair broke the slew limit at
+    # sign-off in run r10. Setup repair removes no buffer, since a removed
+    # buffer's nets would keep their old wires. Legalization and the nets
+    # routed again: flow/scripts/eco_edit.tcl.
+    set before [eco_snapshot]
 
     remove_fillers
     global_route -start_incremental
@@ -88,45 +66,7 @@ if {$repair} {
     report_slacks
     record_slack after
 
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-
-    # Only the nets of new and resized cells are routed again. In run r12
-    # the router stopped twice with DRT-1231 (a pin without an access point)
-    # on pins that the ECO had not touched, and routing again the nets of
-    # every cell within 3 um of a changed one did not prevent it; the
-    # detailed route therefore runs in sessions of its own
-    # (flow/scripts/eco_route.tcl), which route those pins' nets again.
-    set touched $changed
-    set nets {}
-    foreach inst $touched {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+    set changed [eco_legalize_and_unroute $before eco]
 
     # The guides of the incremental global route are kept in the database,
     # which the detailed route reads in a session of its own. A repair that
