@@ -8,6 +8,7 @@
 # repair) to OUT. An endpoint that cannot be found or timed stops the script.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source [file join [file dirname [file dirname [file normalize [info script]]]] endpoint_slacks.tcl]
 set ::clock_tree_built 1
 load_stage func ss
 if {[info exists ::env(ESTIMATE)]} {
@@ -17,22 +18,4 @@ if {[info exists ::env(ESTIMATE)]} {
 } else {
     read_spef $::env(SPEF)
 }
-set out [open $::env(OUT) w]
-set input [open $::env(EPS)]
-while {[gets $input line] >= 0} {
-    set name [lindex $line 0]
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-        set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] != 1} {
-        error "endpoint_slack: $name not found"
-    }
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-        error "endpoint_slack: $name not timed"
-    }
-    puts $out [format "%s %.1f" $name $slack]
-}
-close $input
-close $out
+write_endpoint_slacks $::env(EPS) $::env(OUT) endpoint_slack
