@@ -224,7 +224,9 @@ that test failed.
        route and was withdrawn; run r16, on run r14's tree, reads 77.2 ps
        and passes sign-off (runs/r16_port_hold.rst); the release run r17,
        from a clean clone of commit 3932d5d, reads the same 77.2 ps
-       (runs/r17_release.rst); open
+       (runs/r17_release.rst); runs r18 and r19 (the tree's repair rounds on
+       fresh global routes) read 72.7 and 72.4 ps
+       (runs/r19_eco_shift.rst); open
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.
@@ -241,7 +243,10 @@ that test failed.
        all after the ECO, of which 2,803 serve SRAM inputs
        (runs/r14_clock_leaves.rst, section 6); run r16: 4,219 after the
        ECO, the 50 more on port paths (runs/r16_port_hold.rst, section 5);
-       the release run r17: the same 4,219 (runs/r17_release.rst)
+       the release run r17: the same 4,219 (runs/r17_release.rst); run
+       r19, from a clean clone of commit 983d5d3: 4,573 after the ECO, of
+       which 2,802 serve SRAM inputs, 566 scan hops, 334 ports and 362
+       functional paths (runs/r19_eco_shift.rst, section 6)
    * - RV-03 README picture unreadable
      - The picture of run r10's GDS showed every metal layer and the grid,
        so macros, units and pin sides could not be read.
@@ -249,9 +254,9 @@ that test failed.
      - A placement picture with the SRAMs outlined, the cells coloured by
        unit and the pin groups marked on their edges (make picture), with
        the metal picture kept in the run record.
-     - runs/img/r17_units.png (the release run r17; the pictures of runs
-       r11 to r14 are kept beside it, and the metal picture of its layout
-       is runs/img/r16_layout.png, which the release GDS draws again)
+     - runs/img/r19_units.png (run r19, which the README shows; the
+       pictures of runs r11 to r18 are kept beside it, and the metal
+       picture of run r16's layout is runs/img/r16_layout.png)
    * - RV-04 DRC judged on a sample of windows
      - Sign-off's DRC judged 65 of the die's 325 windows of 10 um.
      - medium
@@ -284,7 +289,11 @@ that test failed.
        parasitics. Run r16 (ECO reading the extraction first): +7.7 ps
        (func) and +7.5 ps (shift) at FF, kept
        (runs/r16_port_hold.rst, section 3); the release run r17: the same
-       +7.7 and +7.5 ps, kept (runs/r17_release.rst)
+       +7.7 and +7.5 ps, kept (runs/r17_release.rst). Run r18: +7.8 ps
+       (func) but +3.7 ps (shift) on a scan-in port path that the ECO did
+       not time, not kept. Run r19, whose second ECO round repairs
+       shift-mode hold on its extraction: +7.4 ps at FF in both modes,
+       kept (runs/r19_eco_shift.rst, section 4)
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

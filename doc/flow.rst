@@ -202,8 +202,15 @@ arrivals spread 2.7 and 5.1 ps SD, the data paths 15.1 ps, as stages of
 resistance within 4% of extraction but put 12 to 21% less of it between
 driver and sink, and each sink scatters by 14 to 26% about that. The
 estimate's resistance scaled by 1.1 to 1.4, with a share of each stub,
-left 17 misses at best (SD 13.7 to 17.5 ps throughout). The estimate has
-not been changed in the flow.
+left 17 misses at best (SD 13.7 to 17.5 ps throughout). Run r19 (commit
+983d5d3, a clean clone) missed on 30 endpoints, largest +57.1 ps, mean
++7.0 ps, SD 19.6 ps. Trial cu (runs/trial_cu_cugr.rst), the third
+attempt, timed the same endpoints on fresh routes of run r19's global-route
+database: FastRoute missed on 73 (SD 28.0 ps) and CUGR, which left
+15,808 nets with overflow, on 135 (mean +60.7 ps), so the saved route
+that the detailed router follows remains the best estimate of the
+three. The estimate has not been changed in the flow, and the check
+stays failed after three attempts.
 
 4 Stage Margins
 ===============
@@ -310,6 +317,30 @@ FF was +7.8 ps in func and +3.7 ps in shift, on a scan-in port path that
 the ECO, which repairs func mode only, does not see; the shift row of the
 hold kept for the top misses.
 
+Run r19 (commit 983d5d3, runs/r19_eco_shift.rst), `make signoff` from a
+clean clone, sets the global route's margin to 25 ps, the largest shift
+that runs r10 to r18 measured (commit 39f959a), and repairs shift-mode
+hold in the second ECO round on its extraction:
+
+============  ======  =======  =======  ======  =======
+Stage         Margin  r19      r19      r19     r19
+                      left     next     lost    covered
+============  ======  =======  =======  ======  =======
+placement     55.0    +52.5    -14.2    66.7    no
+clock tree    35.0    -0.7     -2.0     1.3     yes
+global route  25.0    +26.5    +3.7     22.8    yes
+ECO           0.0     +3.5     +4.9     -1.4    yes
+============  ======  =======  =======  ======  =======
+
+Sign-off's hold at FF was +7.4 ps in both modes, which keeps the 6 ps for
+the top. Placement is the one row not covered. Trial sc
+(runs/trial_sc_sync_clock.rst), the second attempt on it after trial pm,
+clocked the reset synchronizer one level up the tree on run r19's
+balanced tree: its own paths gained 43 ps, but the worst figure moved by
+0.9 ps, because every register that launches into the offsets store is
+clocked 86 to 100 ps after it on the tree's first estimate. The loss is
+the tx_clk skew item's.
+
 Each margin's written reason, as the settings now state it, is given
 below.
 
@@ -322,9 +353,12 @@ placement     Placement repair aims 55 ps past zero. The worst slack fell 37 ps 
 clock tree    Setup repair aims 35 ps past zero. The worst slack fell 32 ps from the
               repaired tree to the global route's estimates in run r06, and
               legalization after the tree took 2.7 ps.
-global route  Setup repair on global-route estimates aims 15 ps past zero. In run r10
-              the worst slack fell 12.6 ps from the repaired global route (+0.4 ps) to
-              the extraction of the routed design (-12.2 ps).
+global route  Setup repair on global-route estimates aims 25 ps past zero. The worst
+              slack fell from the repaired global route to the extraction of the routed
+              design by 12.6 ps in run r10, 25.0 ps in run r12 (whose layout run r13
+              rebuilt), 13.5 ps in runs r14, r16 and r17 (one layout) and 18.6 ps in
+              run r18, so the margin covers the largest of them. At 15 ps, set from
+              run r10 alone, runs r12 and r18 lost more than it.
 ECO           The ECO repairs what its own extraction shows short of zero setup slack
               or 8 ps hold slack. The block keeps 6 ps of hold for flat timing at the
               top, and sign-off read FF hold 5.0 ps where the ECO had aimed at 5 in
@@ -335,7 +369,8 @@ The clock-tree margin and its reason predate run r10. Raising it would not
 cover a loss that comes from the clock's own routing, which is to be
 corrected at its cause. The hold margins are 15 ps after the tree and
 in the first global-route repair, zero (with the setup margin kept) in the
-later repair rounds, and 8 ps in the ECO, which was 5 ps in run r10.
+later repair rounds, and 8 ps in the ECO, which was 5 ps in run r10; the
+ECO's second round repairs hold in shift mode too, since run r19.
 
 5 Stages
 ========
@@ -410,10 +445,14 @@ platform            setup_platform.py         kit                     build/plat
                     eco_stage.sh                                                               DRT-1231 it names the pins' nets (drt_pins.tcl), and the
                                                                                                next session, at most the third, routes them again too.
 5_4_eco, extract    extract_routed.tcl        5_3_eco.odb             5_3_eco.def, .spef       Extracts the first ECO round's routing.
-5_4_eco, repair     eco.tcl (round 2)         5_3_eco.odb             5_4_eco.odb              Repairs and routes again as the first round, only where a
+5_4_eco, repair     eco.tcl (round 2)         5_3_eco.odb             5_4_eco_func.odb         Repairs and routes again as the first round, only where a
                                                                                                slew, capacitance or clock-pin slew limit is broken, setup
                                                                                                is short of zero or hold short of the 6 ps kept for the
                                                                                                top.
+5_4_eco, shift      eco_shift.tcl,            5_4_eco_func.odb        5_4_eco.odb              Times the func result in shift mode on its extraction (a
+                    shift_liberty.tcl,                                                         new one where the func repair routed) and repairs hold
+                    eco_edit.tcl                                                               where it is short of 8 ps; the new cells' nets are routed
+                                                                                               as in the first round.
 6_final             final.tcl                 5_4_eco.odb             6_final.odb, .def, .v    Writes the final database, DEF and netlist.
 6_gds               KLayout def2stream        6_final.odb, .def       6_final.gds              Streams the DEF with the kit's cell GDS. The SRAMs stay
                                                                                                empty, because the kit has no layout for them.
@@ -565,6 +604,14 @@ margin, setup and hold) follows while that route   -83.2, +1.8, -10.7 and -10.6 
 shows setup short of the margin or a slew limit    ps after the first round, -0.7 ps after the
 broken (cts_repair_rounds = 2, commit 2786afd)     second, -2.0 ps at the global route's first
                                                    figure; the tree row is covered
+the global route's setup repair aims 25 ps past    r18: lost 18.6 ps to the extraction against
+zero, the largest shift that runs r10 to r18       15 ps. Run r19: left +26.5 ps, lost 22.8 ps;
+measured (commit 39f959a)                          the row is covered
+the second ECO round repairs shift-mode hold on    r18: +3.7 ps of shift hold at FF at sign-off on
+its extraction after its func repair, to 8 ps      scan_in[6] to u_fifo_return.storage[155]/SI.
+(eco_shift.tcl, commit 983d5d3)                    Run r19: +4.1 ps on the ECO's extraction, 2 hold
+                                                   buffers, +7.4 ps at sign-off in both modes
 =================================================  ==================================================
 
-Run r18 (runs/r18_tree_rounds.rst) ran it from the tree stage on.
+Run r18 (runs/r18_tree_rounds.rst) ran the first from the tree stage on;
+run r19 (runs/r19_eco_shift.rst) ran all three from a clean clone.

@@ -638,7 +638,8 @@ Each flow stage optimizes against a setup margin with a written reason,
 taken from the measured slack shift to the next stage, and the final run
 must show each margin covering its shift. Pre-route layer RC is fitted to
 extraction of this block's routed nets. The correlation targets below must
-be met on the same run as signoff. None is measured yet.
+be met on the same run as signoff; the run records give each run's
+figures against them.
 
 =====================================================  ==========================================
 Figure                                                 Target
@@ -674,7 +675,8 @@ leaf net's span must stay within the tree's 40 um cluster diameter.
 
 The hold margin left for the top is 6 ps at FF in every mode on the
 sign-off extraction. The ECO aims hold 8 ps past zero on its own extraction,
-which covers those 6 ps and the difference between the two extractions.
+in both modes, which covers those 6 ps and the difference between the two
+extractions.
 
 8.4 Modes
 ---------
@@ -701,13 +703,14 @@ Stage                  Setup     Reason
 =====================  ========  ===========================================================
 placement              55 ps     lost 37 ps to the built tree in run r08 and 51.3 ps in r10
 clock tree             35 ps     lost 32 ps to the global route in run r06
-global-route repair    15 ps     lost 12.6 ps to the extraction of the routed design in r10
+global-route repair    25 ps     lost 12.6 to 25.0 ps to the extraction of the routed design in r10 to r18
 ECO                    0 ps      times the routed design on its own extraction
 =====================  ========  ===========================================================
 
 Hold is repaired 15 ps past zero after the tree and on the first global
 route, in func and in shift mode, to zero in the further repair rounds on
-the global route, and 8 ps past zero in the ECO (8.3).
+the global route, and 8 ps past zero in the ECO, in func mode in each round
+and in shift mode after the last (8.3).
 
 9 Power Grid
 ============

@@ -45,7 +45,15 @@ ran `make signoff` in the working tree at commit 2786afd, whose tree
 stage ends each repair round on a fresh global route, from run r16's
 stages up to detailed placement (the same content as run r17's), so it
 is not a clean-clone run; its tree row is the fresh route after the
-second round (runs/r18_tree_rounds.rst). The DRC figures marked * are the router's own
+second round (runs/r18_tree_rounds.rst). Run r19 is `make signoff` from
+a clean clone of commit 983d5d3 with build/ empty, whose global route
+repairs to a 25 ps margin and whose second ECO round repairs shift-mode
+hold on its extraction (runs/r19_eco_shift.rst). Trial cu routed run r19's
+5_1_repair.odb afresh with FastRoute and with CUGR; its rows are those
+fresh routes, whose hold and TNS it did not read, and whose FastRoute
+overflow its log does not hold (runs/trial_cu_cugr.rst). Trial sc timed
+run r19's balanced tree with one clock pin moved and has no row
+(runs/trial_sc_sync_clock.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -103,4 +111,10 @@ r18   clock tree               6     -0.7     -0.7      -9.7      not run    not
 r18   global route repair      6     +22.3    0         +14.3     0          not run    not run      2786afd
 r18   detailed route, extr.    6     +3.7     0         +4.7      0          0 *        not run      2786afd
 r18   signoff, extracted       6     +4.9     0         +3.7 sh   0          0          50.5%        2786afd
+r19   clock tree               6     -0.7     -0.7      -9.7      not run    not run    not run      983d5d3
+r19   global route repair      6     +26.5    0         +14.3     0          not run    not run      983d5d3
+r19   detailed route, extr.    6     +3.7     0         +4.7      0          0 *        not run      983d5d3
+r19   signoff, extracted       6     +4.9     0         +7.4      0          0          50.5%        983d5d3
+r19   global route, cu FR      6     -26.0    not read  not read  not read   not run    not run      (scratch)
+r19   global route, cu CUGR    6     -234.3   not read  not read  5,537      not run    not run      (scratch)
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

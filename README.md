@@ -10,62 +10,58 @@ the taps and the offsets, and a capture buffer records the DAC codes on a
 trigger. Eight SRAMs hold the capture buffer, the symbol history and the
 correction accumulators.
 
-![txdsp placement by unit, release run r17](runs/img/r17_units.png)
+![txdsp placement by unit, run r19](runs/img/r19_units.png)
 
-The picture shows the placement of the release run, r17: the three
-capture SRAMs hanging from the west of the north edge, the history and
-accumulator SRAMs along its east half, the cells coloured by the unit they
-belong to, and the pins on their edges (PCS and DAC on the south edge
-with tx_clk between them, the packet link, scan and resets on the north).
-The die is 248.9 x 126.6 um and the core 244.6 x 122.3 um. The metal
-layers of the same layout are in runs/img/r16_layout.png, which the
-release run's GDS draws again byte for byte.
+The picture shows the placement of run r19: the three capture SRAMs
+hanging from the west of the north edge, the history and accumulator
+SRAMs along its east half, the cells coloured by the unit they belong
+to, and the pins on their edges (PCS and DAC on the south edge with
+tx_clk between them, the packet link, scan and resets on the north). The
+die is 248.9 x 126.6 um and the core 244.6 x 122.3 um. The metal layers
+of an earlier layout (run r16) are in runs/img/r16_layout.png.
 
 ## Release status
 
-**txdsp is not signed off.** Release 1.0 is run r17: `make signoff` from
-a clean clone of commit 3932d5d with build/ empty (runs/r17_release.rst).
-Every figure in the targets table below comes from that run.
+**txdsp is not signed off.** The latest complete run is r19: `make
+signoff` from a clean clone of commit 983d5d3 with build/ empty
+(runs/r19_eco_shift.rst). Every figure in the targets table below comes
+from that run. Release 1.0 is run r17, the same from a clean clone of
+commit 3932d5d (runs/r17_release.rst).
 
-- **Sign-off:** `signoff run signoff/txdsp.toml` passes on it: **SIGNOFF
-  PASS**, 28 checks passed and six not applicable (runs/r17_signoff.txt).
-  Its layout is run r16's, rebuilt: every DEF, the netlist and the GDS
-  but for header dates are the same, and so is every sign-off figure.
+- **Sign-off:** `signoff run signoff/txdsp.toml` passes on run r19:
+  **SIGNOFF PASS**, 28 checks passed and six not applicable
+  (runs/r19_signoff.txt).
 - **Closed on the same run:** setup and hold in both modes at SS, TT and
-  FF, with 6 ps of hold kept at FF for flat timing at the top (+7.7 ps
-  func, +7.5 ps shift); clock-pin slew (45.7 ps worst against 60 ps);
+  FF, with 6 ps of hold kept at FF for flat timing at the top (+7.4 ps
+  in func and in shift); clock-pin slew (46.1 ps worst against 60 ps);
   slew; the outline goal (31,523 um2 against 31,600); link_clk skew; the
   own checks for four-state reset, SLVT share and routed utilization,
-  scan shift (8 of 8 chains) and layer capacitance.
+  scan shift (8 of 8 chains) and layer capacitance; and every row of the
+  margin table but placement (tree 1.3 ps lost against 35, global route
+  22.8 against 25, ECO -1.4 against 0, both hold rows).
 - **Open**, each in signoff/pending with its best figure and cause:
-  - tx_clk skew: 77.2 ps on the sign-off extraction against the 55 ps
+  - tx_clk skew: 72.4 ps on the sign-off extraction against the 55 ps
     budget of the txdsp Block Specification, section 8.3. Five attempts
     have missed it (run r12's tree 120.2 ps; trial pb; a leaf balance by
     retapping; run r14's pin bands and early-leaf balance, 77.0 ps; run
     r15's leaf split, 100.4 ps on the global route). The capture branch
-    spreads 50.1 ps and the free tree 44.2 ps of it.
-  - Slack correlation: 23 of the 200 worst endpoints differ by more than
-    27 ps between global-route and extracted slack, largest +52.9 ps, mean
-    +7.2 ps. Trial es (runs/trial_es_estimate.rst) found that the
-    estimate's pin stubs set the mean but not the spread (15.5 ps SD), so
-    correcting them alone leaves 19 to 36 misses. Trial rt
-    (runs/trial_rt_resistance.rst) found the spread in the data paths,
-    stage by stage, with the global route's trees putting 12 to 21% less
-    resistance between driver and sink than the routed trees; scaling the
-    estimate's resistance left 17 misses at best.
-  - Margin table: placement loses 66.7 ps to the tree against its 55 ps
-    margin, and a 70 ps margin (trial pm) made the loss grow with it, since
-    the paths that the tree makes critical are not the worst at
-    placement. The tree row reads 112.2 ps lost against 35: the tree
-    stage's last figure, on its incremental global route, read +1.8 ps
-    here against -83.2 ps in run r14 (whose stages run r16 kept) on the
-    same placement, and did not repeat (runs/r17_release.rst, section 7). The global-route and ECO
-    rows and the 6 ps of hold kept for the top are covered. Run r18
-    (below) covers the tree row but misses the global-route row and the
-    shift-mode hold kept for the top.
+    spreads 57.1 ps and the free tree 38.0 ps of it.
+  - Slack correlation: 30 of the 200 worst endpoints differ by more than
+    27 ps between global-route and extracted slack, largest +57.1 ps, mean
+    +7.0 ps. Three attempts on the estimate have missed it: trial es
+    (runs/trial_es_estimate.rst), the pin stubs, 19 misses at best; trial
+    rt (runs/trial_rt_resistance.rst), the resistance between driver and
+    sink, 17 at best; trial cu (runs/trial_cu_cugr.rst), the trees of a
+    fresh FastRoute or CUGR route, 73 and 135.
+  - Margin table, placement row: placement loses 66.7 ps to the tree
+    against its 55 ps margin. A 70 ps margin made the loss grow (trial
+    pm); the loss is the skew of the offsets store's registers, clocked
+    86 to 100 ps before every register that launches into them on the
+    tree's first estimate (trials pd and sc), which is the tx_clk skew
+    item.
 - Because these remain open, `signoff run signoff/txdsp.toml --release`
   was not run: the release bars admit no open item.
-- The hand-off views were built from run r17's final database by `make
+- The hand-off views were built from run r19's final database by `make
   views` (which `make signoff` runs), and each was read back by the tool
   that consumes it (15 of 15); section "Building and testing" says how to
   build them.
@@ -74,30 +70,30 @@ Every figure in the targets table below comes from that run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r17 bench, 3932d5d |
-| Symbol register to DAC register | at most 7 cycles | 6 | r17 bench, 3932d5d |
-| Size | about 50,000 cells | 58,819 synthesized, 63,485 placed without taps and fill | r17, 3932d5d |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +11.4 ps SS, +225.2 ps TT, +316.4 ps FF | r17 sign-off, 3932d5d |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +23.3 ps SS, +16.8 ps TT, +7.7 ps FF | r17 sign-off, 3932d5d |
-| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +23.2 ps SS, +14.9 ps TT, +7.5 ps FF | r17 sign-off, 3932d5d |
-| Setup, shift, 10 ns | slack >= 0 | +517.9 ps SS | r17 sign-off, 3932d5d |
-| Clock-pin slew at TT | at most 60 ps | 45.7 ps, none of 8,760 pins over | r17 sign-off, 3932d5d |
-| Slew | Liberty's 0.32 ns | 0.300 ns at SS, none over | r17 sign-off, 3932d5d |
-| tx_clk skew | at most 55 ps (specification 8.3) | 77.2 ps on the sign-off extraction (sign-off's own figure 71.9 ps); capture branch 50.1 ps, free tree 44.2 ps (**miss**) | r17, 3932d5d |
-| link_clk skew | at most 55 ps | 29.6 ps | r17, 3932d5d |
-| Utilization of the routed design | 52% | 50.4% | r17 sign-off, 3932d5d |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r17, 3932d5d |
-| SLVT share | at most 32% of instances | 0% | r17, 3932d5d |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r17, 3932d5d |
-| Power on the sustained workload | (recorded) | 72.5 mW, of which 44.4 mW SRAMs | r17 sign-off, 3932d5d |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r17 sign-off, 3932d5d |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r17 sign-off, 3932d5d |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 4.5% on M2 to M7 | r17, 3932d5d |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 23 endpoints beyond, largest +52.9 ps, mean +7.2 ps (**miss**) | r17, 3932d5d |
-| Margin of each stage against its shift | every margin covers its shift | global route, ECO and hold for the top covered; placement lost 66.7 ps against 55, tree 112.2 ps against 35 (**miss**) | r17, 3932d5d |
-| Hold buffers after the ECO | (recorded by class) | 4,219: 2,803 SRAM inputs, 506 scan, 283 port, 265 functional, 362 in mixed classes | r17, 3932d5d |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r17 sign-off, 955f45b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r17 sign-off, 955f45b |
+| Throughput | 48 symbols per cycle | 48 | r19 bench, 983d5d3 |
+| Symbol register to DAC register | at most 7 cycles | 6 | r19 bench, 983d5d3 |
+| Size | about 50,000 cells | 58,819 synthesized, 63,910 placed without taps and fill | r19, 983d5d3 |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +4.9 ps SS, +225.4 ps TT, +309.8 ps FF | r19 sign-off, 983d5d3 |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +24.4 ps SS, +17.5 ps TT, +7.4 ps FF | r19 sign-off, 983d5d3 |
+| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +24.4 ps SS, +17.5 ps TT, +7.4 ps FF | r19 sign-off, 983d5d3 |
+| Setup, shift, 10 ns | slack >= 0 | +507.9 ps SS | r19 sign-off, 983d5d3 |
+| Clock-pin slew at TT | at most 60 ps | 46.1 ps, none of 8,760 pins over | r19 sign-off, 983d5d3 |
+| Slew | Liberty's 0.32 ns | 0.295 ns at SS, none over | r19 sign-off, 983d5d3 |
+| tx_clk skew | at most 55 ps (specification 8.3) | 72.4 ps on the sign-off extraction (sign-off's own figure 67.5 ps); capture branch 57.1 ps, free tree 38.0 ps (**miss**) | r19, 983d5d3 |
+| link_clk skew | at most 55 ps | 28.3 ps | r19, 983d5d3 |
+| Utilization of the routed design | 52% | 50.5% | r19 sign-off, 983d5d3 |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r19, 983d5d3 |
+| SLVT share | at most 32% of instances | 0% | r19, 983d5d3 |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r19, 983d5d3 |
+| Power on the sustained workload | (recorded) | 72.6 mW, of which 44.4 mW SRAMs | r19 sign-off, 983d5d3 |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r19 sign-off, 983d5d3 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r19 sign-off, 983d5d3 |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 6.2% on M2 to M7 | r19, 983d5d3 |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 30 endpoints beyond, largest +57.1 ps, mean +7.0 ps (**miss**) | r19, 983d5d3 |
+| Margin of each stage against its shift | every margin covers its shift | tree, global route, ECO and hold for the top covered; placement lost 66.7 ps against 55 (**miss**) | r19, 983d5d3 |
+| Hold buffers after the ECO | (recorded by class) | 4,573: 2,802 SRAM inputs, 566 scan, 334 port, 362 functional, 509 in mixed classes | r19, 983d5d3 |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r19 sign-off, 955f45b |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r19 sign-off, 955f45b |
 
 ## Status
 
@@ -135,16 +131,25 @@ for each):
   15, its last figure still on an incremental route), shift-mode hold at
   FF reads +3.7 ps on a scan-in port path that the ECO does not repair
   (6 ps are kept for the top), setup at SS is +4.9 ps, tx_clk spreads
-  72.7 ps and the correlation has 30 misses. The committed flow is this
-  one; release 1.0 and the targets table stay on run r17.
+  72.7 ps and the correlation has 30 misses.
+- r19 (runs/r19_eco_shift.rst): `make signoff` from a clean clone of
+  commit 983d5d3, whose global route repairs to a 25 ps margin (the
+  largest shift that runs r10 to r18 measured) and whose second ECO round
+  repairs shift-mode hold on its extraction. It repeated run r18's
+  figures up to the global route; SIGNOFF PASS, both modes keep +7.4 ps
+  of hold at FF, and the margin table misses only its placement row. The
+  committed flow is this one, and the targets table is this run's.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
-  (the estimate's pin stubs); trials rt (the estimate's resistance) and
-  pd (the placement row's loss) read existing databases.
+  (the estimate's pin stubs); trials rt (the estimate's resistance), pd
+  (the placement row's loss), sc (the reset synchronizer clocked one level
+  up) and cu (fresh FastRoute and CUGR routes for the estimate) read
+  existing databases.
 
-The own checks on run r17: the four-state reset check, the SLVT share and
+The own checks on run r19: the four-state reset check, the SLVT share and
 routed utilization, the scan shift simulation (on the chains as reordered
 after the tree) and the layer capacitance pass; the tx_clk skew budget,
-the slack correlation and the margin table fail, as listed above. Each own
+the slack correlation and the margin table (its placement row) fail, as
+listed above. Each own
 check was seen to fail on a broken input (`make checks-bad-inputs`, `make
 scan-shift-bad`, `make correlation-bad-inputs`, `make
 clock-budget-bad-input`, `make views-bad-input`,
@@ -152,10 +157,10 @@ tests/floorplan_bad_input.sh).
 
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
-run and each is read back by the tool that consumes it; on run r17 all 15
+run and each is read back by the tool that consumes it; on run r19 all 15
 were read back, and every port met setup and hold in the Liberty models
 and at sign-off (build/views/port_timing.txt). The integration notes
-(doc/integration.rst) give run r17's outline, clock, power, IR and hold
+(doc/integration.rst) give run r19's outline, clock, power, IR and hold
 figures; the flow bring-up record (doc/flow.rst) names the run of each of
 its figures.
 
@@ -210,8 +215,8 @@ a closed port neither pushes nor pops, so no port shows it.
   (runs r12 and r13), so the arrivals that the tree stage balances move by
   up to 140 ps on the global route and come back earlier on the
   extraction. Since run r14 the tree keeps its clock cells out of the pin
-  bands; tx_clk still spreads 77.2 ps in the release run r17, against the
-  55 ps budget.
+  bands; tx_clk still spreads 72.4 ps in run r19, against the 55 ps
+  budget.
 - Data nets go the same way: in run r14, 36 of the 67 nets on the worst
   global-route paths whose guides exceed twice their half-perimeter start
   in the channel between capture SRAMs 1 and 2, and run below capture
@@ -231,7 +236,10 @@ a closed port neither pushes nor pops, so no port shows it.
   the global route's length, and the misses resting more on the
   estimate's resistance and topology than on its capacitance; trial rt
   found each sink's path resistance 14 to 26% off its extraction, about
-  a bias of 12 to 21% low, which no value a layer or a die corrects.
+  a bias of 12 to 21% low, which no value a layer or a die corrects;
+  trial cu found fresh routes of the same database, by FastRoute or
+  CUGR, further from the extraction than the saved route that the
+  detailed router follows (73 and 135 misses against 30).
 - The global-route estimate joins every pin to the centre of its gcell by
   a wire that the routed nets do not have (13.0 pF over the die in run
   r16), so nets under 1 fF read 1.3 to 1.9 times their extraction and
@@ -245,13 +253,16 @@ a closed port neither pushes nor pops, so no port shows it.
   after legalization it read -83.2 ps in run r14, +1.8 ps in the release
   run r17 and -10.7 and -10.6 ps in two further runs of the step
   (runs/r17_release.rst, section 7). Since commit 2786afd each round ends
-  on a fresh global route, which repeated (run r18). The global-route
-  stage still reads its last figure on its incremental route: in run r18
-  +22.3 ps, where a fresh route of the same database reads -65.2 ps.
-- The ECO repairs hold on the extraction in func mode only; shift-mode
-  hold is repaired on estimates at the tree and the global route. In run
-  r18 a scan-in port path read +3.7 ps at FF in shift mode, short of the
-  6 ps kept for the top (runs/r18_tree_rounds.rst, section 4).
+  on a fresh global route, which repeated (runs r18 and r19). The
+  global-route stage still reads its last figure on its incremental
+  route: in run r18 +22.3 ps, where a fresh route of the same database
+  reads -65.2 ps. Its 25 ps margin (since commit 39f959a) covered the
+  22.8 ps that run r19 lost to the extraction, but rests on the shifts
+  that the runs measured, not on a cause removed.
+- Shift-mode hold is repaired on the extraction at the end of the second
+  ECO round (since commit 983d5d3), and the routes of that repair are not
+  extracted again in the flow: their effect on either mode is read only
+  by sign-off (in run r19, 2 hold buffers).
 - The tree and global-route stages read their SDC before their
   parasitics, so the register that their port budgets count from is
   chosen on arrivals without parasitics; the ECO reads the extraction
@@ -272,7 +283,11 @@ a closed port neither pushes nor pops, so no port shows it.
   worst endpoints: 87.0 ps of it, on average, is the skew between the
   transmit reset synchronizer's last stage, on a late leaf of the free
   tree, and the offsets-store registers it resets, and 7.6 ps the data
-  paths; placement times with ideal clocks and cannot see it.
+  paths; placement times with ideal clocks and cannot see it. Trial sc
+  (runs/trial_sc_sync_clock.rst) clocked the synchronizer one level up:
+  its paths gained 43 ps, but the worst figure moved by 0.9 ps, since
+  every register that launches into the offsets store is clocked 86 to
+  100 ps after it on the tree's first estimate.
 - The tree builder and the clock gate placement put clock buffers above
   the leaves and a clock gate in the SRAMs' pin bands (twelve cells in
   runs r12 and r13), where the SRAM pin nets take the horizontal tracks.
