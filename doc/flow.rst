@@ -337,9 +337,15 @@ the top. Placement is the one row not covered. Trial sc
 (runs/trial_sc_sync_clock.rst), the second attempt on it after trial pm,
 clocked the reset synchronizer one level up the tree on run r19's
 balanced tree: its own paths gained 43 ps, but the worst figure moved by
-0.9 ps, because every register that launches into the offsets store is
-clocked 86 to 100 ps after it on the tree's first estimate. The loss is
-the tx_clk skew item's.
+0.9 ps. Trial tl (runs/trial_tl_tree_latency.rst), the third, repaired
+run r19's placement with the built tree's late clock offsets as ideal
+latencies at the same 55 ps margin: the tree rebuilt on it read +0.2 ps
+at its first figure, against the placement's +54.0 ps with the offsets,
+53.8 ps lost, within the margin. With the clock network's derates set to
+1.0, run r19's first figure reads +21.5 ps: 35.7 ps of its loss is the
+derate on the clock paths that launch and capture do not share, which
+ideal clocks do not carry. A trial tree at placement, from which the
+offsets would come in the flow, is not yet a stage.
 
 Each margin's written reason, as the settings now state it, is given
 below.

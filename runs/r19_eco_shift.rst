@@ -178,10 +178,11 @@ clock budget                fail     tx_clk 72.4 ps against 55 ps; link_clk 28.3
 
 The margin table's rows for the tree, the global route and the ECO, and
 both hold rows, are covered on one run for the first time; its one miss
-is the placement row, which trial pd traced to the tx_clk skew between
-the transmit reset synchronizer and the offsets store, and trial sc
-(runs/trial_sc_sync_clock.rst) to the skew between that store and every
-register that launches into it.
+is the placement row. Trials sc and tl (runs/trial_sc_sync_clock.rst,
+runs/trial_tl_tree_latency.rst) worked on it from this run's databases:
+35.7 ps of the 66.7 ps lost is the clock network's derate, and placement
+repaired with the built tree's clock offsets covered the row in a
+scratch run (53.8 ps lost against 55).
 
 6 Clocks and Hold Buffers
 =========================

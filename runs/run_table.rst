@@ -53,7 +53,9 @@ hold on its extraction (runs/r19_eco_shift.rst). Trial cu routed run r19's
 fresh routes, whose hold and TNS it did not read, and whose FastRoute
 overflow its log does not hold (runs/trial_cu_cugr.rst). Trial sc timed
 run r19's balanced tree with one clock pin moved and has no row
-(runs/trial_sc_sync_clock.rst). The DRC figures marked * are the router's own
+(runs/trial_sc_sync_clock.rst). Trial tl repaired run r19's placement
+with the tree's clock offsets and built the tree's first three steps on
+it; its row is the tree's first figure (runs/trial_tl_tree_latency.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -117,4 +119,5 @@ r19   detailed route, extr.    6     +3.7     0         +4.7      0          0 *
 r19   signoff, extracted       6     +4.9     0         +7.4      0          0          50.5%        983d5d3
 r19   global route, cu FR      6     -26.0    not read  not read  not read   not run    not run      (scratch)
 r19   global route, cu CUGR    6     -234.3   not read  not read  5,537      not run    not run      (scratch)
+r19   clock tree, trial tl     6     +0.2     0.0       -77.4     not run    not run    not run      (scratch)
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

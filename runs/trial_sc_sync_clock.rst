@@ -42,8 +42,9 @@ The synchronizer's own paths gain 43 ps, but the worst setup slack moves
 by 0.9 ps only: the offsets store's registers are then reached first
 from u_tx_port.reset_age[7] (111 of the endpoints within 40 ps of
 setup slack), from u_regs.read_address and u_accum.offset_step_addr
-bits and from u_precoder.window[70], all clocked at 505.0 to 518.5 ps,
-against the offsets store's 418.9 ps. The synchronizer's shortest path
+bits and from u_precoder.window[70], all with late clock arrivals of
+505.0 to 518.5 ps, against the offsets store's capture clock of 418.9 ps
+in the setup check (its early arrival, trial pd). The synchronizer's shortest path
 at FF, its scan hop to stage[0]/SI, falls from +22.3 to -3.9 ps of hold,
 which a hold buffer would take (the figure before the move is the same
 script's, with TARGET its own leaf net).
@@ -51,13 +52,15 @@ script's, with TARGET its own leaf net).
 3 What Stands
 =============
 
-- The placement row's loss is not one register's: on the tree stage's
-  first estimate the offsets store is clocked 86 to 100 ps before every
-  register that launches into it, which is the tx_clk skew item
-  (clock-budget row) itself.
+- The placement row's loss is not one register's: in the setup checks
+  of the tree stage's first estimate, the offsets store's early capture
+  clock comes 86 to 100 ps before the late launch clock of every register
+  that launches into it. Trial tl (runs/trial_tl_tree_latency.rst) later
+  found 35.7 ps of run r19's 66.7 ps loss in the clock network's derate
+  on the clock paths that launch and capture do not share.
 - Moving single registers' clock pins up the tree (useful skew) would
   have to be repeated for each launching register, each at a cost in
   hold, and the specification's skew budget would have to state each as
   an exception; it is not put into the flow.
-- The placement row stays in signoff/pending; its remaining way on is
-  the tx_clk skew of the offsets store's branch against the free tree.
+- The placement row stays in signoff/pending; trial tl took the next
+  attempt, placement repaired with the whole tree's clock offsets.

@@ -55,10 +55,13 @@ commit 3932d5d (runs/r17_release.rst).
     fresh FastRoute or CUGR route, 73 and 135.
   - Margin table, placement row: placement loses 66.7 ps to the tree
     against its 55 ps margin. A 70 ps margin made the loss grow (trial
-    pm); the loss is the skew of the offsets store's registers, clocked
-    86 to 100 ps before every register that launches into them on the
-    tree's first estimate (trials pd and sc), which is the tx_clk skew
-    item.
+    pm), and clocking one register earlier did not help (trial sc).
+    Trial tl (runs/trial_tl_tree_latency.rst) repaired run r19's
+    placement with the built tree's clock offsets as ideal latencies: the
+    tree's first figure then read +0.2 ps against -14.2, 53.8 ps lost,
+    within the margin; 35.7 ps of the loss is the clock network's derate.
+    The flow does not yet build the trial tree at placement that this
+    needs, so no complete run shows the row covered.
 - Because these remain open, `signoff run signoff/txdsp.toml --release`
   was not run: the release bars admit no open item.
 - The hand-off views were built from run r19's final database by `make
@@ -142,8 +145,9 @@ for each):
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
-  up) and cu (fresh FastRoute and CUGR routes for the estimate) read
-  existing databases.
+  up), cu (fresh FastRoute and CUGR routes for the estimate) and tl
+  (placement repaired with the tree's clock offsets, then the tree's
+  first steps again) read existing databases.
 
 The own checks on run r19: the four-state reset check, the SLVT share and
 routed utilization, the scan shift simulation (on the chains as reordered
@@ -285,9 +289,12 @@ a closed port neither pushes nor pops, so no port shows it.
   tree, and the offsets-store registers it resets, and 7.6 ps the data
   paths; placement times with ideal clocks and cannot see it. Trial sc
   (runs/trial_sc_sync_clock.rst) clocked the synchronizer one level up:
-  its paths gained 43 ps, but the worst figure moved by 0.9 ps, since
-  every register that launches into the offsets store is clocked 86 to
-  100 ps after it on the tree's first estimate.
+  its paths gained 43 ps, but the worst figure moved by 0.9 ps. Trial tl
+  (runs/trial_tl_tree_latency.rst) found 35.7 ps of the loss in the clock
+  network's 5% derate on the clock paths that launch and capture do not
+  share, and placement repaired with the tree's clock offsets covered the
+  row (53.8 ps lost against 55) in a scratch run; the flow does not do
+  it yet.
 - The tree builder and the clock gate placement put clock buffers above
   the leaves and a clock gate in the SRAMs' pin bands (twelve cells in
   runs r12 and r13), where the SRAM pin nets take the horizontal tracks.
