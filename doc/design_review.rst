@@ -273,7 +273,10 @@ that test failed.
        20 to 25 on the same GDS, which the release run r17 rebuilt
        (runs/r17_release.rst), each with 0 judged markers, brought it to
        259; 66 windows, 14 wholly and 36 partly over an SRAM and 16 away
-       from them, have not been drawn; open
+       from them, have not been drawn. Run r19's GDS
+       (runs/r19_eco_shift.rst, section 8): sign-off's draw and seeds 2 to
+       17 and 22 to 28, each with 0 judged markers, judged 259 windows;
+       66 have not been drawn; open
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block
        reads a few ps worse when the chip is timed flat.

@@ -236,11 +236,17 @@ README shows.
 =============
 
 Sign-off's own draw judged 65 of the die's 325 windows of run r19's GDS,
-with 0 judged markers. Further draws (`signoff run signoff/txdsp.toml
---only drc --seed N -j 3`) ran on run r19's GDS after the run; the
-windows they judged are listed in section 9 where they finished before
-this record was written. Draws on the GDS of runs r16 and r17 do not
-carry over, since run r19's layout differs from theirs from the tree on.
+with 0 judged markers. Draws on the GDS of runs r16 and r17 do not carry
+over, since run r19's layout differs from theirs from the tree on. After
+the run, `signoff run signoff/txdsp.toml --only drc --seed N -j 3` ran on
+run r19's GDS in three streams for seeds 2 to 17 and 22 to 28, 11 to 13
+minutes each; the streams were then stopped, and seeds 18 and 29, cut off
+in their run, gave no result. Each of the 23 draws passed with 0 judged
+markers (36,154 to 40,403 stock markers in 17 to 20 rules, not judged).
+`make drc-windows` on sign-off's draw and these 23: 259 of the 325
+windows judged, 66 by none, 38 of them along the west edge and among
+the capture SRAMs (x below 50 um). RV-04 stays open on run r19's GDS as
+on run r17's.
 
 9 What Stands
 =============

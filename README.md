@@ -209,7 +209,10 @@ a closed port neither pushes nor pops, so no port shows it.
   drc-windows` names them); the draws favour windows without SRAMs, the
   last seeds added one window or none, and 66 windows, 50 of them wholly
   or partly over an SRAM, have not been judged (RV-04;
-  runs/r17_release.rst).
+  runs/r17_release.rst). On run r19's GDS, sign-off's draw and 23 seeds
+  (2 to 17, 22 to 28) had no judged marker and judged 259 windows; 66,
+  38 of them along the west edge and among the capture SRAMs, have not
+  been judged (runs/r19_eco_shift.rst, section 8).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
@@ -350,7 +353,8 @@ detailed route, 20 minutes at commit 9b2b260 beside three sign-off
 DRC draws of 4 cores each, 21 minutes at commit 3f287e7 with the flow
 on 4 threads beside the release run r17's detailed route, and 17 minutes
 at commit 02567eb with the flow on 8 threads beside two DRC draws of 3
-cores each. Other targets:
+cores each; on a faster host, 10 minutes at commit 952797a with the flow
+on 6 threads beside two DRC draws of 3 cores each. Other targets:
 
 | Target | What it does |
 |---|---|
