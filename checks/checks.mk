@@ -16,7 +16,7 @@ checks-bad-inputs:
 	bash checks/bad_inputs.sh $(LAYOUT_ODB)
 
 # The scan flush reads the last stage from scan stitching on that exists.
-SCAN_STAGES := 3_2_scan_stitch 3_3_resize 3_4_detail_place 4_1_cts 5_1_global_route
+SCAN_STAGES := 3_2_scan_stitch 3_3_resize 3_4_detail_place 3_5_tree_offsets 4_1_cts 5_1_global_route
 SCAN_ODB    ?= $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),build/flow/taps$(or $(TAPS),6)/$(stage).odb)))
 
 .PHONY: scan-shift scan-shift-bad

@@ -79,7 +79,7 @@ expect_failure slack_short "endpoints listed" env \
 # may leave rows uncovered. The same records must then fail once the clock
 # tree's margin is set to zero, and once a record is missing.
 mkdir -p "$work/good" "$work/settings"
-printf 'after    50.0\n' > "$work/good/3_4_detail_place_slack.txt"
+printf 'ideal    60.0\noffsets  45.0\nafter    50.0\n' > "$work/good/3_5_tree_offsets_slack.txt"
 printf 'before   20.0\nafter    40.0\n' > "$work/good/4_1_cts_slack.txt"
 printf 'before   15.0\nafter     5.0\n' > "$work/good/5_1_global_route_slack.txt"
 printf 'before    5.0\nafter     8.0\n' > "$work/good/5_1_repair_slack.txt"

@@ -9,7 +9,8 @@ Each stage's setup margin and its written reason are read from the flow
 settings. The worst setup slack that the stage left is compared with the
 worst setup slack that the next stage first measured, all from one run.
 A stage passes when the slack it lost to the next stage is no more than its
-margin. The global route is followed by the extraction of the routed
+margin. Placement's figure is the last placement repair's, timed with
+the trial tree's clock offsets. The global route is followed by the extraction of the routed
 design that the ECO stage reads, and the ECO by the sign-off extraction.
 The hold that sign-off reads at FF in each mode must also keep the margin
 left for flat timing at the top. A missing figure fails.
@@ -21,7 +22,7 @@ import sys
 from pathlib import Path
 
 STAGES = [
-    ("placement", "place.tcl", "place_setup_margin", "3_4_detail_place_slack.txt", "4_1_cts_slack.txt"),
+    ("placement", "place.tcl", "place_setup_margin", "3_5_tree_offsets_slack.txt", "4_1_cts_slack.txt"),
     ("clock tree", "cts.tcl", "cts_setup_margin", "4_1_cts_slack.txt", "5_1_global_route_slack.txt"),
     ("global route", "route.tcl", "grt_setup_margin", "5_1_repair_slack.txt", "5_3_eco_slack.txt"),
     ("ECO", "route.tcl", "eco_setup_margin", "5_4_eco_slack.txt", None),

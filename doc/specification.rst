@@ -701,11 +701,22 @@ shift.
 =====================  ========  ===========================================================
 Stage                  Setup     Reason
 =====================  ========  ===========================================================
-placement              55 ps     lost 37 ps to the built tree in run r08 and 51.3 ps in r10
+placement              55 ps     lost 37 ps to the built tree in run r08, 51.3 ps in r10 and 66.7 ps in r19 with ideal clocks; 53.8 ps in trial tl with the tree's offsets
 clock tree             35 ps     lost 32 ps to the global route in run r06
 global-route repair    25 ps     lost 12.6 to 25.0 ps to the extraction of the routed design in r10 to r18
 ECO                    0 ps      times the routed design on its own extraction
 =====================  ========  ===========================================================
+
+Placement's last repair times each register with the clock offset that a
+trial tree gives it: the tree stage's first three steps build a tree on a
+copy of the detailed placement, each register clock pin's late arrival at
+SS less its clock's mean becomes an ideal clock latency on that pin, and
+setup is repaired to the placement margin with those latencies. With ideal
+clocks alone, placement could not see the arrival differences that the
+tree makes, nor the clock network's derate on the clock paths that launch
+and capture do not share, which together were the placement row's loss in
+run r19. The copy is dropped and the tree is built again on the repaired
+placement.
 
 Hold is repaired 15 ps past zero after the tree and on the first global
 route, in func and in shift mode, to zero in the further repair rounds on

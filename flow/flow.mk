@@ -137,11 +137,35 @@ $(FLOW_RUN)/3_2_scan_stitch.odb: $(FLOW_RUN)/3_1_global_place.odb flow-force
 $(eval $(call flow_stage,3_3_resize,$(FLOW_RUN)/3_2_scan_stitch.odb,resize.tcl,$(SETTINGS_PLACE)))
 $(eval $(call flow_stage,3_4_detail_place,$(FLOW_RUN)/3_3_resize.odb,detail_place.tcl,$(SETTINGS_PLACE)))
 
+# Placement's last repair times each register with the clock offset that a
+# tree gives it. A trial tree is built on a copy of the placement by the
+# tree stage's first three steps, its offsets are read, and the copy is
+# dropped (kept under trial_tree/ for inspection, reports there too).
+TRIAL_TREE := $(FLOW_RUN)/trial_tree
+$(FLOW_RUN)/3_5_tree_offsets.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
+	@$(RUN_STAGE) 3_5_tree_offsets --stamp $(FLOW_STAMPS)/3_5_tree_offsets \
+	    --in $< $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_leaf_balance.tcl $(FLOW_DIR)/scripts/cts_balance.tcl \
+	        $(FLOW_DIR)/scripts/tree_offsets.tcl $(FLOW_DIR)/scripts/place_offsets.tcl $(FLOW_COMMON) \
+	        $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/scan_reorder.tcl $(FLOW_DIR)/scripts/route_resources.tcl \
+	        $(FLOW_RUN)/scan_chains.txt $(FLOW_RUN)/scan_parity.txt $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl \
+	    --out $@ $(FLOW_RUN)/tree_offsets.txt --log $(FLOW_LOGS)/3_5_tree_offsets.log -- \
+	    sh -c 'rm -rf $(TRIAL_TREE) && mkdir -p $(TRIAL_TREE) \
+	        && env STAGE_IN=$< STAGE_TREE=$(TRIAL_TREE)/tree.odb STAGE_OUT=$(TRIAL_TREE)/cts.odb \
+	            STAGE_REPORTS=$(TRIAL_TREE)/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts.tcl \
+	        && env STAGE_IN=$(TRIAL_TREE)/tree.odb STAGE_OUT=$(TRIAL_TREE)/leaves.odb \
+	            STAGE_REPORTS=$(TRIAL_TREE)/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_leaf_balance.tcl \
+	        && env STAGE_IN=$(TRIAL_TREE)/leaves.odb STAGE_OUT=$(TRIAL_TREE)/balanced.odb \
+	            STAGE_REPORTS=$(TRIAL_TREE)/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_balance.tcl \
+	        && env STAGE_IN=$(TRIAL_TREE)/balanced.odb OFFSETS=$(FLOW_RUN)/tree_offsets.txt \
+	            STAGE_REPORTS=$(TRIAL_TREE)/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/tree_offsets.tcl \
+	        && env STAGE_IN=$< STAGE_OUT=$@ OFFSETS=$(FLOW_RUN)/tree_offsets.txt STAGE_REPORTS=$(FLOW_REPORTS) \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/place_offsets.tcl'
+
 # The tree, its leaf balance, its branch balance and its repair run in
 # sessions of their own, so that the later three read the SDC with the tree
 # already in the database. The scan chain lists ordered by leaf are outputs
 # too: the scan-shift check reads them beside the routed database.
-$(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
+$(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_5_tree_offsets.odb flow-force
 	@$(RUN_STAGE) 4_1_cts --stamp $(FLOW_STAMPS)/4_1_cts \
 	    --in $< $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_leaf_balance.tcl $(FLOW_DIR)/scripts/cts_balance.tcl \
 	        $(FLOW_DIR)/scripts/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SHIFT) \
@@ -231,7 +255,7 @@ $(FLOW_RUN)/6_final.gds: $(FLOW_RUN)/6_final.odb flow-force
 
 floorplan: $(FLOW_RUN)/2_5_guides.odb
 
-place: $(FLOW_RUN)/3_4_detail_place.odb flow-reports
+place: $(FLOW_RUN)/3_5_tree_offsets.odb flow-reports
 
 cts: $(FLOW_RUN)/4_1_cts.odb
 
@@ -243,7 +267,7 @@ eco: $(FLOW_RUN)/5_4_eco.odb
 
 gds: $(FLOW_RUN)/6_final.gds
 
-flow-reports: $(FLOW_RUN)/3_4_detail_place.odb
+flow-reports: $(FLOW_RUN)/3_5_tree_offsets.odb
 	@$(RUN_STAGE) reports --stamp $(FLOW_STAMPS)/reports --in $< $(FLOW_DIR)/scripts/report_place.tcl $(FLOW_COMMON) \
 	    --out $(FLOW_REPORTS)/place_timing.txt --log $(FLOW_LOGS)/reports.log -- \
 	    env STAGE_IN=$< STAGE_REPORTS=$(FLOW_REPORTS) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/report_place.tcl

@@ -16,7 +16,12 @@ set clock_gate_early      120
 
 # Placement repair aims 55 ps past zero. The worst slack fell 37 ps from
 # placement to the built tree in run r08 and 51.3 ps in run r10, where the
-# registers' arrivals spread over 82 and 92 ps.
+# registers' arrivals spread over 82 and 92 ps. Timed with ideal clocks,
+# it fell 66.7 ps in run r19, 35.7 ps of it the clock network's derate on
+# the clock paths that launch and capture do not share. The last
+# placement repair therefore times each register with its offset on a
+# trial tree (3_5_tree_offsets), and with those offsets trial tl lost
+# 53.8 ps to the tree built on the repaired placement.
 set place_setup_margin    55
 
 # ------------------------------------------------------------------ scan chains
