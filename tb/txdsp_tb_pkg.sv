@@ -896,7 +896,11 @@ package txdsp_tb_pkg;
       if (!ready && !out_valid) begin
         if (close_run < 0)
           close_run = edges;
-        closed_once = 1;
+        // A closed sample ahead of the close limit can be a power-up state
+        // that reset has not yet reached, so only a close the interface
+        // requires lets the driver count words as moved.
+        if (edges >= close_limit)
+          closed_once = 1;
         if (close_risen) begin
           since_rise = link_cycle - close_rise_at;
           if (since_rise > 24 && !close_reported) begin
@@ -1128,8 +1132,9 @@ package txdsp_tb_pkg;
       end
       in_valid_pin = offering;
       in_data_pin  = offering ? offered.word : next_random();
-      // Until the port has first been seen closed, link_in_ready comes from
-      // a start state that reset has not yet cleared, so nothing moves.
+      // Until the port has been seen closed at the close limit, link_in_ready
+      // comes from a start state that reset has not yet cleared, so nothing
+      // moves.
       if (offering && ready === 1'b1 && closed_once) begin
         on_move(offered);
         offering = 0;
