@@ -226,7 +226,10 @@ that test failed.
        from a clean clone of commit 3932d5d, reads the same 77.2 ps
        (runs/r17_release.rst); runs r18 and r19 (the tree's repair rounds on
        fresh global routes) read 72.7 and 72.4 ps
-       (runs/r19_eco_shift.rst); open
+       (runs/r19_eco_shift.rst); run r20, whose placement is repaired
+       with a trial tree's offsets, reads 132.0 ps, five offsets-store
+       leaves 73 to 88 ps late (runs/r20_tree_offsets.rst, section 7);
+       open
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.
@@ -246,7 +249,10 @@ that test failed.
        the release run r17: the same 4,219 (runs/r17_release.rst); run
        r19, from a clean clone of commit 983d5d3: 4,573 after the ECO, of
        which 2,802 serve SRAM inputs, 566 scan hops, 334 ports and 362
-       functional paths (runs/r19_eco_shift.rst, section 6)
+       functional paths (runs/r19_eco_shift.rst, section 6); run r20,
+       from a clean clone of commit d601558: 4,768 after the ECO, of
+       which 2,856 serve SRAM inputs, 594 scan hops, 427 ports and 438
+       functional paths (runs/r20_tree_offsets.rst, section 7)
    * - RV-03 README picture unreadable
      - The picture of run r10's GDS showed every metal layer and the grid,
        so macros, units and pin sides could not be read.
@@ -254,8 +260,8 @@ that test failed.
      - A placement picture with the SRAMs outlined, the cells coloured by
        unit and the pin groups marked on their edges (make picture), with
        the metal picture kept in the run record.
-     - runs/img/r19_units.png (run r19, which the README shows; the
-       pictures of runs r11 to r18 are kept beside it, and the metal
+     - runs/img/r20_units.png (run r20, which the README shows; the
+       pictures of runs r11 to r19 are kept beside it, and the metal
        picture of run r16's layout is runs/img/r16_layout.png)
    * - RV-04 DRC judged on a sample of windows
      - Sign-off's DRC judged 65 of the die's 325 windows of 10 um.
@@ -296,7 +302,9 @@ that test failed.
        (func) but +3.7 ps (shift) on a scan-in port path that the ECO did
        not time, not kept. Run r19, whose second ECO round repairs
        shift-mode hold on its extraction: +7.4 ps at FF in both modes,
-       kept (runs/r19_eco_shift.rst, section 4)
+       kept (runs/r19_eco_shift.rst, section 4). Run r20 (sign-off in
+       run r20b on its layout): +8.2 ps at FF in both modes, kept
+       (runs/r20_tree_offsets.rst, section 4)
 
 A later change to the architecture is reviewed in the same way and adds its
 rows to this table.

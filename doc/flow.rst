@@ -210,7 +210,10 @@ database: FastRoute missed on 73 (SD 28.0 ps) and CUGR, which left
 15,808 nets with overflow, on 135 (mean +60.7 ps), so the saved route
 that the detailed router follows remains the best estimate of the
 three. The estimate has not been changed in the flow, and the check
-stays failed after three attempts.
+stays failed after three attempts. Run r20 (commit d601558, a clean
+clone, runs/r20_tree_offsets.rst) missed on 35 endpoints, 30 with the
+extraction better and 5 with it worse, largest -42.4 ps, mean +4.1 ps,
+SD 17.4 ps.
 
 4 Stage Margins
 ===============
@@ -344,8 +347,29 @@ at its first figure, against the placement's +54.0 ps with the offsets,
 53.8 ps lost, within the margin. With the clock network's derates set to
 1.0, run r19's first figure reads +21.5 ps: 35.7 ps of its loss is the
 derate on the clock paths that launch and capture do not share, which
-ideal clocks do not carry. A trial tree at placement, from which the
-offsets would come in the flow, is not yet a stage.
+ideal clocks do not carry.
+
+Run r20 (commit d601558, runs/r20_tree_offsets.rst), `make signoff`
+from a clean clone, adds the stage 3_5_tree_offsets, which builds that
+trial tree on a copy of the placement and repairs placement with its
+offsets, and the margin table reads placement's figure there. Its
+sign-off passed in run r20b, at commit d91a1b5 on the same layout:
+
+============  ======  =======  =======  ======  =======
+Stage         Margin  r20      r20      r20     r20
+                      left     next     lost    covered
+============  ======  =======  =======  ======  =======
+placement     55.0    +54.0    +0.2     53.8    yes
+clock tree    35.0    -90.4    -77.4    -13.0   yes
+global route  25.0    +25.0    +10.0    15.0    yes
+ECO           0.0     +10.3    +11.6    -1.3    yes
+============  ======  =======  =======  ======  =======
+
+Sign-off's hold at FF was +8.2 ps in both modes, and every row is
+covered. The tree row is covered because the global route's first
+figure was better than the tree's last, where the tree's second repair
+round, which read -2.3 ps on its own route, ended at -90.4 ps on the
+fresh route after it; runs r18 and r19 had converged to -0.7 ps.
 
 Each margin's written reason, as the settings now state it, is given
 below.
@@ -355,7 +379,12 @@ Stage         Written reason
 ============  ========================================================================
 placement     Placement repair aims 55 ps past zero. The worst slack fell 37 ps from
               placement to the built tree in run r08 and 51.3 ps in run r10, where the
-              registers' arrivals spread over 82 and 92 ps.
+              registers' arrivals spread over 82 and 92 ps. Timed with ideal clocks,
+              it fell 66.7 ps in run r19, 35.7 ps of it the clock network's derate on
+              the clock paths that launch and capture do not share. The last
+              placement repair therefore times each register with its offset on a
+              trial tree (3_5_tree_offsets), and with those offsets trial tl lost
+              53.8 ps to the tree built on the repaired placement.
 clock tree    Setup repair aims 35 ps past zero. The worst slack fell 32 ps from the
               repaired tree to the global route's estimates in run r06, and
               legalization after the tree took 2.7 ps.
@@ -418,7 +447,13 @@ platform            setup_platform.py         kit                     build/plat
 3_3_resize          resize.tcl                3_2_scan_stitch.odb     3_3_resize.odb           Buffers the ports and repairs design rules and setup to the
                                                                                                placement margin.
 3_4_detail_place    detail_place.tcl          3_3_resize.odb          3_4_detail_place.odb     Legalizes, mirrors and records the slack.
-4_1_cts, tree       cts.tcl                   3_4_detail_place.odb    4_1_cts_tree.odb         Moves each clock gate to its registers, builds the trees,
+3_5_tree_offsets    cts.tcl,                  3_4_detail_place.odb    3_5_tree_offsets.odb     Builds and balances a trial tree on a copy of the placement
+                    cts_leaf_balance.tcl,                                                      (the tree stage's first three steps, under trial_tree/),
+                    cts_balance.tcl,                                                           writes each register clock pin's late arrival at SS less
+                    tree_offsets.tcl,                                                          its clock's mean, and repairs the placement's setup to
+                    place_offsets.tcl                                                          the placement margin with those offsets as ideal
+                                                                                               latencies, recording the slack with them.
+4_1_cts, tree       cts.tcl                   3_5_tree_offsets.odb    4_1_cts_tree.odb         Moves each clock gate to its registers, builds the trees,
                                                                                                splits leaves over 40 um and leaves that an SRAM parts,
                                                                                                moves clock gates and buffers above the leaves out of the
                                                                                                SRAMs' pin bands, buffers each SRAM clock pin from two
@@ -617,7 +652,13 @@ the second ECO round repairs shift-mode hold on    r18: +3.7 ps of shift hold at
 its extraction after its func repair, to 8 ps      scan_in[6] to u_fifo_return.storage[155]/SI.
 (eco_shift.tcl, commit 983d5d3)                    Run r19: +4.1 ps on the ECO's extraction, 2 hold
                                                    buffers, +7.4 ps at sign-off in both modes
+placement's last repair times each register with   r19: placement lost 66.7 ps to the tree against
+its offset on a trial tree built on a copy of the  its 55 ps margin. Run r20: +54.0 ps left, +0.2
+placement (stage 3_5_tree_offsets, commit          ps at the tree's first figure, 53.8 ps lost; the
+d601558)                                           row is covered. tx_clk's skew on the sign-off
+                                                   extraction rose from 72.4 to 132.0 ps
 =================================================  ==================================================
 
 Run r18 (runs/r18_tree_rounds.rst) ran the first from the tree stage on;
-run r19 (runs/r19_eco_shift.rst) ran all three from a clean clone.
+run r19 (runs/r19_eco_shift.rst) ran the first three from a clean clone,
+and run r20 (runs/r20_tree_offsets.rst) all four.

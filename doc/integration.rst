@@ -10,15 +10,20 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The figures below are those of run r19, `make signoff FLOW_THREADS=8`
-from a clean clone of commit 983d5d3 with build/ empty; its RTL is that of
-commit 955f45b. It passes `signoff run` (SIGNOFF PASS). Three of the
-project's own checks fail on it: the tx_clk skew budget of section 5, the
-correlation of global-route and extracted slack, and the placement row of
-the margin table, so the block is not signed off as its specification
-asks. Release 1.0 is run r17, `make signoff` from a clean clone of commit
-3932d5d with build/ empty. Each figure below names the run that made it.
-Where a figure has not been measured, the tables say so.
+The figures below are those of run r20, `make signoff FLOW_THREADS=8`
+from a clean clone of commit d601558 with build/ empty. Its RTL is that of
+commit 955f45b. Its sign-off failed only gate-level simulation, from a
+fault in the testbench. Run r20b repeated `make signoff FLOW_THREADS=8` in
+the same clone at commit d91a1b5, which changes only the testbench. Every
+flow stage was up to date, so run r20b signed off run r20's layout, ran
+the project's own checks on it and wrote the views from it. Run r20b's
+sign-off read the same figures as run r20's on every other check, and it
+passes `signoff run` (SIGNOFF PASS). Two of the project's own checks fail
+on this layout, the tx_clk skew budget of section 5 and the correlation of
+global-route and extracted slack, so the block is not signed off as its
+specification asks. Release 1.0 is run r17, `make signoff` from a clean
+clone of commit 3932d5d with build/ empty. Each figure below names the run
+that made it. Where a figure has not been measured, the tables say so.
 
 1 Outline
 =========
@@ -26,19 +31,19 @@ Where a figure has not been measured, the tables say so.
 The outline is 2:1 with the long side south. The core is sized from the
 scan netlist for 52% utilization of the routed design (the txdsp Block
 Specification, section 7.1), and a margin of eight rows surrounds it. The
-table below gives the outline of run r19, which the floorplan settings
+table below gives the outline of run r20, which the floorplan settings
 have produced unchanged since run r10.
 
 =========================  ===================================  ==========
 Item                       Value                                Run
 =========================  ===================================  ==========
-die                        248.94 x 126.63 um (31,523 um2)      r19
-core                       244.62 x 122.31 um                   r19
-core origin                (2.16, 2.16) um                      r19
-die edge to core           2.16 um on each side                 r19
-rows                       453 of 0.27 um, cut into 1,510       r19
+die                        248.94 x 126.63 um (31,523 um2)      r20
+core                       244.62 x 122.31 um                   r20
+core origin                (2.16, 2.16) um                      r20
+die edge to core           2.16 um on each side                 r20
+rows                       453 of 0.27 um, cut into 1,510       r20
                            segments round the SRAMs
-utilization, routed        50.51%                               r19
+utilization, routed        50.59%                               r20
 =========================  ===================================  ==========
 
 The three capture SRAMs stand as columns flush with the north edge of the
@@ -79,7 +84,7 @@ link_in_data[0] to [31], link_in_ready, link_in_valid, link_out_data[0] to
 =========================
 
 The block has one supply, VDD and VSS, with its pins on M9. Each rail has
-12 vertical M9 stripes (run r19), 1.6 um wide at a pitch of 21.6 um, which
+12 vertical M9 stripes (run r20), 1.6 um wide at a pitch of 21.6 um, which
 run the height of the core (y = 2.15 to 124.48 um). The first VSS stripe
 spans x = 4.36 to 5.96 um and the first VDD stripe x = 6.36 to 7.96 um,
 and each repeats every 21.6 um. A top connects its grid to these stripes
@@ -126,26 +131,26 @@ mean insertion delay that sign-off reports at each corner, and the skew,
 where skew is the spread of the register clock-pin arrivals in the
 project's clock report (SS) and sign-off's own skew figure. The
 specification's skew budget is 55 ps for each clock at SS (the txdsp Block
-Specification, section 8.3). All figures are of run r19.
+Specification, section 8.3). All figures are of run r20.
 
 =========  ======  =====================  ===========================================
 Clock      Corner  Mean insertion ps      Skew ps
 =========  ======  =====================  ===========================================
-tx_clk     SS      433.4                  72.4 (clock report), 67.5 (sign-off)
-tx_clk     TT      311.9                  not reported
-tx_clk     FF      243.9                  not reported
-link_clk   SS      185.5                  28.3 (clock report)
-link_clk   TT      132.6                  not reported
-link_clk   FF      103.7                  not reported
+tx_clk     SS      433.0                  132.0 (clock report), 124.1 (sign-off)
+tx_clk     TT      312.4                  not reported
+tx_clk     FF      244.8                  not reported
+link_clk   SS      190.2                  44.7 (clock report)
+link_clk   TT      136.6                  not reported
+link_clk   FF      107.4                  not reported
 =========  ======  =====================  ===========================================
 
-The tx_clk skew is beyond the budget. Of its 72.4 ps, the capture
-branch spreads 57.1 ps, the free tree 38.0 ps and the offsets store's
-branch 38.8 ps, and the branch means lie between 449.5 and 486.2 ps. No
-clock pin exceeds the 60 ps clock-pin slew limit at TT (worst 46.1 ps).
-A top that balances its clock to this block should take the mean
-insertion above and treat register arrivals as spread from 418.9 to
-491.3 ps at SS.
+The tx_clk skew is beyond the budget, and the link_clk skew is within
+it. Of the tx_clk skew of 132.0 ps, the offsets store's branch spreads
+99.6 ps, the capture branch 77.0 ps and the free tree 49.0 ps, and the
+branch means lie between 447.8 and 482.8 ps. No clock pin exceeds the
+60 ps clock-pin slew limit at TT (worst 44.1 ps). A top that balances its
+clock to this block should take the mean insertion above and treat
+register arrivals as spread from 417.8 to 549.8 ps at SS.
 
 6 Port Timing
 =============
@@ -163,9 +168,11 @@ port with the worst sign-off setup slack at SS and gives, at SS, TT and FF,
 the model's own figure (setup or hold constraint at an input,
 clock-to-output at an output), the slack that a top computes from it with
 the budget, and sign-off's slack at the same port. It is rebuilt with the
-views of each run and is not copied here. In run r19 every port met setup
-and hold in both modes at every corner in the models, and at sign-off,
-which gives a figure for every row of the table.
+views of each run and is not copied here. In run r20b, on run r20's
+layout, every port met setup and hold in both modes at every corner in the
+models, and at sign-off wherever sign-off reports the port. Sign-off gives
+no hold figure at SS for link_in_data[25], whose worst path there does not
+start at the port.
 
 7 Resets
 ========
@@ -241,8 +248,8 @@ fakeram7_128x64   5      1.5 mW        7.5 mW
 all               8                    19.5 mW
 ================  =====  ============  ============
 
-Run r19's power analysis of the sustained workload read 72.6 mW for the
-block, of which 44.4 mW in the SRAMs and 4.4 mW in the clock. Run r19's
+Run r20's power analysis of the sustained workload read 72.6 mW for the
+block, of which 44.4 mW in the SRAMs and 4.4 mW in the clock. Run r20's
 static IR drop analysis (section 8.2) took its instance power from that
 analysis, 72.6 mW in all with the SRAMs' 44.4 mW. The kit has no layout
 for the SRAMs, so their cells are empty in the block's GDS.
@@ -251,7 +258,7 @@ for the SRAMs, so their cells are empty in the block's GDS.
 -----------
 
 Static IR drop was 1.47% (10.3 mV) on VSS and 1.45% (10.1 mV) on VDD in
-run r19, within the specification's 2% on each rail. It was fed at the
+run r20, within the specification's 2% on each rail. It was fed at the
 block's own M9 pins, 12 stripes a rail, with no bump plan, so inside a top
 it is a lower bound. The whole 2% was given to the block, because it is
 one flat level.
@@ -262,7 +269,7 @@ one flat level.
 Hold inside a block reads 4 to 6 ps worse when the top is timed flat, so
 the block keeps 6 ps of hold at FF in every mode on the sign-off
 extraction (the txdsp Block Specification, section 8.3). The ECO aims 8
-ps past zero, and run r19 left +7.4 ps at FF in func and +7.4 ps in shift
+ps past zero, and run r20 left +8.2 ps at FF in func and +8.2 ps in shift
 mode.
 
 9 Views
@@ -294,5 +301,5 @@ lists/                           technology lists of the platform, from `make te
 
 The timing models are written from a copy of each mode's SDC that leaves
 out the driving cell on the clock ports, so that their arcs count from the
-block's clock pin as a top times them. Run r19 built the 15 views and
-read each back.
+block's clock pin as a top times them. Run r20b built the 15 views from
+run r20's layout and read each back.

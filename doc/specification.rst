@@ -701,7 +701,7 @@ shift.
 =====================  ========  ===========================================================
 Stage                  Setup     Reason
 =====================  ========  ===========================================================
-placement              55 ps     lost 37 ps to the built tree in run r08, 51.3 ps in r10 and 66.7 ps in r19 with ideal clocks; 53.8 ps in trial tl with the tree's offsets
+placement              55 ps     lost 37 ps to the built tree in run r08, 51.3 ps in r10 and 66.7 ps in r19 with ideal clocks; 53.8 ps in trial tl and in r20 with the tree's offsets
 clock tree             35 ps     lost 32 ps to the global route in run r06
 global-route repair    25 ps     lost 12.6 to 25.0 ps to the extraction of the routed design in r10 to r18
 ECO                    0 ps      times the routed design on its own extraction

@@ -55,7 +55,15 @@ overflow its log does not hold (runs/trial_cu_cugr.rst). Trial sc timed
 run r19's balanced tree with one clock pin moved and has no row
 (runs/trial_sc_sync_clock.rst). Trial tl repaired run r19's placement
 with the tree's clock offsets and built the tree's first three steps on
-it; its row is the tree's first figure (runs/trial_tl_tree_latency.rst). The DRC figures marked * are the router's own
+it; its row is the tree's first figure (runs/trial_tl_tree_latency.rst).
+Run r20 is `make signoff` from a clean clone of commit d601558 with
+build/ empty, whose placement is repaired with a trial tree's clock
+offsets (stage 3_5_tree_offsets); its placement row is that stage's
+figure with the offsets. Its first sign-off failed gate-level
+simulation from a testbench fault, and run r20b is `make signoff` in the
+same clone at commit d91a1b5, which mended the testbench, with every
+flow stage up to date; its sign-off row is run r20's layout
+(runs/r20_tree_offsets.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -120,4 +128,10 @@ r19   signoff, extracted       6     +4.9     0         +7.4      0          0  
 r19   global route, cu FR      6     -26.0    not read  not read  not read   not run    not run      (scratch)
 r19   global route, cu CUGR    6     -234.3   not read  not read  5,537      not run    not run      (scratch)
 r19   clock tree, trial tl     6     +0.2     0.0       -77.4     not run    not run    not run      (scratch)
+r20   placement, offsets       6     +54.0    0         not run   not run    not run    not run      d601558
+r20   clock tree               6     -90.4    -1512.3   -10.3     not run    not run    not run      d601558
+r20   global route repair      6     +25.0    0         +15.0     0          not run    not run      d601558
+r20   detailed route, extr.    6     +10.0    0         +4.8      0          0 *        not run      d601558
+r20   signoff, extracted       6     +11.6    0         +8.2      0          0          50.6%        d601558
+r20b  signoff, extracted       6     +11.6    0         +8.2      0          0          50.6%        d91a1b5
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -10,9 +10,9 @@ the taps and the offsets, and a capture buffer records the DAC codes on a
 trigger. Eight SRAMs hold the capture buffer, the symbol history and the
 correction accumulators.
 
-![txdsp placement by unit, run r19](runs/img/r19_units.png)
+![txdsp placement by unit, run r20](runs/img/r20_units.png)
 
-The picture shows the placement of run r19: the three capture SRAMs
+The picture shows the placement of run r20: the three capture SRAMs
 hanging from the west of the north edge, the history and accumulator
 SRAMs along its east half, the cells coloured by the unit they belong
 to, and the pins on their edges (PCS and DAC on the south edge with
@@ -22,81 +22,83 @@ of an earlier layout (run r16) are in runs/img/r16_layout.png.
 
 ## Release status
 
-**txdsp is not signed off.** The latest complete run is r19: `make
-signoff` from a clean clone of commit 983d5d3 with build/ empty
-(runs/r19_eco_shift.rst). Every figure in the targets table below comes
-from that run. Release 1.0 is run r17, the same from a clean clone of
-commit 3932d5d (runs/r17_release.rst).
+**txdsp is not signed off.** The latest complete run is r20: `make
+signoff` from a clean clone of commit d601558 with build/ empty, whose
+sign-off failed only gate-level simulation, from a testbench fault; run
+r20b is `make signoff` again in the same clone at commit d91a1b5, which
+mended the testbench, with every flow stage up to date by content
+(runs/r20_tree_offsets.rst). Every figure in the targets table below
+comes from run r20's layout and run r20b's sign-off. Release 1.0 is run
+r17, the same from a clean clone of commit 3932d5d
+(runs/r17_release.rst).
 
-- **Sign-off:** `signoff run signoff/txdsp.toml` passes on run r19:
+- **Sign-off:** `signoff run signoff/txdsp.toml` passes in run r20b:
   **SIGNOFF PASS**, 28 checks passed and six not applicable
-  (runs/r19_signoff.txt).
+  (runs/r20_signoff.txt).
 - **Closed on the same run:** setup and hold in both modes at SS, TT and
-  FF, with 6 ps of hold kept at FF for flat timing at the top (+7.4 ps
-  in func and in shift); clock-pin slew (46.1 ps worst against 60 ps);
+  FF, with 6 ps of hold kept at FF for flat timing at the top (+8.2 ps
+  in func and in shift); clock-pin slew (44.1 ps worst against 60 ps);
   slew; the outline goal (31,523 um2 against 31,600); link_clk skew; the
   own checks for four-state reset, SLVT share and routed utilization,
   scan shift (8 of 8 chains) and layer capacitance; and every row of the
-  margin table but placement (tree 1.3 ps lost against 35, global route
-  22.8 against 25, ECO -1.4 against 0, both hold rows).
+  margin table (placement 53.8 ps lost against 55, tree -13.0 against 35,
+  global route 15.0 against 25, ECO -1.3 against 0, both hold rows).
+  Placement's last repair now times the registers with a trial tree's
+  clock offsets, which covered the placement row.
 - **Open**, each in signoff/pending with its best figure and cause:
-  - tx_clk skew: 72.4 ps on the sign-off extraction against the 55 ps
-    budget of the txdsp Block Specification, section 8.3. Five attempts
-    have missed it (run r12's tree 120.2 ps; trial pb; a leaf balance by
-    retapping; run r14's pin bands and early-leaf balance, 77.0 ps; run
-    r15's leaf split, 100.4 ps on the global route). The capture branch
-    spreads 57.1 ps and the free tree 38.0 ps of it.
-  - Slack correlation: 30 of the 200 worst endpoints differ by more than
-    27 ps between global-route and extracted slack, largest +57.1 ps, mean
-    +7.0 ps. Three attempts on the estimate have missed it: trial es
+  - tx_clk skew: 132.0 ps on the sign-off extraction against the 55 ps
+    budget of the txdsp Block Specification, section 8.3, worse than run
+    r19's 72.4 ps, the best so far. Five leaves of the offsets store
+    arrive 73 to 88 ps after the clock's mean, already so on the global
+    route, on a tree built as in run r19 on a placement that differs from
+    r19's by 18 cells. Five earlier attempts missed the budget (run r12's
+    tree 120.2 ps; trial pb; a leaf balance by retapping; run r14's pin
+    bands and early-leaf balance, 77.0 ps; run r15's leaf split, 100.4
+    ps on the global route).
+  - Slack correlation: 35 of the 200 worst endpoints differ by more than
+    27 ps between global-route and extracted slack, largest -42.4 ps,
+    mean +4.1 ps. Three attempts on the estimate have missed it: trial es
     (runs/trial_es_estimate.rst), the pin stubs, 19 misses at best; trial
     rt (runs/trial_rt_resistance.rst), the resistance between driver and
     sink, 17 at best; trial cu (runs/trial_cu_cugr.rst), the trees of a
     fresh FastRoute or CUGR route, 73 and 135.
-  - Margin table, placement row: placement loses 66.7 ps to the tree
-    against its 55 ps margin. A 70 ps margin made the loss grow (trial
-    pm), and clocking one register earlier did not help (trial sc).
-    Trial tl (runs/trial_tl_tree_latency.rst) repaired run r19's
-    placement with the built tree's clock offsets as ideal latencies: the
-    tree's first figure then read +0.2 ps against -14.2, 53.8 ps lost,
-    within the margin; 35.7 ps of the loss is the clock network's derate.
-    The flow does not yet build the trial tree at placement that this
-    needs, so no complete run shows the row covered.
+  - DRC windows (RV-04): sign-off's draws have never judged every window
+    of the die; see "Known weaknesses".
 - Because these remain open, `signoff run signoff/txdsp.toml --release`
   was not run: the release bars admit no open item.
-- The hand-off views were built from run r19's final database by `make
-  views` (which `make signoff` runs), and each was read back by the tool
-  that consumes it (15 of 15); section "Building and testing" says how to
-  build them.
+- The hand-off views were built from run r20's final database by `make
+  views` in run r20b (which `make signoff` runs), and each was read back
+  by the tool that consumes it (15 of 15); section "Building and testing"
+  says how to build them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r19 bench, 983d5d3 |
-| Symbol register to DAC register | at most 7 cycles | 6 | r19 bench, 983d5d3 |
-| Size | about 50,000 cells | 58,819 synthesized, 63,910 placed without taps and fill | r19, 983d5d3 |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +4.9 ps SS, +225.4 ps TT, +309.8 ps FF | r19 sign-off, 983d5d3 |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +24.4 ps SS, +17.5 ps TT, +7.4 ps FF | r19 sign-off, 983d5d3 |
-| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +24.4 ps SS, +17.5 ps TT, +7.4 ps FF | r19 sign-off, 983d5d3 |
-| Setup, shift, 10 ns | slack >= 0 | +507.9 ps SS | r19 sign-off, 983d5d3 |
-| Clock-pin slew at TT | at most 60 ps | 46.1 ps, none of 8,760 pins over | r19 sign-off, 983d5d3 |
-| Slew | Liberty's 0.32 ns | 0.295 ns at SS, none over | r19 sign-off, 983d5d3 |
-| tx_clk skew | at most 55 ps (specification 8.3) | 72.4 ps on the sign-off extraction (sign-off's own figure 67.5 ps); capture branch 57.1 ps, free tree 38.0 ps (**miss**) | r19, 983d5d3 |
-| link_clk skew | at most 55 ps | 28.3 ps | r19, 983d5d3 |
-| Utilization of the routed design | 52% | 50.5% | r19 sign-off, 983d5d3 |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r19, 983d5d3 |
-| SLVT share | at most 32% of instances | 0% | r19, 983d5d3 |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r19, 983d5d3 |
-| Power on the sustained workload | (recorded) | 72.6 mW, of which 44.4 mW SRAMs | r19 sign-off, 983d5d3 |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r19 sign-off, 983d5d3 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r19 sign-off, 983d5d3 |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 6.2% on M2 to M7 | r19, 983d5d3 |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 30 endpoints beyond, largest +57.1 ps, mean +7.0 ps (**miss**) | r19, 983d5d3 |
-| Margin of each stage against its shift | every margin covers its shift | tree, global route, ECO and hold for the top covered; placement lost 66.7 ps against 55 (**miss**) | r19, 983d5d3 |
-| Hold buffers after the ECO | (recorded by class) | 4,573: 2,802 SRAM inputs, 566 scan, 334 port, 362 functional, 509 in mixed classes | r19, 983d5d3 |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r19 sign-off, 955f45b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r19 sign-off, 955f45b |
+| Throughput | 48 symbols per cycle | 48 | r20b bench, d91a1b5 |
+| Symbol register to DAC register | at most 7 cycles | 6 | r20b bench, d91a1b5 |
+| Size | about 50,000 cells | 58,819 synthesized, 64,173 placed without taps and fill | r20, d601558 |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +11.6 ps SS, +223.4 ps TT, +292.6 ps FF | r20b sign-off, d91a1b5 |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +26.8 ps SS, +19.0 ps TT, +8.2 ps FF | r20b sign-off, d91a1b5 |
+| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +26.8 ps SS, +19.0 ps TT, +8.2 ps FF | r20b sign-off, d91a1b5 |
+| Setup, shift, 10 ns | slack >= 0 | +489.0 ps SS | r20b sign-off, d91a1b5 |
+| Clock-pin slew at TT | at most 60 ps | 44.1 ps | r20b sign-off, d91a1b5 |
+| Slew | Liberty's 0.32 ns | 0.293 ns at SS, none over | r20b sign-off, d91a1b5 |
+| tx_clk skew | at most 55 ps (specification 8.3) | 132.0 ps on the sign-off extraction (sign-off's own figure 124.1 ps); offsets store 99.6 ps, capture branch 77.0 ps, free tree 49.0 ps (**miss**; run r19 72.4 ps) | r20b, d91a1b5 |
+| link_clk skew | at most 55 ps | 44.7 ps | r20b, d91a1b5 |
+| Utilization of the routed design | 52% | 50.6% | r20b sign-off, d91a1b5 |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r20, d601558 |
+| SLVT share | at most 32% of instances | 0% | r20, d601558 |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r20b, d91a1b5 |
+| Power on the sustained workload | (recorded) | 72.6 mW, of which 44.4 mW SRAMs | r20b sign-off, d91a1b5 |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r20b sign-off, d91a1b5 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r20b sign-off, d91a1b5 |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 5.9% on M2 to M7 | r20b, d91a1b5 |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 35 endpoints beyond, largest -42.4 ps, mean +4.1 ps (**miss**) | r20b, d91a1b5 |
+| Margin of each stage against its shift | every margin covers its shift | every row covered: placement 53.8 / 55 ps, tree -13.0 / 35, global route 15.0 / 25, ECO -1.3 / 0, hold for the top +8.2 ps in both modes | r20b, d91a1b5 |
+| Hold buffers after the ECO | (recorded by class) | 4,768: 2,856 SRAM inputs, 594 scan, 427 port, 438 functional, 453 in mixed classes | r20, d601558 |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r20b sign-off, d91a1b5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r20b sign-off, d91a1b5 |
 
 ## Status
 
@@ -140,8 +142,15 @@ for each):
   largest shift that runs r10 to r18 measured) and whose second ECO round
   repairs shift-mode hold on its extraction. It repeated run r18's
   figures up to the global route; SIGNOFF PASS, both modes keep +7.4 ps
-  of hold at FF, and the margin table misses only its placement row. The
-  committed flow is this one, and the targets table is this run's.
+  of hold at FF, and the margin table misses only its placement row.
+- r20 and r20b (runs/r20_tree_offsets.rst): `make signoff` from a clean
+  clone of commit d601558, whose placement's last repair times the
+  registers with a trial tree's clock offsets, then again in the same
+  clone at commit d91a1b5, which mended a testbench fault that failed
+  gate-level simulation in r20. Every row of the margin table is covered
+  and sign-off passes, but tx_clk spreads 132.0 ps (r19 72.4 ps), and the
+  tree's repair ended 90 ps short on its fresh route. The committed flow
+  is this one, and the targets table is this run's.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -149,11 +158,11 @@ for each):
   (placement repaired with the tree's clock offsets, then the tree's
   first steps again) read existing databases.
 
-The own checks on run r19: the four-state reset check, the SLVT share and
-routed utilization, the scan shift simulation (on the chains as reordered
-after the tree) and the layer capacitance pass; the tx_clk skew budget,
-the slack correlation and the margin table (its placement row) fail, as
-listed above. Each own
+The own checks in run r20b: the four-state reset check, the SLVT share
+and routed utilization, the scan shift simulation (on the chains as
+reordered after the tree), the layer capacitance and the margin table
+pass; the tx_clk skew budget and the slack correlation fail, as listed
+above. Each own
 check was seen to fail on a broken input (`make checks-bad-inputs`, `make
 scan-shift-bad`, `make correlation-bad-inputs`, `make
 clock-budget-bad-input`, `make views-bad-input`,
@@ -161,12 +170,12 @@ tests/floorplan_bad_input.sh).
 
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
-run and each is read back by the tool that consumes it; on run r19 all 15
-were read back, and every port met setup and hold in the Liberty models
-and at sign-off (build/views/port_timing.txt). The integration notes
-(doc/integration.rst) give run r19's outline, clock, power, IR and hold
-figures; the flow bring-up record (doc/flow.rst) names the run of each of
-its figures.
+run and each is read back by the tool that consumes it; in run r20b all
+15 were read back, and every port met setup and hold in the Liberty
+models and at sign-off (build/views/port_timing.txt). The integration
+notes (doc/integration.rst) give run r20's outline, clock, power, IR and
+hold figures; the flow bring-up record (doc/flow.rst) names the run of
+each of its figures.
 
 One mutant survives (rtl/link_port_control.sv, the FLUSH term of
 fifo_clear): the pointers are already cleared in the cycle before FLUSH and
@@ -222,8 +231,8 @@ a closed port neither pushes nor pops, so no port shows it.
   (runs r12 and r13), so the arrivals that the tree stage balances move by
   up to 140 ps on the global route and come back earlier on the
   extraction. Since run r14 the tree keeps its clock cells out of the pin
-  bands; tx_clk still spreads 72.4 ps in run r19, against the 55 ps
-  budget.
+  bands; tx_clk spread 72.4 ps in run r19 and 132.0 ps in run r20,
+  against the 55 ps budget.
 - Data nets go the same way: in run r14, 36 of the 67 nets on the worst
   global-route paths whose guides exceed twice their half-perimeter start
   in the channel between capture SRAMs 1 and 2, and run below capture
@@ -264,12 +273,21 @@ a closed port neither pushes nor pops, so no port shows it.
   global-route stage still reads its last figure on its incremental
   route: in run r18 +22.3 ps, where a fresh route of the same database
   reads -65.2 ps. Its 25 ps margin (since commit 39f959a) covered the
-  22.8 ps that run r19 lost to the extraction, but rests on the shifts
-  that the runs measured, not on a cause removed.
+  22.8 ps that run r19 lost to the extraction and the 15.0 ps of run
+  r20, but rests on the shifts that the runs measured, not on a cause
+  removed.
+- In run r20 the tree's two repair rounds did not converge: the second
+  round read -2.3 ps on the route that it repaired on and left +35.0 ps
+  there, and the fresh global route after its slew and hold buffers and
+  legalization read -90.4 ps. The global route's repair then took the
+  design from -77.4 to +25.0 ps. The tree row of the margin table is
+  covered only because the global route's first figure was the better;
+  two rounds had converged in runs r18 and r19.
 - Shift-mode hold is repaired on the extraction at the end of the second
   ECO round (since commit 983d5d3), and the routes of that repair are not
   extracted again in the flow: their effect on either mode is read only
-  by sign-off (in run r19, 2 hold buffers).
+  by sign-off (in run r19, 2 hold buffers; in run r20 none were
+  needed).
 - The tree and global-route stages read their SDC before their
   parasitics, so the register that their port budgets count from is
   chosen on arrivals without parasitics; the ECO reads the extraction
@@ -280,24 +298,16 @@ a closed port neither pushes nor pops, so no port shows it.
   above the leaves span up to 235 um; one of them needed an ECO buffer for
   slew (run r12). Copies of the gate for each group of registers (trial
   gc) left setup 56.6 ps short on the global route.
-- The placement row of the margin table misses because the paths that
-  the tree makes critical (offsets-store registers) are not the worst at
-  placement: with a 70 ps placement margin (trial pm) placement left
-  +66.2 ps and the tree's first figure still read -15.3 ps on the same
-  endpoints, so the loss grew with the margin
-  (runs/trial_pm_placement_margin.rst). Trial pd
-  (runs/trial_pd_placement_loss.rst) split the loss on the tree's 50
-  worst endpoints: 87.0 ps of it, on average, is the skew between the
-  transmit reset synchronizer's last stage, on a late leaf of the free
-  tree, and the offsets-store registers it resets, and 7.6 ps the data
-  paths; placement times with ideal clocks and cannot see it. Trial sc
-  (runs/trial_sc_sync_clock.rst) clocked the synchronizer one level up:
-  its paths gained 43 ps, but the worst figure moved by 0.9 ps. Trial tl
-  (runs/trial_tl_tree_latency.rst) found 35.7 ps of the loss in the clock
-  network's 5% derate on the clock paths that launch and capture do not
-  share, and placement repaired with the tree's clock offsets covered the
-  row (53.8 ps lost against 55) in a scratch run; the flow does not do
-  it yet.
+- Up to run r19 the placement row of the margin table missed (66.7 ps
+  lost against 55): placement timed the registers with ideal clocks and
+  could see neither the arrival differences that the tree makes nor the
+  clock network's 5% derate on the clock paths that launch and capture do
+  not share, 35.7 ps of that loss (trials pm, pd, sc and tl, each with
+  its record in runs/). Since commit d601558 the flow builds a trial tree
+  on a copy of the placement and repairs placement with its offsets,
+  which covered the row in run r20 (53.8 ps against 55). The tree is
+  built twice (7 minutes more), the offsets come from a tree built before
+  that repair, and 53.8 ps leaves 1.2 ps of the margin.
 - The tree builder and the clock gate placement put clock buffers above
   the leaves and a clock gate in the SRAMs' pin bands (twelve cells in
   runs r12 and r13), where the SRAM pin nets take the horizontal tracks.
