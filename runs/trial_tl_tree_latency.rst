@@ -33,6 +33,13 @@ fitted layer RC of commit 983d5d3:
 - a probe of run r19's own balanced tree with the clock network's
   derates set to 1.0 (the data paths keep the specification's 5%).
 
+The first two scripts became the flow's stage 3_5_tree_offsets in commit
+d601558 (flow/scripts/tree_offsets.tcl and place_offsets.tcl, which add
+checks on their inputs and the slack record) and were then removed from
+this folder; the trial's own copies stand in commit 19dc61e. Run r20
+repeated this trial's figures to the tenth of a picosecond
+(runs/r20_tree_offsets.rst, section 2).
+
 2 Figures
 =========
 
