@@ -97,12 +97,27 @@ own-checks:
 # those that none judged.
 DRC_FOLDERS ?= $(wildcard build/signoff/full/drc) $(shell ls -dv build/signoff/drc_seed*/drc 2>/dev/null)
 
-.PHONY: drc-windows drc-windows-test
+.PHONY: drc-windows drc-windows-test drc-unjudged drc-unjudged-bad-input
 drc-windows:
 	$(PYTHON) flow/scripts/drc_windows.py $(DRC_FOLDERS) --out build/signoff/drc_windows_missing.txt
 
 drc-windows-test:
 	$(PYTHON) tests/drc_windows_test.py
+
+# The flow's deck on each window that none of those draws judged, with the
+# rules that the draws reported as stock counted and every other one failing
+# the check. It stands in for RV-04 while sign-off's draw cannot reach every
+# window. Both targets need the final GDS and the drc folders of a full run,
+# so CI runs neither.
+DRC_GDS    ?= build/flow/taps$(TAPS)/6_final.gds
+PYTHON_EXE ?= $(PYTHON)
+
+drc-unjudged:
+	$(PYTHON_EXE) flow/scripts/drc_unjudged.py $(DRC_GDS) $(DRC_FOLDERS) \
+	    --out build/signoff/drc_unjudged.txt --work build/signoff/drc_unjudged
+
+drc-unjudged-bad-input:
+	env PYTHON_EXE=$(PYTHON_EXE) DRC_GDS=$(DRC_GDS) DRC_FOLDERS="$(DRC_FOLDERS)" bash tests/drc_unjudged_bad_input.sh
 
 clean:
 	rm -rf build/flow build/signoff build/cases

@@ -282,7 +282,13 @@ that test failed.
        from them, have not been drawn. Run r19's GDS
        (runs/r19_eco_shift.rst, section 8): sign-off's draw and seeds 2 to
        17 and 22 to 28, each with 0 judged markers, judged 259 windows;
-       66 have not been drawn; open
+       66 have not been drawn. Run r20's GDS (runs/r20_tree_offsets.rst,
+       section 9): sign-off's draw and seeds 2 to 10, each with 0 judged
+       markers, judged 230 windows; the project's stand-in (`make
+       drc-unjudged`, the flow's deck on each window that no draw
+       judged) read 0 judged markers on the 114 windows left after seed
+       7, 14 of them with a 12 um halo for the latch-up rule, but does
+       not see the SRAMs' LEF pins; open
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block
        reads a few ps worse when the chip is timed flat.

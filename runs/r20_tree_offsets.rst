@@ -248,8 +248,47 @@ database and read each back with the tool that consumes it: 15 of 15
 read. `make picture` drew the placement by unit (runs/img/r20_units.png),
 which the README shows.
 
-9 What Stands
+9 DRC Windows
 =============
+
+Sign-off's own draw judged 65 of the die's 325 windows of run r20's GDS
+with 0 judged markers (38,171 stock markers in 19 rules, not judged).
+After the run, `signoff run signoff/txdsp.toml --only drc --seed N -j
+3` ran on the same GDS in three streams for seeds 2 to 10, about 14
+minutes each, and each draw passed with 0 judged markers (36,314 to
+38,209 stock markers in 17 to 20 rules). `make drc-windows` on the ten
+draws: 230 of the 325 windows judged and 95 by none; the last three
+seeds added 8, 6 and 5 windows. On run r19's GDS 24 draws had left 66
+windows, where a uniform draw of 65 windows would leave about 1.5 after
+24 draws, so sign-off's draws cannot be relied on to judge every window,
+as RV-04 asks.
+
+`make drc-unjudged` (flow/scripts/drc_unjudged.py) stands in for them.
+It clips each window that no draw judged from the GDS with a halo, runs
+the flow's deck on the clip with the command line that sign-off's drc
+folders record, keeps the markers that touch the window, and judges
+them against the rules that the draws themselves reported as stock; any
+other rule fails it, as does anything that cannot run. On three windows
+that sign-off's draw judged, its markers by rule equal sign-off's
+violations exactly (787, 688 and 632). Its bad-input test (`make
+drc-unjudged-bad-input`) adds a 9 nm M2 wire to a copy of the GDS and
+sees the check fail on M2.W.1 in that window, and fail on a missing GDS.
+
+It ran on the 114 windows that sign-off's draw and seeds 2 to 7 left
+(all 95 left after seed 10 among them), with a 4 um halo, in 27
+minutes: 0 judged markers in 100 windows, and 28 latch-up markers
+(ACTIVE.LUP.1) in 14 windows whose clips hold no tap, the nearest tap
+lying 4.1 to 7.3 um outside each. The latch-up rule reaches 30 um, and a
+clip can only add its markers, since it removes taps. The 14 windows ran
+again with a 12 um halo (runs/r20_drc_unjudged.txt) and read 0 judged
+markers each, so every window of run r20's GDS has been judged once by
+sign-off's draws or by the stand-in, with no judged marker. The stand-in
+reads the GDS, in which the fakeram cells are empty, so spacing to the
+SRAMs' LEF pins, which sign-off's windows carry, is not checked in the
+95 windows that only it judged, most of them over or beside an SRAM.
+
+10 What Stands
+==============
 
 - The margin table passes on one clean-clone run, every row covered and
   6 ps of hold kept at FF in both modes (+8.2 ps).
@@ -258,4 +297,6 @@ which the README shows.
   on a tree that moves far for a small change of placement, which the
   clock-budget row in signoff/pending records.
 - The slack correlation misses on 35 of 200 endpoints (r19 30).
+- Every window of the GDS has been judged once, 95 of them by the
+  project's stand-in, which does not see the SRAMs' pins.
 - The figures of this run stand in the README's targets table.

@@ -62,8 +62,10 @@ r17, the same from a clean clone of commit 3932d5d
     rt (runs/trial_rt_resistance.rst), the resistance between driver and
     sink, 17 at best; trial cu (runs/trial_cu_cugr.rst), the trees of a
     fresh FastRoute or CUGR route, 73 and 135.
-  - DRC windows (RV-04): sign-off's draws have never judged every window
-    of the die; see "Known weaknesses".
+  - DRC windows (RV-04, a 'tool:' row): sign-off's draws have never
+    judged every window of the die, and the project's stand-in judged
+    the rest of run r20's GDS with 0 judged markers, without the SRAMs'
+    pins; see "Known weaknesses".
 - Because these remain open, `signoff run signoff/txdsp.toml --release`
   was not run: the release bars admit no open item.
 - The hand-off views were built from run r20's final database by `make
@@ -212,16 +214,18 @@ a closed port neither pushes nor pops, so no port shows it.
   fitting run (r08). The layer check judges the per-layer fit, and prints
   those group ratios beside it.
 - Sign-off's DRC deck runs on 65 of the die's 325 windows a draw, and
-  markers in rules that stock blocks also break are not judged. On run
-  r16's GDS, which the release run r17 rebuilt, sign-off's draw and seeds
-  2 to 25 had no judged marker and judged 259 windows together (`make
-  drc-windows` names them); the draws favour windows without SRAMs, the
-  last seeds added one window or none, and 66 windows, 50 of them wholly
-  or partly over an SRAM, have not been judged (RV-04;
-  runs/r17_release.rst). On run r19's GDS, sign-off's draw and 23 seeds
-  (2 to 17, 22 to 28) had no judged marker and judged 259 windows; 66,
-  38 of them along the west edge and among the capture SRAMs, have not
-  been judged (runs/r19_eco_shift.rst, section 8).
+  markers in rules that stock blocks also break are not judged. Its
+  seeded draws never reached every window (on run r19's GDS, 24 draws
+  left 66; on run r20's, 10 draws left 95), so the project's stand-in
+  `make drc-unjudged` runs the flow's deck, as sign-off records it, on
+  the windows that no draw judged and fails on any rule that the draws
+  did not report as stock. On run r20's GDS it judged the 114 windows
+  left after seed 7 with 0 judged markers, 14 of them again with a 12 um
+  halo after a 4 um halo had cut off their taps for the 30 um latch-up
+  rule (runs/r20_tree_offsets.rst, section 9). The stand-in clips the
+  GDS, whose fakeram cells are empty, so spacing to the SRAMs' LEF pins
+  is not checked in the windows that only it judged (RV-04, in
+  signoff/pending as a 'tool:' row).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
