@@ -45,8 +45,8 @@ puts "eco_route: [llength $earlier] nets of pins named in DRT-1231 routed again"
 
 # ------------------------------------------------------------------ route
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc [stage_report ${stage}_drc.rpt] \
-    -top_routing_layer [lindex [split $clock_route_layers -] end] -verbose 1} message]
+set_routing_layers -signal [lindex [split $signal_layers -] 0]-[lindex [split $clock_route_layers -] end]
+set failed [catch {detailed_route -output_drc [stage_report ${stage}_drc.rpt] -verbose 1} message]
 set text [utl::teeStringEnd]
 if {$failed} {
     if {$message ne "DRT-1231"} {
