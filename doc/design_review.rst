@@ -287,8 +287,15 @@ that test failed.
        markers, judged 230 windows; the project's stand-in (`make
        drc-unjudged`, the flow's deck on each window that no draw
        judged) read 0 judged markers on the 114 windows left after seed
-       7, 14 of them with a 12 um halo for the latch-up rule, but does
-       not see the SRAMs' LEF pins; open
+       7, 14 of them with a 12 um halo for the latch-up rule, but did
+       not see the SRAMs' LEF pins. The release GDS of run r21
+       (runs/r21_release.rst, section 7): sign-off's draw and seeds 2 to
+       13, each with 0 judged markers, judged 242 windows; the stand-in,
+       which now draws the SRAMs as their LEF pins as sign-off's windows
+       do, read 0 judged markers on the other 83, two of them with a 12
+       um halo. Every window has been judged once; spacing to the SRAMs'
+       obstructions is judged by neither. Open while sign-off's draws
+       cannot reach every window ('tool:' row drc-windows)
    * - RV-05 Hold left for flat timing at the top
      - Func hold at FF was +5.0 ps in run r10, while hold inside a block
        reads a few ps worse when the chip is timed flat.

@@ -23,6 +23,9 @@ commit 3932d5d (runs/r17_release.rst), which rebuilt the layout of run
 r16 (flow of commit 21d6bb7): its sign-off figures are run r16's, and
 the figures below that name run r16 are run r17's too, except where
 section 4 says otherwise.
+Release 1.1 is run r21, `make signoff` from a clean clone of commit
+e935b1c (runs/r21_release.rst), which rebuilt run r20's stage databases
+byte for byte, so the figures below that name run r20 are run r21's too.
 
 1 Technology Set-up
 ===================

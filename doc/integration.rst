@@ -10,20 +10,18 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The figures below are those of run r20, `make signoff FLOW_THREADS=8`
-from a clean clone of commit d601558 with build/ empty. Its RTL is that of
-commit 955f45b. Its sign-off failed only gate-level simulation, from a
-fault in the testbench. Run r20b repeated `make signoff FLOW_THREADS=8` in
-the same clone at commit d91a1b5, which changes only the testbench. Every
-flow stage was up to date, so run r20b signed off run r20's layout, ran
-the project's own checks on it and wrote the views from it. Run r20b's
-sign-off read the same figures as run r20's on every other check, and it
-passes `signoff run` (SIGNOFF PASS). Two of the project's own checks fail
-on this layout, the tx_clk skew budget of section 5 and the correlation of
+The figures below are those of release 1.1, run r21: `make signoff
+FLOW_THREADS=8` from a clean clone of commit e935b1c with build/ empty,
+whose RTL is that of commit 955f45b. Run r21 rebuilt the stage databases
+of run r20 (commit d601558) byte for byte, so a figure that names run r20
+is run r21's too. It passes `signoff run` (SIGNOFF PASS), and `signoff
+run --release` on its build. Two of the project's own checks fail on this
+layout, the tx_clk skew budget of section 5 and the correlation of
 global-route and extracted slack, so the block is not signed off as its
-specification asks. Release 1.0 is run r17, `make signoff` from a clean
-clone of commit 3932d5d with build/ empty. Each figure below names the run
-that made it. Where a figure has not been measured, the tables say so.
+specification asks. The views were written from run r21's final
+database. Release 1.0 was run r17, `make signoff` from a clean clone of
+commit 3932d5d. Each figure below names the run that made it. Where a
+figure has not been measured, the tables say so.
 
 1 Outline
 =========
@@ -168,9 +166,9 @@ port with the worst sign-off setup slack at SS and gives, at SS, TT and FF,
 the model's own figure (setup or hold constraint at an input,
 clock-to-output at an output), the slack that a top computes from it with
 the budget, and sign-off's slack at the same port. It is rebuilt with the
-views of each run and is not copied here. In run r20b, on run r20's
-layout, every port met setup and hold in both modes at every corner in the
-models, and at sign-off wherever sign-off reports the port. Sign-off gives
+views of each run and is not copied here. In run r21 every port met
+setup and hold in both modes at every corner in the models, and at
+sign-off wherever sign-off reports the port. Sign-off gives
 no hold figure at SS for link_in_data[25], whose worst path there does not
 start at the port.
 
@@ -301,5 +299,5 @@ lists/                           technology lists of the platform, from `make te
 
 The timing models are written from a copy of each mode's SDC that leaves
 out the driving cell on the clock ports, so that their arcs count from the
-block's clock pin as a top times them. Run r20b built the 15 views from
-run r20's layout and read each back.
+block's clock pin as a top times them. Run r21 built the 15 views from
+its final database and read each back.

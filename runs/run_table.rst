@@ -63,7 +63,10 @@ figure with the offsets. Its first sign-off failed gate-level
 simulation from a testbench fault, and run r20b is `make signoff` in the
 same clone at commit d91a1b5, which mended the testbench, with every
 flow stage up to date; its sign-off row is run r20's layout
-(runs/r20_tree_offsets.rst). The DRC figures marked * are the router's own
+(runs/r20_tree_offsets.rst). Run r21 is release 1.1, `make signoff`
+from a clean clone of commit e935b1c with build/ empty, which rebuilt
+run r20's stage databases byte for byte and passed sign-off by itself
+(runs/r21_release.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -134,4 +137,9 @@ r20   global route repair      6     +25.0    0         +15.0     0          not
 r20   detailed route, extr.    6     +10.0    0         +4.8      0          0 *        not run      d601558
 r20   signoff, extracted       6     +11.6    0         +8.2      0          0          50.6%        d601558
 r20b  signoff, extracted       6     +11.6    0         +8.2      0          0          50.6%        d91a1b5
+r21   placement, offsets       6     +54.0    0         not run   not run    not run    not run      e935b1c
+r21   clock tree               6     -90.4    -1512.3   -10.3     not run    not run    not run      e935b1c
+r21   global route repair      6     +25.0    0         +15.0     0          not run    not run      e935b1c
+r21   detailed route, extr.    6     +10.0    0         +4.8      0          0 *        not run      e935b1c
+r21   signoff, extracted       6     +11.6    0         +8.2      0          0          50.6%        e935b1c
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

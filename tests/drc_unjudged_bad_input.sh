@@ -4,17 +4,20 @@
 # ============================================================================
 # A copy of the final GDS gets a metal wire 9 nm wide, half of M2's minimum,
 # in the first window that no draw judged, and the check, run on that window
-# alone, must fail there on that metal's minimum width (M2.W.1 on M2). The
-# same window of the unbroken GDS must pass.
+# alone, must fail there on that metal's minimum width (M2.W.1 on M2). A
+# second copy gets an M4 wire 20 nm beside an SRAM pin, which the GDS holds
+# only as the LEF pin that the check draws, and must fail on M4's 40 nm
+# spacing (M4.S.2). Both windows of the unbroken GDS must pass.
 
 set -u
 cd "$(dirname "$0")/.."
 
 python=${PYTHON_EXE:-python3}
 gds=${DRC_GDS:-build/flow/taps6/6_final.gds}
+tech=${DRC_TECH:-$(dirname "$gds")/klayout.lyt}
 read -r -a folders <<< "${DRC_FOLDERS:-}"
 work=${DRC_UNJUDGED_WORK:-build/signoff/drc_unjudged_bad}
-check=("$python" flow/scripts/drc_unjudged.py)
+check=("$python" flow/scripts/drc_unjudged.py --tech "$tech")
 passed=0
 failed=0
 
@@ -84,20 +87,92 @@ fi
 echo "$metal wire of 200 x 9 nm at $wire_x, $wire_y um"
 
 # ----------------------------------------------------------------------------
+# Wire beside an SRAM pin
+# ----------------------------------------------------------------------------
+
+# The pin is the first signal pin, a square, in a window that no draw
+# judged with room on its outer side: no routed M4 within 300 nm of the
+# wire and no other pin or rail of the SRAM within 100 nm of it.
+pin=$("$python" - "$gds" "$work/pin_wire.gds" "$tech" "$work/missing.txt" <<'PYTHON'
+import math
+import sys
+
+import klayout.db as db
+
+sys.path.insert(0, "flow/scripts")
+import drc_unjudged  # noqa: E402
+
+source, target, tech, missing = sys.argv[1:5]
+layout = db.Layout()
+layout.read(source)
+top = layout.top_cells()[0]
+die = db.Region(top.begin_shapes_rec(layout.layer(235, 0))).bbox().to_dtype(layout.dbu)
+pitch = (die.width() / math.ceil(die.width() / 10.0 - 1e-6), die.height() / math.ceil(die.height() / 10.0 - 1e-6))
+um = lambda value: int(round(value / layout.dbu))
+
+# Pins as the check draws them
+macros = [layout.cell(name).cell_index() for name in drc_unjudged.fill_black_boxes(layout, top, tech)]
+metal = layout.layer(40, 0)
+shapes = top.begin_shapes_rec(metal)
+shapes.unselect_cells(macros)
+routed = db.Region(shapes)
+shapes = top.begin_shapes_rec(metal)
+shapes.unselect_all_cells()
+shapes.select_cells(macros)
+pins = db.Region(shapes)
+
+
+def free_wire(windows):
+    for x, y in windows:
+        inner = db.DBox(x * pitch[0], y * pitch[1], (x + 1) * pitch[0], (y + 1) * pitch[1]).enlarged(-0.5, -0.5).to_itype(layout.dbu)
+        for pin in pins.interacting(db.Region(inner)).each():
+            box = pin.bbox()
+            if box.width() != box.height():
+                continue
+            for wire in (db.Box(box.right + um(0.02), box.bottom, box.right + um(0.22), box.top),
+                         db.Box(box.left - um(0.22), box.bottom, box.left - um(0.02), box.top)):
+                if (routed.interacting(db.Region(wire.enlarged(um(0.3), um(0.3)))).is_empty()
+                        and pins.interacting(db.Region(wire.enlarged(um(0.1), um(0.1)))).count() == 1):
+                    return x, y, wire
+    return None
+
+
+windows = [[int(word) for word in line.split()[:2]] for line in open(missing) if line.strip() and not line.startswith("#")]
+found = free_wire(windows)
+if found:
+    x, y, wire = found
+    for index in macros:
+        layout.cell(index).clear_shapes()
+    top.shapes(metal).insert(wire)
+    layout.write(target)
+    print(x, y, f"{wire.left * layout.dbu:.3f}", f"{wire.bottom * layout.dbu:.3f}")
+PYTHON
+)
+read -r pin_x pin_y pin_wire_x pin_wire_y <<< "$pin"
+if [[ -z ${pin_wire_y:-} || ! -f $work/pin_wire.gds ]]; then
+    echo "drc_unjudged_bad_input: no SRAM pin with room for a wire in the windows that no draw judged, or the copy could not be written"
+    exit 1
+fi
+echo "window $pin_x $pin_y: M4 wire of 200 x 24 nm at $pin_wire_x, $pin_wire_y um, 20 nm from an SRAM pin"
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
-if "${check[@]}" "$gds" "${folders[@]}" --window "$x" "$y" --out "$work/good.txt" > "$work/good.log" 2>&1 \
-        && grep -q "^drc_unjudged: PASS" "$work/good.log"; then
+if "${check[@]}" "$gds" "${folders[@]}" --window "$x" "$y" --window "$pin_x" "$pin_y" --out "$work/good.txt" \
+        > "$work/good.log" 2>&1 && grep -q "^drc_unjudged: PASS" "$work/good.log"; then
     echo "PASS  good  accepted: $(grep -m1 "^drc_unjudged: PASS" "$work/good.log")"
     passed=$((passed + 1))
 else
-    echo "FAIL  good  the unbroken window was rejected, see $work/good.log"
+    echo "FAIL  good  the unbroken windows were rejected, see $work/good.log"
     failed=$((failed + 1))
 fi
 
 expect_failure narrow_wire "^drc_unjudged: window $x $y: judged .*$metal\.W\.1 " \
     "${check[@]}" "$work/broken.gds" "${folders[@]}" --window "$x" "$y" --out "$work/narrow_wire.txt"
+
+expect_failure sram_pin_spacing "^drc_unjudged: window $pin_x $pin_y: judged .*M4\.S\.2 " \
+    "${check[@]}" "$work/pin_wire.gds" "${folders[@]}" --window "$pin_x" "$pin_y" --out "$work/sram_pin_spacing.txt"
 
 expect_failure missing_gds "cannot run: .*missing" \
     "${check[@]}" "$work/no_such.gds" "${folders[@]}" --out "$work/missing_gds.txt"

@@ -4,7 +4,8 @@
 # ============================================================================
 """Usage (with the klayout module):
   $PYTHON_EXE flow/scripts/drc_unjudged.py GDS RUN_DRC_FOLDER... --out FILE
-      [--work DIR] [--window X Y]... [--jobs N] [--timeout SECONDS] [--halo UM]
+      [--work DIR] [--tech LYT] [--window X Y]... [--jobs N] [--timeout SECONDS]
+      [--halo UM]
 """
 
 import argparse
@@ -169,6 +170,87 @@ def deck_command(folders, deck, work):
 
 
 # ----------------------------------------------------------------------------
+# Black boxes
+# ----------------------------------------------------------------------------
+
+def fill_black_boxes(layout, top, tech):
+    """Draw each empty cell of the GDS, the fakeram macros, as its LEF pins.
+    Sign-off's windows carry these macros as their LEF pins on the metal's
+    drawing layer (M4 on 40/0) and leave out their obstructions, so the
+    clips do the same. The LEF files and the layer map are those of the
+    technology file that the flow streamed the GDS with."""
+    names = {layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()}
+    if not names:
+        return collections.Counter()
+    if not os.path.exists(tech):
+        raise CheckError(f"{tech} is missing")
+    technology = db.Technology()
+    technology.load(tech)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_pins_suffix = ""
+    config.lef_pins_datatype = 0
+    config.produce_lef_labels = False
+    config.produce_obstructions = False
+    config.produce_cell_outlines = False
+
+    filled = collections.Counter()
+    for name in config.lef_files:
+        path = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(tech)), name))
+        library = db.Layout()
+        try:
+            library.read(path, options)
+        except RuntimeError as error:
+            raise CheckError(f"{path}: unreadable ({error})")
+        for macro in library.each_cell():
+            if macro.name not in names or macro.name in filled:
+                continue
+            cell = layout.cell(macro.name)
+            for index in library.layer_indexes():
+                info = library.get_info(index)
+                if macro.shapes(index).is_empty():
+                    continue
+                if info.layer < 0:
+                    raise CheckError(f"{path}: {macro.name} has shapes on LEF layer {info.name}, which {tech} does not map")
+                cell.shapes(layout.layer(info.layer, info.datatype)).insert(macro.shapes(index), db.ICplxTrans(library.dbu / layout.dbu))
+                filled[macro.name] += macro.shapes(index).size()
+            if not filled[macro.name]:
+                raise CheckError(f"{path}: {macro.name} has no pin shape")
+    missing = sorted(names - set(filled))
+    if missing:
+        raise CheckError(f"empty cells {' '.join(missing)} have no LEF macro in {tech}")
+    return filled
+
+
+def black_box_markers(layout, top, names, command, finished, work, timeout):
+    """The markers that the black boxes' pins raise on their own, from the
+    deck on them alone. Sign-off's windows raise such markers (M4.W.5 on
+    unwired pins, M4.S.2 to M4.S.4 from pins to the ends of the macros' M4
+    rails) and its report leaves them out, so they are counted apart here.
+    Its report also leaves out some M4 markers at pins that routed metal
+    takes part in (two M4.S.4 at a pin corner on run r20); these stay
+    stock or judged here."""
+    name = os.path.join(work, "black_boxes")
+    alone = db.Layout()
+    alone.dbu = layout.dbu
+    cell = alone.create_cell(top.name)
+    for index in layout.layer_indexes():
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_all_cells()
+        shapes.select_cells([layout.cell(box).cell_index() for box in names])
+        cell.shapes(alone.layer(layout.get_info(index))).insert(shapes)
+    alone.write(name + ".gds")
+    error, seconds = run_deck(command, finished, name + ".gds", name + ".lyrdb", name + ".log", timeout)
+    if error is not None:
+        raise CheckError(f"black boxes alone: {error}")
+    return {marker_key(rule, box, layout.dbu) for rule, box in markers(name + ".lyrdb", name + ".gds")}, seconds
+
+
+def marker_key(rule, box, dbu):
+    return rule, str(box.to_itype(dbu))
+
+
+# ----------------------------------------------------------------------------
 # One window
 # ----------------------------------------------------------------------------
 
@@ -275,13 +357,20 @@ def markers(report, clip):
     return found
 
 
-def judge(window, found, stock):
+def judge(window, found, stock, own, dbu):
     judged = collections.Counter()
     counted = collections.Counter()
+    black_box = collections.Counter()
     for rule, box in found:
-        if box.touches(window):
-            (counted if rule in stock else judged)[rule] += 1
-    return judged, counted
+        if not box.touches(window):
+            continue
+        if marker_key(rule, box, dbu) in own:
+            black_box[rule] += 1
+        elif rule in stock:
+            counted[rule] += 1
+        else:
+            judged[rule] += 1
+    return judged, counted, black_box
 
 
 # ----------------------------------------------------------------------------
@@ -292,23 +381,25 @@ def by_rule(counts):
     return ", ".join(f"{rule} {count}" for rule, count in sorted(counts.items()))
 
 
-def write_table(path, gds, folders, stock, rows):
+def write_table(path, gds, folders, stock, black_boxes, rows):
     with open(path, "w") as handle:
         handle.write("# generated by flow/scripts/drc_unjudged.py: the flow's deck on windows that no draw judged\n")
         handle.write(f"# gds {gds}\n")
         handle.write(f"# draws {' '.join(folders)}\n")
         handle.write(f"# stock rules, as the draws reported them: {' '.join(sorted(stock))}\n")
-        handle.write(f"# {'x':>3} {'y':>3} {'x_um':>7} {'y_um':>7} {'judged':>7} {'stock':>7}  markers by rule\n")
+        handle.write(f"# black boxes, drawn as their LEF pins: {black_boxes}\n")
+        handle.write(f"# {'x':>3} {'y':>3} {'x_um':>7} {'y_um':>7} {'judged':>7} {'stock':>7} {'macro':>7}  markers by rule\n")
         for row in rows:
             (x, y), corner, result = row["window"], row["corner"], row["result"]
             if isinstance(result, str):
-                handle.write(f"  {x:3d} {y:3d} {corner[0]:7.1f} {corner[1]:7.1f} {'-':>7} {'-':>7}  cannot run: {result}\n")
+                handle.write(f"  {x:3d} {y:3d} {corner[0]:7.1f} {corner[1]:7.1f} {'-':>7} {'-':>7} {'-':>7}  cannot run: {result}\n")
                 continue
-            judged, counted = result
+            judged, counted, black_box = result
             text = "; ".join(part for part in (f"judged {by_rule(judged)}" if judged else "",
-                                               f"stock {by_rule(counted)}" if counted else "") if part)
+                                               f"stock {by_rule(counted)}" if counted else "",
+                                               f"macro {by_rule(black_box)}" if black_box else "") if part)
             handle.write(f"  {x:3d} {y:3d} {corner[0]:7.1f} {corner[1]:7.1f} {sum(judged.values()):7d} "
-                         f"{sum(counted.values()):7d}  {text or 'none'}\n")
+                         f"{sum(counted.values()):7d} {sum(black_box.values()):7d}  {text or 'none'}\n")
 
 
 # ----------------------------------------------------------------------------
@@ -321,6 +412,7 @@ def main():
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--work")
+    parser.add_argument("--tech")
     parser.add_argument("--deck", default=os.path.join(os.environ.get("FLOW_HOME", "$FLOW_HOME"), "platforms", "asap7", "drc", "asap7.lydrc"))
     parser.add_argument("--window", nargs=2, type=int, action="append", metavar=("X", "Y"))
     parser.add_argument("--jobs", type=int, default=MAX_JOBS)
@@ -328,6 +420,7 @@ def main():
     parser.add_argument("--halo", type=float, default=HALO_UM)
     args = parser.parse_args()
     work = os.path.abspath(args.work or os.path.splitext(args.out)[0])
+    tech = args.tech or os.path.join(os.path.dirname(os.path.abspath(args.gds)), "klayout.lyt")
     start = time.time()
 
     try:
@@ -359,6 +452,16 @@ def main():
         if not windows:
             print(f"drc_unjudged: PASS, the draws judged all {grid[0] * grid[1]} windows, none is left to judge")
             return 0
+
+        # Black boxes as their LEF pins
+        filled = fill_black_boxes(layout, top, tech)
+        own = set()
+        black_boxes = "none"
+        if filled:
+            own, seconds = black_box_markers(layout, top, list(filled), command, finished, work, args.timeout)
+            alone = collections.Counter(rule for rule, _ in own)
+            black_boxes = f"{by_rule(filled)} pin shapes, raising alone {by_rule(alone) or 'no marker'}"
+            print(f"drc_unjudged: black boxes {black_boxes} ({seconds:.0f} s)", flush=True)
     except CheckError as error:
         print(f"drc_unjudged: FAIL, cannot run: {error}")
         return 1
@@ -382,22 +485,25 @@ def main():
             error, seconds = done.result()
             if error is None:
                 try:
-                    row["result"] = judge(row["box"], markers(row["name"] + ".lyrdb", row["name"] + ".gds"), stock)
+                    row["result"] = judge(row["box"], markers(row["name"] + ".lyrdb", row["name"] + ".gds"), stock, own, layout.dbu)
                 except CheckError as failure:
                     error = str(failure)
             if error is not None:
                 row["result"] = error
-            state = error or f"{sum(row['result'][0].values())} judged, {sum(row['result'][1].values())} stock markers"
+            state = error or (f"{sum(row['result'][0].values())} judged, {sum(row['result'][1].values())} stock, "
+                              f"{sum(row['result'][2].values())} macro markers")
             print(f"drc_unjudged: window {row['window'][0]} {row['window'][1]}: {state}, {seconds:.0f} s", flush=True)
 
     # Verdict
-    write_table(args.out, args.gds, args.folders, stock, rows)
+    write_table(args.out, args.gds, args.folders, stock, black_boxes, rows)
     failed = [row for row in rows if isinstance(row["result"], str)]
     judged = [row for row in rows if not isinstance(row["result"], str) and row["result"][0]]
     stock_total = collections.Counter()
+    black_box_total = collections.Counter()
     for row in rows:
         if not isinstance(row["result"], str):
             stock_total.update(row["result"][1])
+            black_box_total.update(row["result"][2])
     minutes = (time.time() - start) / 60
     for row in judged:
         print(f"drc_unjudged: window {row['window'][0]} {row['window'][1]}: judged {by_rule(row['result'][0])}")
@@ -410,7 +516,8 @@ def main():
         print(f"drc_unjudged: FAIL, {' and '.join(parts)} of {len(rows)} windows (table {args.out}, {minutes:.0f} min)")
         return 1
     print(f"drc_unjudged: PASS, {len(rows)} windows, 0 judged markers, {sum(stock_total.values())} stock markers "
-          f"in {len(stock_total)} rules (table {args.out}, {minutes:.0f} min)")
+          f"in {len(stock_total)} rules, {sum(black_box_total.values())} markers of the black boxes' own pins "
+          f"(table {args.out}, {minutes:.0f} min)")
     return 0
 
 

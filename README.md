@@ -12,7 +12,8 @@ correction accumulators.
 
 ![txdsp placement by unit, run r20](runs/img/r20_units.png)
 
-The picture shows the placement of run r20: the three capture SRAMs
+The picture shows the placement of run r20, which the release run r21
+rebuilt byte for byte: the three capture SRAMs
 hanging from the west of the north edge, the history and accumulator
 SRAMs along its east half, the cells coloured by the unit they belong
 to, and the pins on their edges (PCS and DAC on the south edge with
@@ -22,19 +23,20 @@ of an earlier layout (run r16) are in runs/img/r16_layout.png.
 
 ## Release status
 
-**txdsp is not signed off.** The latest complete run is r20: `make
-signoff` from a clean clone of commit d601558 with build/ empty, whose
-sign-off failed only gate-level simulation, from a testbench fault; run
-r20b is `make signoff` again in the same clone at commit d91a1b5, which
-mended the testbench, with every flow stage up to date by content
-(runs/r20_tree_offsets.rst). Every figure in the targets table below
-comes from run r20's layout and run r20b's sign-off. Release 1.0 is run
-r17, the same from a clean clone of commit 3932d5d
-(runs/r17_release.rst).
+**txdsp is not signed off.** Release 1.1 is run r21: `make signoff` from
+a clean clone of commit e935b1c with build/ empty (runs/r21_release.rst).
+It rebuilt run r20's layout byte for byte and passed sign-off by itself,
+and `signoff run signoff/txdsp.toml --release` on its build, with the
+locked limits compared, passed too. Two of the project's own targets,
+tx_clk skew and the slack correlation, miss after three or more attempts
+each, so the block is not signed off. Every figure in the targets table
+below comes from run r21. Release 1.0 was run r17, from a clean clone of
+commit 3932d5d (runs/r17_release.rst).
 
-- **Sign-off:** `signoff run signoff/txdsp.toml` passes in run r20b:
-  **SIGNOFF PASS**, 28 checks passed and six not applicable
-  (runs/r20_signoff.txt).
+- **Sign-off:** in run r21, **SIGNOFF PASS**, 28 checks passed and six
+  not applicable (runs/r21_signoff.txt); under the release bars, **SIGNOFF
+  PASS**, 29 checks passed, the lock check among them, and five not
+  applicable (runs/r21_release_signoff.txt).
 - **Closed on the same run:** setup and hold in both modes at SS, TT and
   FF, with 6 ps of hold kept at FF for flat timing at the top (+8.2 ps
   in func and in shift); clock-pin slew (44.1 ps worst against 60 ps);
@@ -43,15 +45,16 @@ r17, the same from a clean clone of commit 3932d5d
   scan shift (8 of 8 chains) and layer capacitance; and every row of the
   margin table (placement 53.8 ps lost against 55, tree -13.0 against 35,
   global route 15.0 against 25, ECO -1.3 against 0, both hold rows).
-  Placement's last repair now times the registers with a trial tree's
-  clock offsets, which covered the placement row.
 - **Open**, each in signoff/pending with its best figure and cause:
   - tx_clk skew: 132.0 ps on the sign-off extraction against the 55 ps
     budget of the txdsp Block Specification, section 8.3, worse than run
-    r19's 72.4 ps, the best so far. Five leaves of the offsets store
-    arrive 73 to 88 ps after the clock's mean, already so on the global
-    route, on a tree built as in run r19 on a placement that differs from
-    r19's by 18 cells. Five earlier attempts missed the budget (run r12's
+    r19's 72.4 ps, the best so far. Five leaves of the offsets store, west
+    of capture SRAM 2, hang from one net driven from east of it. The leaf
+    balance read them on a route that crossed the SRAM on M6, and from
+    the branch balance on, every fresh route took that net round the
+    SRAM's north end, so they arrive about 70 ps late
+    (runs/r21_release.rst, section 6). Without them tx_clk would still
+    spread 72.6 ps. Five earlier attempts missed the budget (run r12's
     tree 120.2 ps; trial pb; a leaf balance by retapping; run r14's pin
     bands and early-leaf balance, 77.0 ps; run r15's leaf split, 100.4
     ps on the global route).
@@ -63,44 +66,43 @@ r17, the same from a clean clone of commit 3932d5d
     sink, 17 at best; trial cu (runs/trial_cu_cugr.rst), the trees of a
     fresh FastRoute or CUGR route, 73 and 135.
   - DRC windows (RV-04, a 'tool:' row): sign-off's draws have never
-    judged every window of the die, and the project's stand-in judged
-    the rest of run r20's GDS with 0 judged markers, without the SRAMs'
-    pins; see "Known weaknesses".
-- Because these remain open, `signoff run signoff/txdsp.toml --release`
-  was not run: the release bars admit no open item.
-- The hand-off views were built from run r20's final database by `make
-  views` in run r20b (which `make signoff` runs), and each was read back
-  by the tool that consumes it (15 of 15); section "Building and testing"
-  says how to build them.
+    judged every window of the die (13 draws left 83 of the release
+    GDS's 325). The project's stand-in judged those 83 with 0 judged
+    markers, with the SRAMs drawn as their LEF pins as in sign-off's
+    windows; see "Known weaknesses".
+- The hand-off views were built from run r21's final database by `make
+  views`, which `make signoff` runs, and each was read back by the tool
+  that consumes it (15 of 15); section "Building and testing" says how to
+  build them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r20b bench, d91a1b5 |
-| Symbol register to DAC register | at most 7 cycles | 6 | r20b bench, d91a1b5 |
-| Size | about 50,000 cells | 58,819 synthesized, 64,173 placed without taps and fill | r20, d601558 |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +11.6 ps SS, +223.4 ps TT, +292.6 ps FF | r20b sign-off, d91a1b5 |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +26.8 ps SS, +19.0 ps TT, +8.2 ps FF | r20b sign-off, d91a1b5 |
-| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +26.8 ps SS, +19.0 ps TT, +8.2 ps FF | r20b sign-off, d91a1b5 |
-| Setup, shift, 10 ns | slack >= 0 | +489.0 ps SS | r20b sign-off, d91a1b5 |
-| Clock-pin slew at TT | at most 60 ps | 44.1 ps | r20b sign-off, d91a1b5 |
-| Slew | Liberty's 0.32 ns | 0.293 ns at SS, none over | r20b sign-off, d91a1b5 |
-| tx_clk skew | at most 55 ps (specification 8.3) | 132.0 ps on the sign-off extraction (sign-off's own figure 124.1 ps); offsets store 99.6 ps, capture branch 77.0 ps, free tree 49.0 ps (**miss**; run r19 72.4 ps) | r20b, d91a1b5 |
-| link_clk skew | at most 55 ps | 44.7 ps | r20b, d91a1b5 |
-| Utilization of the routed design | 52% | 50.6% | r20b sign-off, d91a1b5 |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r20, d601558 |
-| SLVT share | at most 32% of instances | 0% | r20, d601558 |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r20b, d91a1b5 |
-| Power on the sustained workload | (recorded) | 72.6 mW, of which 44.4 mW SRAMs | r20b sign-off, d91a1b5 |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r20b sign-off, d91a1b5 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r20b sign-off, d91a1b5 |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 5.9% on M2 to M7 | r20b, d91a1b5 |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 35 endpoints beyond, largest -42.4 ps, mean +4.1 ps (**miss**) | r20b, d91a1b5 |
-| Margin of each stage against its shift | every margin covers its shift | every row covered: placement 53.8 / 55 ps, tree -13.0 / 35, global route 15.0 / 25, ECO -1.3 / 0, hold for the top +8.2 ps in both modes | r20b, d91a1b5 |
-| Hold buffers after the ECO | (recorded by class) | 4,768: 2,856 SRAM inputs, 594 scan, 427 port, 438 functional, 453 in mixed classes | r20, d601558 |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r20b sign-off, d91a1b5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r20b sign-off, d91a1b5 |
+| Throughput | 48 symbols per cycle | 48 | r21 bench, e935b1c |
+| Symbol register to DAC register | at most 7 cycles | 6 | r21 bench, e935b1c |
+| Size | about 50,000 cells | 58,819 synthesized, 64,173 placed without taps and fill | r21, e935b1c |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +11.6 ps SS, +223.4 ps TT, +292.6 ps FF | r21 sign-off, e935b1c |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +26.8 ps SS, +19.0 ps TT, +8.2 ps FF | r21 sign-off, e935b1c |
+| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +26.8 ps SS, +19.0 ps TT, +8.2 ps FF | r21 sign-off, e935b1c |
+| Setup, shift, 10 ns | slack >= 0 | +489.0 ps SS | r21 sign-off, e935b1c |
+| Clock-pin slew at TT | at most 60 ps | 44.1 ps | r21 sign-off, e935b1c |
+| Slew | Liberty's 0.32 ns | 0.293 ns at SS, none over | r21 sign-off, e935b1c |
+| tx_clk skew | at most 55 ps (specification 8.3) | 132.0 ps on the sign-off extraction (sign-off's own figure 124.1 ps); offsets store 99.6 ps, capture branch 77.0 ps, free tree 49.0 ps (**miss**; run r19 72.4 ps) | r21, e935b1c |
+| link_clk skew | at most 55 ps | 44.7 ps | r21, e935b1c |
+| Utilization of the routed design | 52% | 50.6% | r21 sign-off, e935b1c |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r21, e935b1c |
+| SLVT share | at most 32% of instances | 0% | r21, e935b1c |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r21, e935b1c |
+| Power on the sustained workload | (recorded) | 72.6 mW, of which 44.4 mW SRAMs | r21 sign-off, e935b1c |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r21 sign-off, e935b1c |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r21 sign-off, e935b1c |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 5.9% on M2 to M7 | r21, e935b1c |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 35 endpoints beyond, largest -42.4 ps, mean +4.1 ps (**miss**) | r21, e935b1c |
+| Margin of each stage against its shift | every margin covers its shift | every row covered: placement 53.8 / 55 ps, tree -13.0 / 35, global route 15.0 / 25, ECO -1.3 / 0, hold for the top +8.2 ps in both modes | r21, e935b1c |
+| Hold buffers after the ECO | (recorded by class) | 4,768: 2,856 SRAM inputs, 594 scan, 427 port, 438 functional, 453 in mixed classes | r21, e935b1c |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r21 sign-off, e935b1c |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r21 sign-off, e935b1c |
 
 ## Status
 
@@ -151,8 +153,14 @@ for each):
   clone at commit d91a1b5, which mended a testbench fault that failed
   gate-level simulation in r20. Every row of the margin table is covered
   and sign-off passes, but tx_clk spreads 132.0 ps (r19 72.4 ps), and the
-  tree's repair ended 90 ps short on its fresh route. The committed flow
-  is this one, and the targets table is this run's.
+  tree's repair ended 90 ps short on its fresh route.
+- r21 (runs/r21_release.rst): release 1.1, `make signoff` from a clean
+  clone of commit e935b1c, which rebuilt run r20's stage databases byte
+  for byte and passed sign-off by itself, and under the release bars on
+  its build. The targets table is this run's. Commits 42ee912, 9ba79c2
+  and dc7bace after it let the clock nets above the leaves route on M8
+  as well, since run r21's late offsets-store leaves came from a clock
+  net taken round capture SRAM 2 when M6 over it was full.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -160,7 +168,7 @@ for each):
   (placement repaired with the tree's clock offsets, then the tree's
   first steps again) read existing databases.
 
-The own checks in run r20b: the four-state reset check, the SLVT share
+The own checks in run r21: the four-state reset check, the SLVT share
 and routed utilization, the scan shift simulation (on the chains as
 reordered after the tree), the layer capacitance and the margin table
 pass; the tx_clk skew budget and the slack correlation fail, as listed
@@ -172,11 +180,11 @@ tests/floorplan_bad_input.sh).
 
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
-run and each is read back by the tool that consumes it; in run r20b all
+run and each is read back by the tool that consumes it; in run r21 all
 15 were read back, and every port met setup and hold in the Liberty
 models and at sign-off (build/views/port_timing.txt). The integration
-notes (doc/integration.rst) give run r20's outline, clock, power, IR and
-hold figures; the flow bring-up record (doc/flow.rst) names the run of
+notes (doc/integration.rst) give the outline, clock, power, IR and hold
+figures of run r20's layout, which run r21 rebuilt; the flow bring-up record (doc/flow.rst) names the run of
 each of its figures.
 
 One mutant survives (rtl/link_port_control.sv, the FLUSH term of
@@ -216,16 +224,22 @@ a closed port neither pushes nor pops, so no port shows it.
 - Sign-off's DRC deck runs on 65 of the die's 325 windows a draw, and
   markers in rules that stock blocks also break are not judged. Its
   seeded draws never reached every window (on run r19's GDS, 24 draws
-  left 66; on run r20's, 10 draws left 95), so the project's stand-in
-  `make drc-unjudged` runs the flow's deck, as sign-off records it, on
-  the windows that no draw judged and fails on any rule that the draws
-  did not report as stock. On run r20's GDS it judged the 114 windows
-  left after seed 7 with 0 judged markers, 14 of them again with a 12 um
-  halo after a 4 um halo had cut off their taps for the 30 um latch-up
-  rule (runs/r20_tree_offsets.rst, section 9). The stand-in clips the
-  GDS, whose fakeram cells are empty, so spacing to the SRAMs' LEF pins
-  is not checked in the windows that only it judged (RV-04, in
-  signoff/pending as a 'tool:' row).
+  left 66; on the release GDS of run r21, 13 draws left 83, and a run
+  under the release bars draws the same 65 windows), so the project's
+  stand-in `make drc-unjudged` runs the flow's deck, as sign-off records
+  it, on the windows that no draw judged and fails on any rule that the
+  draws did not report as stock. The fakeram cells of the GDS are empty:
+  sign-off's windows carry them as their LEF pins on M4 (40/0), without
+  their obstructions, and its report leaves out the M4 markers that
+  those pins raise (unwired pins narrower than M4's 44 nm, pins 24 nm
+  from the ends of the SRAMs' M4 rails). The stand-in draws the pins in
+  the same way, from the LEF files of the flow's klayout.lyt, and counts
+  apart the markers that the pins raise on their own. On the release GDS
+  it judged the 83 windows with 0 judged markers, two of them again with
+  a 12 um halo after a 4 um halo had cut off their taps for the 30 um
+  latch-up rule (runs/r21_release.rst, section 7). Spacing to the SRAMs'
+  obstructions is checked by neither (RV-04, in signoff/pending as a
+  'tool:' row).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.47% is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
@@ -386,7 +400,7 @@ on 6 threads beside two DRC draws of 3 cores each. Other targets:
 | `make correlation-bad-inputs`, `make checks-bad-inputs`, `make views-bad-input`, `make clock-budget-bad-input` | each own check against an input with a known fault |
 | `make cell-count TAPS_SWEEP="6 8 10"` | one synthesis for each TAPS |
 | `make drc-windows`, `make drc-windows-test` | which of the die's windows the sign-off drc draws under build/signoff judged; the same on drawn windows and broken inputs |
-| `make drc-unjudged`, `make drc-unjudged-bad-input` | the flow's deck on each window that no sign-off drc draw judged, against the rules the draws reported as stock (needs the final GDS and the draws' folders, so not in CI); the same on a GDS with a broken wire and on a missing GDS |
+| `make drc-unjudged`, `make drc-unjudged-bad-input` | the flow's deck on each window that no sign-off drc draw judged, against the rules the draws reported as stock (needs the final GDS and the draws' folders, so not in CI); the same on a GDS with a broken wire, with a wire 20 nm from an SRAM pin and on a missing GDS |
 
 The layer RC that the flow reads after the kit's values,
 flow/platform/layer_rc.tcl, is generated by flow/platform/fit_layer_rc.py
