@@ -229,7 +229,12 @@ that test failed.
        (runs/r19_eco_shift.rst); run r20, whose placement is repaired
        with a trial tree's offsets, reads 132.0 ps, five offsets-store
        leaves 73 to 88 ps late (runs/r20_tree_offsets.rst, section 7);
-       open
+       the release run r21 rebuilt it, and its record traces those leaves
+       to a clock net that the fresh routes take round capture SRAM 2
+       (runs/r21_release.rst, section 6); trial m8 (run r22, clock nets
+       on M8) spread tx_clk over 58.1 ps on its global route, but its
+       detailed route stopped and the change was reverted
+       (runs/trial_m8_clock_layer.rst); open
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.

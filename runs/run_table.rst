@@ -66,7 +66,12 @@ flow stage up to date; its sign-off row is run r20's layout
 (runs/r20_tree_offsets.rst). Run r21 is release 1.1, `make signoff`
 from a clean clone of commit e935b1c with build/ empty, which rebuilt
 run r20's stage databases byte for byte and passed sign-off by itself
-(runs/r21_release.rst). The DRC figures marked * are the router's own
+(runs/r21_release.rst). Run r22 is trial m8, `make signoff` from a clean
+clone of commit 42ee912, whose clock nets above the leaves may route on
+M8; its detailed route stopped in three attempts in the same clone (the
+last at commit dc7bace, whose row gives the router's count after its
+first pass), and the three commits were reverted
+(runs/trial_m8_clock_layer.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -142,4 +147,7 @@ r21   clock tree               6     -90.4    -1512.3   -10.3     not run    not
 r21   global route repair      6     +25.0    0         +15.0     0          not run    not run      e935b1c
 r21   detailed route, extr.    6     +10.0    0         +4.8      0          0 *        not run      e935b1c
 r21   signoff, extracted       6     +11.6    0         +8.2      0          0          50.6%        e935b1c
+r22   clock tree               6     +35.4    0         +8.8      not run    not run    not run      42ee912
+r22   global route repair      6     +35.7    0         +15.0     0          not run    not run      42ee912
+r22   detailed route (stop)    6     not run  not run   not run   0          23,433 *   not run      dc7bace
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -7,10 +7,6 @@ set ::clock_tree_built 1
 load_stage
 
 # ------------------------------------------------------------------ routing
-# The router's range is the block's signal range, on which it stops at the
-# clock nets' guides on M8 (DRT-0155), so the range reaches the clock
-# range's top here.
-set_routing_layers -signal [lindex [split $signal_layers -] 0]-[lindex [split $clock_route_layers -] end]
 detailed_route \
     -output_drc [stage_report 5_2_route_drc.rpt] \
     -verbose    1

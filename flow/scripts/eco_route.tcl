@@ -45,7 +45,6 @@ puts "eco_route: [llength $earlier] nets of pins named in DRT-1231 routed again"
 
 # ------------------------------------------------------------------ route
 utl::teeStringBegin
-set_routing_layers -signal [lindex [split $signal_layers -] 0]-[lindex [split $clock_route_layers -] end]
 set failed [catch {detailed_route -output_drc [stage_report ${stage}_drc.rpt] -verbose 1} message]
 set text [utl::teeStringEnd]
 if {$failed} {

@@ -54,10 +54,11 @@ commit 3932d5d (runs/r17_release.rst).
     the branch balance on, every fresh route took that net round the
     SRAM's north end, so they arrive about 70 ps late
     (runs/r21_release.rst, section 6). Without them tx_clk would still
-    spread 72.6 ps. Five earlier attempts missed the budget (run r12's
-    tree 120.2 ps; trial pb; a leaf balance by retapping; run r14's pin
-    bands and early-leaf balance, 77.0 ps; run r15's leaf split, 100.4
-    ps on the global route).
+    spread 72.6 ps. Six attempts have missed the budget (run r12's tree
+    120.2 ps; trial pb; a leaf balance by retapping; run r14's pin bands
+    and early-leaf balance, 77.0 ps; run r15's leaf split, 100.4 ps on
+    the global route; trial m8, clock nets on M8, 58.1 ps on the global
+    route but no detailed route).
   - Slack correlation: 35 of the 200 worst endpoints differ by more than
     27 ps between global-route and extracted slack, largest -42.4 ps,
     mean +4.1 ps. Three attempts on the estimate have missed it: trial es
@@ -157,10 +158,15 @@ for each):
 - r21 (runs/r21_release.rst): release 1.1, `make signoff` from a clean
   clone of commit e935b1c, which rebuilt run r20's stage databases byte
   for byte and passed sign-off by itself, and under the release bars on
-  its build. The targets table is this run's. Commits 42ee912, 9ba79c2
-  and dc7bace after it let the clock nets above the leaves route on M8
-  as well, since run r21's late offsets-store leaves came from a clock
-  net taken round capture SRAM 2 when M6 over it was full.
+  its build. The targets table is this run's.
+- r22 (runs/trial_m8_clock_layer.rst): trial m8, `make signoff` from a
+  clean clone of commit 42ee912, whose clock nets above the leaves may
+  route on M8 as well, since run r21's late offsets-store leaves came
+  from a clock net taken round capture SRAM 2 when M6 over it was full.
+  tx_clk spread 58.1 ps on its global route (run r21 129.3 ps) and the
+  tree's repair converged, but the detailed route stopped in three
+  attempts (DRT-0155, DRT-0510, DRT-0255), and the three commits were
+  reverted: the committed flow is the release flow.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -249,8 +255,14 @@ a closed port neither pushes nor pops, so no port shows it.
   (runs r12 and r13), so the arrivals that the tree stage balances move by
   up to 140 ps on the global route and come back earlier on the
   extraction. Since run r14 the tree keeps its clock cells out of the pin
-  bands; tx_clk spread 72.4 ps in run r19 and 132.0 ps in run r20,
-  against the 55 ps budget.
+  bands; tx_clk spread 72.4 ps in run r19 and 132.0 ps in runs r20 and
+  r21, against the 55 ps budget. The tree stage routes afresh in each of
+  its sessions, and the leaf balance reads a route that the later ones
+  need not repeat: in run r21 a net above five offsets-store leaves
+  crossed capture SRAM 2 on M6 in the leaf balance's route and went
+  round it in every later one. Clock nets on M8 (trial m8) crossed there
+  and spread tx_clk over 58.1 ps on the global route, but the detailed
+  router then failed on signal nets, so the flow keeps M5 to M7.
 - Data nets go the same way: in run r14, 36 of the 67 nets on the worst
   global-route paths whose guides exceed twice their half-perimeter start
   in the channel between capture SRAMs 1 and 2, and run below capture
