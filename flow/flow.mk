@@ -205,7 +205,7 @@ $(FLOW_RUN)/5_1_repair.odb: $(FLOW_RUN)/5_1_global_route.odb flow-force
 
 $(FLOW_RUN)/5_2_route.odb: $(FLOW_RUN)/5_1_repair.odb flow-force
 	@$(RUN_STAGE) 5_2_route --stamp $(FLOW_STAMPS)/5_2_route --in $< $(FLOW_DIR)/scripts/detail_route.tcl \
-	        $(FLOW_DIR)/scripts/guides_fold.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
+	        $(FLOW_COMMON) $(SETTINGS_REPAIR) \
 	    --out $@ --log $(FLOW_LOGS)/5_2_route.log -- \
 	    env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
 	    $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/detail_route.tcl
@@ -220,8 +220,7 @@ $(FLOW_RUN)/$(1).odb: $(FLOW_RUN)/$(2).odb flow-force
 	@$(RUN_STAGE) $(1) --stamp $(FLOW_STAMPS)/$(1) \
 	    --in $$< $(FLOW_DIR)/scripts/eco_stage.sh $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_route.tcl \
 	        $(FLOW_DIR)/scripts/eco_edit.tcl $(FLOW_DIR)/scripts/eco_shift.tcl $(FLOW_DIR)/scripts/shift_liberty.tcl \
-	        $(FLOW_DIR)/scripts/drt_pins.tcl $(FLOW_DIR)/scripts/guides_fold.tcl $(FLOW_DIR)/scripts/clock_slew.tcl \
-	        $(FLOW_DIR)/scripts/route_resources.tcl \
+	        $(FLOW_DIR)/scripts/drt_pins.tcl $(FLOW_DIR)/scripts/clock_slew.tcl $(FLOW_DIR)/scripts/route_resources.tcl \
 	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl \
 	        $(FLOW_COMMON) $(SETTINGS_ECO) \
 	    --out $$@ --log $(FLOW_LOGS)/$(1).log -- \

@@ -3,14 +3,10 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
-source $::env(FLOW_SCRIPTS)/guides_fold.tcl
 set ::clock_tree_built 1
 load_stage
 
 # ------------------------------------------------------------------ routing
-# The router's range is the block's signal range (M2 to M7), so the guides
-# that the global route put on M8 are folded to M6 first (guides_fold.tcl).
-fold_guides
 detailed_route \
     -output_drc [stage_report 5_2_route_drc.rpt] \
     -verbose    1

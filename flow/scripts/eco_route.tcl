@@ -17,7 +17,6 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 source $::env(FLOW_SCRIPTS)/drt_pins.tcl
-source $::env(FLOW_SCRIPTS)/guides_fold.tcl
 set ::clock_tree_built 1
 load_stage func {ss ff}
 
@@ -45,9 +44,6 @@ foreach name $earlier {
 puts "eco_route: [llength $earlier] nets of pins named in DRT-1231 routed again"
 
 # ------------------------------------------------------------------ route
-# The incremental global route of the repair may put guides on M8, above
-# the router's range (guides_fold.tcl).
-fold_guides
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc [stage_report ${stage}_drc.rpt] -verbose 1} message]
 set text [utl::teeStringEnd]

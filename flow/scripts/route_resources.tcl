@@ -6,11 +6,7 @@
 # repair touched, uses the same layer ranges and resources, so that a net
 # is routed again as it was routed first.
 proc set_route_resources {} {
-    global signal_layers clock_route_layers route_adjustments clock_tracks
-    lassign $clock_tracks layer offset pitch
-    if {[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]] eq "NULL"} {
-        make_tracks $layer -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
-    }
+    global signal_layers clock_route_layers route_adjustments
     set_routing_layers -signal $signal_layers -clock $clock_route_layers
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment

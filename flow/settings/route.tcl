@@ -17,19 +17,7 @@ set route_adjustments     {M2 0.55 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 # clocked up to 130 ps after the rest of the branch. Held to M5 to M7 on
 # the same tree, that branch spread 65 ps (trial grA). Leaf nets keep the
 # signal range, since their pins are on M1.
-#
-# M8 joins them, because M6 is the only horizontal layer over the SRAMs
-# below it, and the signal nets from the capture channels fill it. In run
-# r21 a net above five offsets-store leaves west of capture SRAM 2 crossed
-# on M6 in the leaf balance's route and went round the SRAM's north end in
-# every later fresh route (210 um routed, against 64 to 96 um for the
-# other nets of its level), so those leaves arrived about 70 ps late. With
-# M8 allowed, a fresh route of that tree crossed on M8 and the branch
-# spread 17.0 ps against 93.1 ps. The platform makes no tracks on M8,
-# which carries the grid's straps, so a routing session makes them at the
-# kit's offset and pitch.
-set clock_route_layers    M5-M8
-set clock_tracks          {M8 0.116 0.080}
+set clock_route_layers    M5-M7
 
 # Setup repair on global-route estimates aims 25 ps past zero. The worst
 # slack fell from the repaired global route to the extraction of the routed
