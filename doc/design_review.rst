@@ -234,7 +234,11 @@ that test failed.
        (runs/r21_release.rst, section 6); trial m8 (run r22, clock nets
        on M8) spread tx_clk over 58.1 ps on its global route, but its
        detailed route stopped and the change was reverted
-       (runs/trial_m8_clock_layer.rst); open
+       (runs/trial_m8_clock_layer.rst); run r23 (trial m8's guides
+       folded to M6 for the detailed router) stalled at 539 markers and
+       was reverted, and with M8 kept for the clock nets alone the
+       global route spread tx_clk over 133.2 ps (runs/r23_fold_guides.rst);
+       open
    * - RV-02 Hold buffers by class
      - About 9,450 hold buffers in run r10, about one per flop and 14% of
        the placed instances, with no count by class.

@@ -71,7 +71,12 @@ clone of commit 42ee912, whose clock nets above the leaves may route on
 M8; its detailed route stopped in three attempts in the same clone (the
 last at commit dc7bace, whose row gives the router's count after its
 first pass), and the three commits were reverted
-(runs/trial_m8_clock_layer.rst). The DRC figures marked * are the router's own
+(runs/trial_m8_clock_layer.rst). Run r23 is `make signoff` in run r22's
+clone at commit 21c49c8, whose detailed route folds the M8 guides to M6,
+from the detailed route on; the route was stopped after its ninth pass,
+and its row gives the router's count then. Trial co (M8 kept for the
+clock nets alone) routed run r22's tree twice; its row is the second
+route before any repair (runs/r23_fold_guides.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -150,4 +155,6 @@ r21   signoff, extracted       6     +11.6    0         +8.2      0          0  
 r22   clock tree               6     +35.4    0         +8.8      not run    not run    not run      42ee912
 r22   global route repair      6     +35.7    0         +15.0     0          not run    not run      42ee912
 r22   detailed route (stop)    6     not run  not run   not run   0          23,433 *   not run      dc7bace
+r23   detailed route (stop)    6     not run  not run   not run   0          539 *      not run      21c49c8
+r22   global route, trial co   6     -363.6   -16575.8  -50.1     0          not run    not run      (scratch)
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

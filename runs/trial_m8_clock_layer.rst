@@ -96,3 +96,8 @@ release flow of commit e935b1c, and trial m8 is not in it. The next step
 is to keep the router's signal range at M2 to M7 and give it the clock
 nets' M8 segments another way, or to find what the V7 cuts collide with,
 and to judge the result at the detailed route before a full run.
+
+Run r23 took that next step: it folded the M8 guides to M6 for the
+router, which then stalled; why the router stopped on M8, and what the
+global route gains without signal nets on M8, are in
+runs/r23_fold_guides.rst.

@@ -1,0 +1,167 @@
+===========================================================
+Run r23: Clock Nets on M8 at the Global Route, Folded to M6
+===========================================================
+
+Run r23 is the flow of commit 21c49c8 in the clone of run r22 (trial m8,
+runs/trial_m8_clock_layer.rst), `make signoff FLOW_THREADS=8`, started
+at 06:37 UTC. Its stages up to the global route's repair are run r22's:
+commit 21c49c8 gives them the same inputs as commit 42ee912, and the flow
+found them up to date. It is not a clean-clone run. Its detailed route
+did not converge and was stopped (section 4); commit 21c49c8 was
+reverted, so the committed flow is again the release flow of commit
+e935b1c. The scratch sessions of this record are in
+runs/trials/m8_route/, each named in its section, and the lines that
+they and run r23 printed are in runs/r23_excerpts.txt.
+
+1 Why Run r22's Detailed Route Stopped
+=======================================
+
+Run r22's global route let the clock nets above the leaves use M8
+(clock_route_layers M5-M8), and its detailed route stopped in three
+attempts (runs/trial_m8_clock_layer.rst, section 4). Scratch sessions on
+run r22's 5_1_repair.odb read why (m8_guides.tcl, and drt_range.tcl with
+VARIANT base and obs, 6 threads, two optimization passes at most).
+
+- The global route's guides put 304 nets on M8, with 361 guides on M8
+  (1,064 with the via guides that reach it): 8 clock
+  nets (7 driven by BUFx12, 1 by BUFx8) and 296 signal nets, among them
+  40 driven by SRAMs, 36 by scan flops and 187 by buffers. The signal
+  nets' range is M2 to M7, but the router grids every net up to the clock
+  range's top, and its layer assignment put them on M8. Of the one signal
+  net whose guides were read in full, the M8 segment runs from x = 77.5
+  to 83.2 um at y = 39.3 um, over the east edge of capture SRAM 2
+  (x = 82.5 um).
+- With the router's range widened to M2 to M8 (as commit dc7bace did), a
+  scratch detailed route repeated run r22's stop: 23,433 violations after
+  the first pass, then DRT-0255 ("Maze Route cannot find path") in the
+  first optimization pass, 9 times before it ended, on signal nets whose
+  route box boundary points lay on M4 to M8, in route boxes from x =
+  78.7 to 98.6 um, just east of capture SRAM 2.
+- With M8 obstructed everywhere except under the 361 M8 guides (263
+  obstructions), the same route ended the same way (24,818 violations,
+  DRT-0255 6 times). So the stop does not come from nets leaving their
+  M8 guides. The kit's M8 rules need 1.0 um from the grid's 1.6 um
+  straps over a parallel run of 1.8 um, and V7 cuts 46 nm apart; which
+  rule left the router without a path was not found.
+
+2 Change: Guides above the Signal Range Folded Down
+===================================================
+
+Commit 21c49c8 keeps commit 42ee912's global route (clock nets above the
+leaves on M5 to M8, with M8's tracks made in each routing session), and
+the detailed route and the ECO's route call fold_guides
+(flow/scripts/guides_fold.tcl) before the router. fold_guides moves each
+guide on a layer above the signal range to the highest layer of the range
+with the same direction (M8 to M6, the only horizontal layer over the
+SRAMs), and ends each via guide that reaches M8 on M6 instead. The router
+keeps its range, M2 to M7.
+
+In a scratch session on run r22's 5_1_repair.odb (drt_range.tcl with
+VARIANT fold, 12 threads), fold_guides moved the
+1,064 guides of the 304 nets, none was left above M7, and a second call
+moved none. The detailed route then passed the pass that had stopped:
+23,440 violations after the first pass, 3,300 after the first
+optimization pass (run r21: 20,769 and 2,469).
+
+The global route still estimates those segments on M8, whose resistance
+the flow's layer RC gives as M8's, and the routed design has them on M6.
+
+3 Clock Nets Routed First (Probe)
+=================================
+
+The global route routes clock and signal nets together (GRT-0019, 597
+clock nets), so a clock net above the leaves takes what capacity the
+signal nets leave over an SRAM. A scratch session probed routing the
+clock nets first, on run r21's 4_1_cts_balanced.odb with the flow's
+layer ranges and resources (clock nets on M5 to M7), in three sessions of
+clock_first.tcl:
+
+- set_nets_to_route (grt::add_net_to_route) on the 597 clock nets routed
+  them alone in 8 s (26,531 um).
+- Routing the signal nets afterwards, in the same session, is not
+  possible in this OpenROAD: after global_route -start_incremental, the
+  first signal net marked for routing crashed the router in addDirtyNet
+  (signal 11), since it holds only the nets of its last full route.
+- On the clock nets' own routes, with no signal net routed, tx_clk spread
+  80.5 ps (offsets store 20.0 ps, capture branch 32.3 ps, free tree
+  54.2 ps); on a fresh route of all nets in the same session, 101.3 ps
+  (offsets store 68.4, capture branch 61.0, free tree 53.3 ps). The
+  capture branch's mean arrived 30 to 50 ps before the other branches on
+  the clock nets' own routes, because the branch balance had balanced it
+  against detoured routes.
+
+So even uncontested clock routes leave the free tree spread over 54 ps,
+and a tree balanced on routes that the final design repeats would still
+sit at the 55 ps budget from its free tree alone.
+
+4 Run r23's Detailed Route
+==========================
+
+The detailed route read the same 1,064 folded guides as the scratch
+session and repeated its first two figures. It then stalled:
+
+==========================  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
+Optimization pass           first   1       2       3      4      5      6      7      8      9
+==========================  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
+Run r23, markers            23,440  3,300   2,134   580    558    556    547    543    539    539
+Run r21, markers            20,769  2,469   1,584   20     0
+==========================  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
+
+Of the 539 markers after the ninth pass, 233 were M6 shorts, 99 M6 and
+54 M5 end-of-line keep-outs, 39 V5 cut spacings and 32 M6 spacings: the
+folded segments on M6 over the SRAMs, where the global route had counted
+M6 as full and had sent them to M8 for that reason. The run was stopped
+at 07:26 UTC in the tenth pass, 48 minutes into the detailed route, since
+two passes had moved it by nothing, and commit 21c49c8 was reverted.
+
+5 Trial co: M8 for the Clock Nets Alone
+=======================================
+
+The signal nets on M8 are what the detailed router cannot take, on M8 or
+folded to M6. A scratch session (corridor_route.tcl, with
+clock_corridors.tcl) therefore kept M8 for the clock nets on run r22's
+4_1_cts.odb: a first route found the clock nets' M8 guides (13 guides of
+8 nets; 295 signal nets on M8 as well), each guide widened by one gcell
+became a corridor, M8 was closed outside the corridors, and the design
+was routed again.
+
+- Obstructions on M8 outside the corridors (an earlier form of
+  clock_corridors.tcl) changed nothing: the global
+  router left M8's capacity whole (688,170 both times), since it reads
+  obstructions only up to the signal range's top.
+- Region adjustments of 1.0 that only met at their seams (another
+  earlier form) took 90% of
+  M8's capacity, and 355 signal nets used the rest; widened by a gcell to
+  overlap, they took 98.3% (11,830 left), and 104 signal nets still took
+  M8 inside the corridors.
+- On that second route the design lost what M8 had given run r22:
+
+===============================  ===============  ==================
+Global route of r22's tree, SS   r22 (M8 shared)  corridors (trial)
+===============================  ===============  ==================
+worst setup slack, ps            +35.7            -363.6
+worst hold slack at FF, ps       +8.7             -50.1
+tx_clk spread, ps                58.1             133.2
+offsets store, ps                18.9             105.1
+capture branch, ps               44.8             118.4
+free tree, ps                    54.6             78.2
+===============================  ===============  ==================
+
+The row of trial co in the run table is this second route. Run r22's
+gain on the global route therefore came from the signal nets
+that took M8 over the SRAMs as much as from the clock nets, and neither
+can be kept: the detailed router stopped on M8 (section 1) and could not
+fit those segments on M6 (section 4).
+
+6 What Stands
+=============
+
+- tx_clk skew stays in signoff/pending at run r21's 132.0 ps, with run
+  r19's 72.4 ps the best. Trial m8, run r23 and trial co make the
+  seventh attempt; the committed flow is the release flow.
+- Any route of this tree on which the final design agrees has a floor
+  near 54 ps in its free tree (section 3), against the 55 ps budget.
+- Sign-off's drc check was run again on run r21's GDS with signoff 1.6d
+  (`signoff run --only drc -j 3`): it judged the same 65 windows, with 0
+  judged markers and 38,171 stock markers in 19 rules, so the 'tool:' row
+  drc-windows stays as it was.

@@ -54,11 +54,14 @@ commit 3932d5d (runs/r17_release.rst).
     the branch balance on, every fresh route took that net round the
     SRAM's north end, so they arrive about 70 ps late
     (runs/r21_release.rst, section 6). Without them tx_clk would still
-    spread 72.6 ps. Six attempts have missed the budget (run r12's tree
+    spread 72.6 ps. Seven attempts have missed the budget (run r12's tree
     120.2 ps; trial pb; a leaf balance by retapping; run r14's pin bands
     and early-leaf balance, 77.0 ps; run r15's leaf split, 100.4 ps on
     the global route; trial m8, clock nets on M8, 58.1 ps on the global
-    route but no detailed route).
+    route but no detailed route; run r23, trial m8's route folded to M6
+    for the detailed router, which stalled at 539 markers). On the clock
+    nets' own routes, with no signal net routed, the free tree alone
+    spreads 54.2 ps (runs/r23_fold_guides.rst, section 3).
   - Slack correlation: 35 of the 200 worst endpoints differ by more than
     27 ps between global-route and extracted slack, largest -42.4 ps,
     mean +4.1 ps. Three attempts on the estimate have missed it: trial es
@@ -68,7 +71,8 @@ commit 3932d5d (runs/r17_release.rst).
     fresh FastRoute or CUGR route, 73 and 135.
   - DRC windows (RV-04, a 'tool:' row): sign-off's draws have never
     judged every window of the die (13 draws left 83 of the release
-    GDS's 325). The project's stand-in judged those 83 with 0 judged
+    GDS's 325; a further run of the drc check with signoff 1.6d drew the
+    same 65 windows as the first). The project's stand-in judged those 83 with 0 judged
     markers, with the SRAMs drawn as their LEF pins as in sign-off's
     windows; see "Known weaknesses".
 - The hand-off views were built from run r21's final database by `make
@@ -167,6 +171,15 @@ for each):
   tree's repair converged, but the detailed route stopped in three
   attempts (DRT-0155, DRT-0510, DRT-0255), and the three commits were
   reverted: the committed flow is the release flow.
+- r23 (runs/r23_fold_guides.rst): the flow of commit 21c49c8 in run r22's
+  clone from the detailed route on, which folds the global route's M8
+  guides to M6 for the detailed router. The global router had put 296
+  signal nets on M8 as well as 8 clock nets. The detailed route stalled
+  at 539 markers, 233 of them M6 shorts over the SRAMs, and was stopped
+  after its ninth pass; commit 21c49c8 was reverted. A trial that kept M8
+  for the clock nets alone read -363.6 ps of setup and 133.2 ps of tx_clk
+  spread on its global route, so run r22's gain came from the signal nets
+  on M8 as much as from the clock nets.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -261,8 +274,15 @@ a closed port neither pushes nor pops, so no port shows it.
   need not repeat: in run r21 a net above five offsets-store leaves
   crossed capture SRAM 2 on M6 in the leaf balance's route and went
   round it in every later one. Clock nets on M8 (trial m8) crossed there
-  and spread tx_clk over 58.1 ps on the global route, but the detailed
-  router then failed on signal nets, so the flow keeps M5 to M7.
+  and spread tx_clk over 58.1 ps on the global route, but the global
+  router put 296 signal nets on M8 with them, since it grids every net
+  up to the clock range's top; the detailed router stopped on M8
+  (DRT-0255), and with the M8 guides folded to M6 it stalled at 539
+  markers (run r23). Kept off M8, the signal nets left the clock nets
+  detoured again (133.2 ps). The global router cannot route the clock
+  nets first either: after a route of the clock nets alone, marking a
+  signal net for an incremental route crashed it. So the flow keeps M5
+  to M7.
 - Data nets go the same way: in run r14, 36 of the 67 nets on the worst
   global-route paths whose guides exceed twice their half-perimeter start
   in the channel between capture SRAMs 1 and 2, and run below capture
