@@ -90,9 +90,12 @@ clock_first.tcl:
   the clock nets' own routes, because the branch balance had balanced it
   against detoured routes.
 
-So even uncontested clock routes leave the free tree spread over 54 ps,
-and a tree balanced on routes that the final design repeats would still
-sit at the 55 ps budget from its free tree alone.
+The free tree's 54.2 ps is not a floor of the tree: its leaves were
+balanced on the full route, and on the clock nets' own routes its 180
+leaves arrive from 471.7 to 525.1 ps, the middle 80% within 482.0 to
+511.3 ps. A tree balanced on the clock nets' own routes, with the final
+design routed so that it repeats them, was not built, since the router
+cannot route the signal nets after the clock nets.
 
 4 Run r23's Detailed Route
 ==========================
@@ -159,8 +162,9 @@ fit those segments on M6 (section 4).
 - tx_clk skew stays in signoff/pending at run r21's 132.0 ps, with run
   r19's 72.4 ps the best. Trial m8, run r23 and trial co make the
   seventh attempt; the committed flow is the release flow.
-- Any route of this tree on which the final design agrees has a floor
-  near 54 ps in its free tree (section 3), against the 55 ps budget.
+- On the clock nets' own routes, run r21's balanced tree spreads 80.5
+  ps, 54.2 ps of it in the free tree, whose leaves were balanced on the
+  full route (section 3).
 - Sign-off's drc check was run again on run r21's GDS with signoff 1.6d
   (`signoff run --only drc -j 3`): it judged the same 65 windows, with 0
   judged markers and 38,171 stock markers in 19 rules, so the 'tool:' row

@@ -60,8 +60,8 @@ commit 3932d5d (runs/r17_release.rst).
     the global route; trial m8, clock nets on M8, 58.1 ps on the global
     route but no detailed route; run r23, trial m8's route folded to M6
     for the detailed router, which stalled at 539 markers). On the clock
-    nets' own routes, with no signal net routed, the free tree alone
-    spreads 54.2 ps (runs/r23_fold_guides.rst, section 3).
+    nets' own routes, with no signal net routed, run r21's balanced tree
+    spreads 80.5 ps (runs/r23_fold_guides.rst, section 3).
   - Slack correlation: 35 of the 200 worst endpoints differ by more than
     27 ps between global-route and extracted slack, largest -42.4 ps,
     mean +4.1 ps. Three attempts on the estimate have missed it: trial es
