@@ -156,8 +156,41 @@ that took M8 over the SRAMs as much as from the clock nets, and neither
 can be kept: the detailed router stopped on M8 (section 1) and could not
 fit those segments on M6 (section 4).
 
-6 What Stands
-=============
+6 Clock Nets Routed in Detail First (Probe)
+===========================================
+
+The global router cannot route the signal nets after the clock nets in
+one session (section 3), but it takes a net that already has wires as
+routed. A scratch probe (clock_detail_first.tcl, in two sessions, 4
+threads) used that on run r21's
+4_1_cts_balanced.odb, with the flow's layer ranges (clock nets on M5 to
+M7):
+
+- PART=clocks: the 597 clock nets were routed globally alone, the other
+  nets' 686,332 guides left from the tree stage's last route were
+  cleared, and the detailed router, with 4 threads, routed the 597 clock
+  nets alone in 900 s (2,186 markers after the first pass, then 6, 6
+  and 0).
+- PART=global: a global route of the whole design then left the guides
+  of all 597 clock nets as they were and routed the other 59,178 nets,
+  with no overflow, in 1 min 51 s. The clock wires counted as blockages:
+  M6's capacity read 751,135 before adjustment, against 757,531 on the
+  fresh route of section 3.
+- The clock report on that route is not usable: the registers' mean
+  arrival read 310.9 ps against 495.3 ps on the fresh route, as if the
+  routed clock nets had no wire on the estimate. Their extraction was
+  not run, and the flow's detailed router may still move wires that it
+  did not route itself.
+
+This is the next step for tx_clk skew: a tree stage whose balance steps
+read the clock nets routed in detail (and extracted) before any signal
+net is routed, so that every later route works round the same clock
+wires. It was not built: at 900 s for each detailed route of the clock
+nets, it changes the tree stage's steps and time, and it would need a run
+of its own.
+
+7 What Stands
+==============
 
 - tx_clk skew stays in signoff/pending at run r21's 132.0 ps, with run
   r19's 72.4 ps the best. Trial m8, run r23 and trial co make the
