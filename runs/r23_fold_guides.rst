@@ -178,14 +178,34 @@ M7):
   fresh route of section 3.
 - The clock report on that route is not usable: the registers' mean
   arrival read 310.9 ps against 495.3 ps on the fresh route, as if the
-  routed clock nets had no wire on the estimate. Their extraction was
-  not run, and the flow's detailed router may still move wires that it
-  did not route itself.
+  routed clock nets had no wire on the estimate.
+- The database with the clock nets alone routed in detail was extracted
+  by the flow's extraction (flow/platform/extract_routed.tcl), with no
+  signal net routed and so no coupling to one, and the flow's clock
+  report read on it (clock_report_stage.tcl at SS):
+
+  ====================  =====  ======  ======  ======
+  Branch                sinks  min ps  mean    spread
+  ====================  =====  ======  ======  ======
+  tx_clk, all           8154   354.2   407.1   81.4
+  free tree             4294   391.0   408.7   36.6
+  capture branch        784    354.2   370.8   28.0
+  offsets store         768    396.8   404.5   14.3
+  history, even         672    383.1   396.7   29.4
+  link_clk              606    169.0   181.8   22.6
+  ====================  =====  ======  ======  ======
+
+  Inside each branch the arrivals lie within 37 ps; the 81.4 ps come
+  from the capture branch arriving about 38 ps before the others, which
+  the branch balance had set against detoured routes. The flow's
+  detailed router may still move wires that it did not route itself.
 
 This is the next step for tx_clk skew: a tree stage whose balance steps
-read the clock nets routed in detail (and extracted) before any signal
-net is routed, so that every later route works round the same clock
-wires. It was not built: at 900 s for each detailed route of the clock
+read the clock nets routed in detail and extracted before any signal net
+is routed, so that every later route works round the same clock wires.
+If the branch balance brought the branch means together on such
+routes, the spread would rest on the branches' own spreads, the largest
+36.6 ps here against the 55 ps budget; that was not built or measured. It was not built: at 900 s for each detailed route of the clock
 nets, it changes the tree stage's steps and time, and it would need a run
 of its own.
 

@@ -283,8 +283,11 @@ a closed port neither pushes nor pops, so no port shows it.
   nets first either: after a route of the clock nets alone, marking a
   signal net for an incremental route crashed it. So the flow keeps M5
   to M7. The global router does keep clock nets that are already routed
-  in detail, and routes the signal nets round their wires; a tree stage
-  built on that is the next step for the skew and has not been built
+  in detail, and routes the signal nets round their wires. Extracted
+  with only the clock nets routed in detail, run r21's balanced tree
+  spread 81.4 ps, each branch within 36.6 ps and the capture branch
+  about 38 ps early; a tree stage that balances on such routes is the
+  next step for the skew and has not been built
   (runs/r23_fold_guides.rst, section 6).
 - Data nets go the same way: in run r14, 36 of the 67 nets on the worst
   global-route paths whose guides exceed twice their half-perimeter start
