@@ -43,7 +43,8 @@ FLOW_COMMON   := $(FLOW_DIR)/scripts/common.tcl $(FLOW_PLATFORM)/txdsp/platform.
 SETTINGS_FLOORPLAN := $(FLOW_DIR)/settings/floorplan.tcl
 SETTINGS_PLACE     := $(SETTINGS_FLOORPLAN) $(FLOW_DIR)/settings/place.tcl
 SETTINGS_CTS       := $(SETTINGS_PLACE) $(FLOW_DIR)/settings/cts.tcl
-SETTINGS_ROUTE     := $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl
+SETTINGS_CLOCKS    := $(SETTINGS_CTS) $(FLOW_DIR)/settings/clock_route.tcl
+SETTINGS_ROUTE     := $(SETTINGS_CLOCKS) $(FLOW_DIR)/settings/route.tcl
 SETTINGS_REPAIR    := $(SETTINGS_ROUTE) $(FLOW_DIR)/settings/repair.tcl
 SETTINGS_ECO       := $(SETTINGS_REPAIR) $(FLOW_DIR)/settings/eco.tcl
 
@@ -55,7 +56,7 @@ export FLOW_SDC_FUNC     = $(TXDSP_ROOT)/constraints/func.sdc
 export FLOW_SDC_SHIFT    = $(TXDSP_ROOT)/constraints/shift.sdc
 export FLOW_PIN_DIR      = $(FLOW_DIR)/pins
 
-.PHONY: flow-platform synth floorplan place cts grt route eco gds flow-ci check-floorplan cell-count flow-reports flow-run-dir flow-force
+.PHONY: flow-platform synth floorplan place cts clock-route grt route eco gds flow-ci check-floorplan cell-count flow-reports flow-run-dir flow-force
 flow-force:
 
 flow-run-dir:
@@ -188,18 +189,64 @@ $(FLOW_RUN)/4_1_cts.odb: $(FLOW_RUN)/3_5_tree_offsets.odb flow-force
 	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=placement \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
 
-$(eval $(call flow_stage_clocks,5_1_global_route,$(FLOW_RUN)/4_1_cts.odb,global_route.tcl,$(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(SETTINGS_ROUTE)))
+# The clock nets alone, routed globally and in detail before any signal net
+# (flow/scripts/clock_route.tcl), then balanced in rounds, each on an
+# extraction of the clock wires in a session of its own; the last
+# extraction goes on to the global-route stage.
+CLOCK_ROUTE_ROUNDS := $(shell sed -n 's/^set clock_route_rounds *//p' $(FLOW_DIR)/settings/clock_route.tcl)
+CLOCK_SPEF := $(FLOW_RUN)/4_2_clock_route.spef
+$(FLOW_RUN)/4_2_clock_route.odb: $(FLOW_RUN)/4_1_cts.odb flow-force
+	@$(RUN_STAGE) 4_2_clock_route --stamp $(FLOW_STAMPS)/4_2_clock_route \
+	    --in $< $(FLOW_DIR)/scripts/clock_route.tcl $(FLOW_DIR)/scripts/clock_balance.tcl \
+	        $(FLOW_DIR)/scripts/route_resources.tcl $(FLOW_DIR)/platform/extract_routed.tcl \
+	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/clock_report_stage.tcl \
+	        $(FLOW_COMMON) $(SETTINGS_ROUTE) \
+	    --out $@ $(CLOCK_SPEF) --log $(FLOW_LOGS)/4_2_clock_route.log -- \
+	    sh -c 'set -e; \
+	        env STAGE_IN=$< STAGE_OUT=$(FLOW_RUN)/4_2_clock_round0.odb STAGE_REPORTS=$(FLOW_REPORTS) PART=route \
+	            $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/clock_route.tcl; \
+	        for round in $$(seq 1 $(CLOCK_ROUTE_ROUNDS)); do \
+	            last=$(FLOW_RUN)/4_2_clock_round$$((round - 1)); \
+	            env EXTRACT_ODB=$$last.odb EXTRACT_DEF=$$last.def EXTRACT_SPEF=$$last.spef \
+	                $(OPENROAD_RUN) $(FLOW_DIR)/platform/extract_routed.tcl; \
+	            env STAGE_IN=$$last.odb STAGE_OUT=$(FLOW_RUN)/4_2_clock_round$$round.odb STAGE_REPORTS=$(FLOW_REPORTS) \
+	                CLOCK_SPEF=$$last.spef PART=balance ROUND=$$round \
+	                $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/clock_route.tcl; \
+	        done; \
+	        cp $(FLOW_RUN)/4_2_clock_round$(CLOCK_ROUTE_ROUNDS).odb $@; \
+	        env EXTRACT_ODB=$@ EXTRACT_DEF=$(FLOW_RUN)/4_2_clock_route.def EXTRACT_SPEF=$(CLOCK_SPEF) \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/platform/extract_routed.tcl; \
+	        env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=$(CLOCK_SPEF) \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
+
+# The global route, then its estimate and repair in a session of their own
+# (flow/scripts/global_route.tcl). The sessions that legalize run through
+# flow/scripts/clock_wires.tcl, which keeps the cells under clock wires.
+CLOCK_WIRES := $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_wires.tcl
+$(FLOW_RUN)/5_1_global_route.odb: $(FLOW_RUN)/4_2_clock_route.odb flow-force
+	@$(RUN_STAGE) 5_1_global_route --stamp $(FLOW_STAMPS)/5_1_global_route \
+	    --in $< $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/clock_wires.tcl $(FLOW_COMMON) \
+	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/route_resources.tcl $(SETTINGS_ROUTE) \
+	        $(FLOW_DIR)/scripts/clock_report_stage.tcl \
+	    --out $@ --log $(FLOW_LOGS)/5_1_global_route.log -- \
+	    sh -c 'env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) PART=route \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/global_route.tcl \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) PART=repair \
+	            STAGE_SCRIPT=$(FLOW_DIR)/scripts/global_route.tcl $(CLOCK_WIRES) \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
 
 # The repair rounds, hold repair in shift mode, and the clock report
 $(FLOW_RUN)/5_1_repair.odb: $(FLOW_RUN)/5_1_global_route.odb flow-force
 	@$(RUN_STAGE) 5_1_repair --stamp $(FLOW_STAMPS)/5_1_repair \
-	    --in $< $(FLOW_DIR)/scripts/route_repair.tcl $(FLOW_SHIFT) $(FLOW_DIR)/scripts/clock_report_stage.tcl \
+	    --in $< $(FLOW_DIR)/scripts/route_repair.tcl $(FLOW_DIR)/scripts/clock_wires.tcl $(FLOW_SHIFT) \
+	        $(FLOW_DIR)/scripts/clock_report_stage.tcl \
 	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
 	    --out $@ --log $(FLOW_LOGS)/5_1_repair.log -- \
 	    sh -c 'env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
-	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_repair.tcl \
+	            STAGE_SCRIPT=$(FLOW_DIR)/scripts/route_repair.tcl $(CLOCK_WIRES) \
 	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
-	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/shift_hold.tcl \
+	            STAGE_SCRIPT=$(FLOW_DIR)/scripts/shift_hold.tcl $(CLOCK_WIRES) \
 	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'
 
@@ -258,6 +305,7 @@ floorplan: $(FLOW_RUN)/2_5_guides.odb
 place: $(FLOW_RUN)/3_5_tree_offsets.odb flow-reports
 
 cts: $(FLOW_RUN)/4_1_cts.odb
+clock-route: $(FLOW_RUN)/4_2_clock_route.odb
 
 grt: $(FLOW_RUN)/5_1_repair.odb
 

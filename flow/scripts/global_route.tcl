@@ -11,11 +11,22 @@ load_stage func {ss ff}
 # ------------------------------------------------------------------ resources
 set_route_resources
 
-# ------------------------------------------------------------------ routing
-global_route \
-    -congestion_iterations  50 \
-    -congestion_report_file [stage_report 5_1_congestion.rpt] \
-    -verbose
+# The clock nets come routed in detail (flow/scripts/clock_route.tcl). The
+# global router leaves a net with wires as it is, and in the session that
+# routes, the estimate gives such a net no parasitics (on run r21's balanced
+# tree the mean tx_clk arrival read 310.9 ps against 495.3 ps). Read in a
+# session of its own, the estimate takes every net's route from its guides,
+# the clock nets' from the clock route's (run r21's balanced tree: mean
+# 492.2 ps, spread 80.5 ps, as on the clock nets' own global route). So
+# PART=route routes and saves, and PART=repair estimates and repairs.
+if {$::env(PART) eq "route"} {
+    global_route \
+        -congestion_iterations  50 \
+        -congestion_report_file [stage_report 5_1_congestion.rpt] \
+        -verbose
+    save_stage
+    return
+}
 
 estimate_parasitics -global_routing
 puts "grt: before repair"
