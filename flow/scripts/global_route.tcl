@@ -25,7 +25,7 @@ if {$::env(PART) eq "route"} {
         -congestion_report_file [stage_report 5_1_congestion.rpt] \
         -verbose
     save_stage
-    return
+    exit
 }
 
 estimate_parasitics -global_routing
