@@ -181,21 +181,25 @@ switch $::env(PART) {
             puts "clock route: round $round, one $balance_buffer, $reason"
             incr index
         }
+        # Only the cells locked here are released: in run r24 every locked
+        # cell was, the tap cells among them (locked since the floorplan),
+        # and the global-route stage's legalization then moved taps, which
+        # left 13 cells more than 30 um from a tap at sign-off.
         set added {}
+        set locked {}
         foreach inst [$block getInsts] {
             if {[dict exists $before [$inst getName]]} {
                 if {[$inst getPlacementStatus] eq "PLACED"} {
                     $inst setPlacementStatus LOCKED
+                    lappend locked $inst
                 }
             } else {
                 lappend added $inst
             }
         }
         detailed_placement
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-                $inst setPlacementStatus PLACED
-            }
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
         }
         set nets [dict create]
         foreach inst $added {
