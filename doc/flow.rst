@@ -4,8 +4,9 @@ txdsp Flow Bring-up Record
 
 txdsp is built by a flow of its own, which is delivered with the block. ORFS
 synthesizes the frozen RTL, and the project's OpenROAD stages take the
-netlist through floorplan, scan, placement, clock trees, global route,
-detailed route and an ECO on extracted parasitics to a filled GDS. The flow
+netlist through floorplan, scan, placement, clock trees, clock routing,
+global route, detailed route and an ECO on extracted parasitics to a
+filled GDS. The flow
 runs on a run-time copy of the installed ASAP7 kit, narrowed to this block,
 and on layer RC fitted to this block's own routed nets. Each stage optimizes
 against a setup margin with a written reason, and the correlation checks of
@@ -471,12 +472,27 @@ platform            setup_platform.py         kit                     build/plat
                                                                                                repairs setup and hold in func at SS and FF on that route,
                                                                                                in up to two rounds, each ending on a fresh global route.
 4_1_cts, shift      shift_hold.tcl            4_1_cts.odb             4_1_cts.odb              Repairs hold with the shift constraints.
-5_1_global_route    global_route.tcl          4_1_cts.odb             5_1_global_route.odb     Routes globally with the layer adjustments and repairs once
-                                                                                               on its estimates when setup or hold is short.
+4_2_clock_route,    clock_route.tcl           4_1_cts.odb             4_2_clock_round0.odb     Routes the clock nets alone, globally (M5 to M7 above the
+route                                                                                          leaves) and in detail, before any signal net has a route.
+4_2_clock_route,    clock_route.tcl,          4_2_clock_round0.odb    4_2_clock_round2.odb     In two rounds, each on an extraction of the clock wires in
+balance             extract_routed.tcl                                                         a session of its own: adds a delay buffer ahead of each
+                                                                                               tx_clk leaf more than 10 ps before its branch's mean, and
+                                                                                               delay buffers ahead of each branch's clock gate (or the
+                                                                                               free tree's root) toward the latest branch's mean,
+                                                                                               legalizes only the new buffers, and routes the nets that
+                                                                                               they touch again, alone.
+4_2_clock_route,    extract_routed.tcl,       4_2_clock_round2.odb    4_2_clock_route.odb,     Copies the last round's database, extracts its clock wires
+report              clock_report_stage.tcl                            .spef                    and writes the clock report on that extraction.
+5_1_global_route    global_route.tcl,         4_2_clock_route.odb     5_1_global_route.odb     Routes the signal nets globally round the clock wires with
+                    clock_wires.tcl                                                            the layer adjustments, then, in a session of its own,
+                                                                                               estimates (the clock nets' routes from their guides) and
+                                                                                               repairs once when setup or hold is short, holding the
+                                                                                               cells under clock wires in legalization.
 5_1_repair          route_repair.tcl,         5_1_global_route.odb    5_1_repair.odb           Repeats design, setup and hold repair while either is short,
-                    shift_hold.tcl                                                             up to three rounds, writes the 200 worst endpoints, and
-                                                                                               repairs hold with the shift constraints.
-5_2_route           detail_route.tcl          5_1_repair.odb          5_2_route.odb            Routes in detail, checks antennas and places fill.
+                    shift_hold.tcl,                                                            up to three rounds, writes the 200 worst endpoints, and
+                    clock_wires.tcl                                                            repairs hold with the shift constraints.
+5_2_route           detail_route.tcl          5_1_repair.odb          5_2_route.odb            Routes in detail every net without wires (all but the clock
+                                                                                               nets), checks antennas and places fill.
 5_3_eco, extract    extract_routed.tcl        5_2_route.odb           5_2_route.def, .spef     Writes the DEF and extracts with OpenRCX in a session of
                                                                                                its own, because extraction drops the router's patches.
 5_3_eco, repair     eco.tcl, clock_slew.tcl   5_2_route.odb           5_3_eco_unrouted.odb     Repairs design rules, sizes up the buffers of leaves whose

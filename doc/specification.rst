@@ -601,6 +601,14 @@ built as follows.
    gate (or ahead of the free tree's root) toward the latest branch's mean
    arrival.
 6. Each scan chain is ordered again by clock leaf (section 10).
+7. The clock nets are then routed alone, globally and in detail, before
+   any signal net has a route, and balanced again on an extraction of
+   their own wires in two rounds: a tx_clk leaf more than 10 ps before its
+   branch's mean gets a delay buffer ahead of its driver, and an early
+   branch gets delay buffers ahead of its clock gate (or the free tree's
+   root) toward the latest branch's mean. The signal nets are then routed
+   round the clock wires, so that no later route moves a clock net off its
+   shortest path.
 
 The link_clk tree is small and sits in the north with the link logic.
 

@@ -76,7 +76,12 @@ clone at commit 21c49c8, whose detailed route folds the M8 guides to M6,
 from the detailed route on; the route was stopped after its ninth pass,
 and its row gives the router's count then. Trial co (M8 kept for the
 clock nets alone) routed run r22's tree twice; its row is the second
-route before any repair (runs/r23_fold_guides.rst). The DRC figures marked * are the router's own
+route before any repair (runs/r23_fold_guides.rst). Run r24 is `make
+signoff` in run r21's clone at commit 3aae284, from the new clock-route
+stage on (every stage up to the tree was up to date, unchanged from run
+r21); its tx_clk spread 53.8 ps, within the budget, and its sign-off
+failed on the tap distance and on gate-level simulation from one seed
+(runs/r24_clock_route.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -157,4 +162,7 @@ r22   global route repair      6     +35.7    0         +15.0     0          not
 r22   detailed route (stop)    6     not run  not run   not run   0          23,433 *   not run      dc7bace
 r23   detailed route (stop)    6     not run  not run   not run   0          539 *      not run      21c49c8
 r22   global route, trial co   6     -363.6   -16575.8  -50.1     0          not run    not run      (scratch)
+r24   global route repair      6     +26.2    0         +14.8     0          not run    not run      3aae284
+r24   detailed route, extr.    6     -13.0    -35.9     +0.7      0          0 *        not run      3aae284
+r24   signoff, extracted       6     +7.3     0         +8.1      0          0          50.6%        3aae284
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -33,6 +33,15 @@ each, so the block is not signed off. Every figure in the targets table
 below comes from run r21. Release 1.0 was run r17, from a clean clone of
 commit 3932d5d (runs/r17_release.rst).
 
+The committed flow is no longer the release flow: since commit e08ebfc a
+clock-route stage routes the clock nets in detail before any signal net
+and balances them on their own extraction. Its run r24 (commit 3aae284,
+in run r21's clone from that stage on) met the tx_clk skew budget, 53.8
+ps, but failed sign-off on the tap distance (a fault of the new stage,
+mended in commit 94c7d6b) and on gate-level simulation from one seed (a
+link_out word before reset, a fault of the RTL; see "Known weaknesses")
+(runs/r24_clock_route.rst). No run of commit 94c7d6b has been read.
+
 - **Sign-off:** in run r21, **SIGNOFF PASS**, 28 checks passed and six
   not applicable (runs/r21_signoff.txt); under the release bars, **SIGNOFF
   PASS**, 29 checks passed, the lock check among them, and five not
@@ -61,7 +70,11 @@ commit 3932d5d (runs/r17_release.rst).
     route but no detailed route; run r23, trial m8's route folded to M6
     for the detailed router, which stalled at 539 markers). On the clock
     nets' own routes, with no signal net routed, run r21's balanced tree
-    spreads 80.5 ps (runs/r23_fold_guides.rst, section 3).
+    spreads 80.5 ps (runs/r23_fold_guides.rst, section 3). The eighth
+    attempt, the clock-route stage, met the budget in run r24: 53.8 ps
+    (offsets store 19.9 ps, capture branch 36.9 ps, free tree 40.8 ps),
+    on a run that failed sign-off on other checks
+    (runs/r24_clock_route.rst).
   - Slack correlation: 35 of the 200 worst endpoints differ by more than
     27 ps between global-route and extracted slack, largest -42.4 ps,
     mean +4.1 ps. Three attempts on the estimate have missed it: trial es
@@ -93,7 +106,7 @@ commit 3932d5d (runs/r17_release.rst).
 | Setup, shift, 10 ns | slack >= 0 | +489.0 ps SS | r21 sign-off, e935b1c |
 | Clock-pin slew at TT | at most 60 ps | 44.1 ps | r21 sign-off, e935b1c |
 | Slew | Liberty's 0.32 ns | 0.293 ns at SS, none over | r21 sign-off, e935b1c |
-| tx_clk skew | at most 55 ps (specification 8.3) | 132.0 ps on the sign-off extraction (sign-off's own figure 124.1 ps); offsets store 99.6 ps, capture branch 77.0 ps, free tree 49.0 ps (**miss**; run r19 72.4 ps) | r21, e935b1c |
+| tx_clk skew | at most 55 ps (specification 8.3) | 132.0 ps on the sign-off extraction (sign-off's own figure 124.1 ps); offsets store 99.6 ps, capture branch 77.0 ps, free tree 49.0 ps (**miss**; run r19 72.4 ps); run r24, not signed off: 53.8 ps | r21, e935b1c; r24, 3aae284 |
 | link_clk skew | at most 55 ps | 44.7 ps | r21, e935b1c |
 | Utilization of the routed design | 52% | 50.6% | r21 sign-off, e935b1c |
 | Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r21, e935b1c |
@@ -180,6 +193,16 @@ for each):
   for the clock nets alone read -363.6 ps of setup and 133.2 ps of tx_clk
   spread on its global route, so run r22's gain came from the signal nets
   on M8 as much as from the clock nets.
+- r24 (runs/r24_clock_route.rst): `make signoff` in run r21's clone at
+  commit 3aae284 from the new clock-route stage on, which routes the
+  clock nets in detail before any signal net and balances them on their
+  own extraction (68 delay buffers). tx_clk spread 53.8 ps on the
+  sign-off extraction, within the 55 ps budget, and link_clk 29.8 ps;
+  SIGNOFF FAIL on the tap distance (13 cells beyond 30 um: the stage
+  released the tap cells' lock, mended in commit 94c7d6b) and on
+  gate-level simulation from seed 1 (a link_out word before reset); the
+  slack correlation (30 misses) and the margin table's global-route row
+  (39.2 ps lost against 25) fail too.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -286,9 +309,34 @@ a closed port neither pushes nor pops, so no port shows it.
   in detail, and routes the signal nets round their wires. Extracted
   with only the clock nets routed in detail, run r21's balanced tree
   spread 81.4 ps, each branch within 36.6 ps and the capture branch
-  about 38 ps early; a tree stage that balances on such routes is the
-  next step for the skew and has not been built
-  (runs/r23_fold_guides.rst, section 6).
+  about 38 ps early (runs/r23_fold_guides.rst, section 6). The
+  clock-route stage built on that (commit e08ebfc) spread tx_clk over
+  53.8 ps in run r24, but its balance counts a delay buffer at 20 ps
+  where one gave about 27 ps, so its first round overshot the capture
+  branch and its second buffered nearly every other branch: 68 delay
+  buffers, and the mean tx_clk arrival rose from 461.5 ps (run r21) to
+  511.4 ps (runs/r24_clock_route.rst, section 5).
+- link_out can offer a word before reset reaches the link logic:
+  link_out_valid is out_valid AND open, both from flops without reset
+  pins, and the link reset reaches them through reset_sync's two-flop
+  synchronizer, which asserts synchronously, so their power-up values
+  decide for the first link_clk edges. The bench fails such a word. It
+  failed the RTL from seed 9 of 12 and run r24's final netlist from seed
+  1 of 12, which made run r24's sign-off fail gate-level simulation; run
+  r21's final netlist passed seeds 1 to 16. Which seed shows it depends
+  on how the simulator's random start values fall on the netlist, so any
+  new layout can fail sign-off on it. The RTL is frozen, and the fix (a
+  reset that asserts at once, or a valid gated by the reset pin) has not
+  been made (runs/r24_clock_route.rst, section 4.4).
+- In a session that ends an incremental global route, the estimate of
+  the clock nets routed in detail differs from a new session's: run
+  r24's global-route stage recorded -47.6 ps of setup and -35.9 ps of
+  hold after its repair, and the next session read +26.2 and +28.5 ps
+  on the same database. The repairs run before the route ends, so only
+  the stage's last figures are affected.
+- On run r24 the global route's setup estimate was 39.2 ps optimistic
+  against the extraction (margin 25 ps; run r21 15.0 ps), so the margin
+  table's global-route row fails on it.
 - Data nets go the same way: in run r14, 36 of the 67 nets on the worst
   global-route paths whose guides exceed twice their half-perimeter start
   in the channel between capture SRAMs 1 and 2, and run below capture
