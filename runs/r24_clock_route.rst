@@ -175,7 +175,20 @@ The RTL is frozen; the weakness is listed in the README.
 =============
 
 - tx_clk skew meets its budget on run r24, 53.8 ps, against 132.0 ps for
-  release run r21; run r24 is not signed off.
-- Run r25 (`make signoff FLOW_THREADS=8` in the same clone at 94c7d6b,
-  from the clock route on) is the next run; its result is added here
-  when it has been read.
+  release run r21; run r24 is not signed off, run r25 is.
+- Run r25 is `make signoff FLOW_THREADS=8` in the same clone at commit
+  94c7d6b, from the clock route on (every earlier stage up to date). Its
+  balance rounds read the same branch means as run r24's, and the tap
+  cells stayed locked. **SIGNOFF PASS**, 28 checks passed and six not
+  applicable, gate-level simulation included (seeds 1 to 3 and all ones).
+  Setup func +9.6 / +227.6 / +291.4 ps at SS / TT / FF, hold in both
+  modes +26.7 / +16.3 / +8.2 ps, shift setup +514.7 ps at SS, clock-pin
+  slew 48.0 ps, largest tap distance 12.4 um. Own checks: tx_clk skew
+  **52.9 ps, PASS** (offsets store 19.9, capture branch 35.9, free tree
+  37.7 ps), link_clk 29.7 ps, margin table PASS (global route 17.3 ps
+  lost against 25, ECO -0.8 against 0), utilization 50.58%, layer
+  capacitance, four-state and scan shift pass; the slack correlation
+  fails (25 of 200 endpoints out of the limit or not timed, mean +12.1
+  ps, largest +65.8 ps). Hold buffers after the ECO: 4,768. Excerpts:
+  runs/r25_excerpts.txt. The link_out weakness of section 4.4 stands:
+  seed 1 did not show it on this netlist.

@@ -81,7 +81,8 @@ signoff` in run r21's clone at commit 3aae284, from the new clock-route
 stage on (every stage up to the tree was up to date, unchanged from run
 r21); its tx_clk spread 53.8 ps, within the budget, and its sign-off
 failed on the tap distance and on gate-level simulation from one seed
-(runs/r24_clock_route.rst). The DRC figures marked * are the router's own
+(runs/r24_clock_route.rst). Run r25 is the same at commit 94c7d6b,
+which mended the tap fault; it passed sign-off with tx_clk at 52.9 ps. The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -165,4 +166,5 @@ r22   global route, trial co   6     -363.6   -16575.8  -50.1     0          not
 r24   global route repair      6     +26.2    0         +14.8     0          not run    not run      3aae284
 r24   detailed route, extr.    6     -13.0    -35.9     +0.7      0          0 *        not run      3aae284
 r24   signoff, extracted       6     +7.3     0         +8.1      0          0          50.6%        3aae284
+r25   signoff, extracted       6     +9.6     0         +8.2      0          0          50.6%        94c7d6b
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -40,7 +40,12 @@ in run r21's clone from that stage on) met the tx_clk skew budget, 53.8
 ps, but failed sign-off on the tap distance (a fault of the new stage,
 mended in commit 94c7d6b) and on gate-level simulation from one seed (a
 link_out word before reset, a fault of the RTL; see "Known weaknesses")
-(runs/r24_clock_route.rst). No run of commit 94c7d6b has been read.
+(runs/r24_clock_route.rst). Run r25, commit 94c7d6b in the same clone
+from the clock route on (not a clean clone), passed sign-off, SIGNOFF
+PASS with 28 checks, with tx_clk at 52.9 ps and the margin table
+covered; only the slack correlation (25 misses) fails among its own
+checks. It is not a release: no clean-clone run of that commit has been
+made.
 
 - **Sign-off:** in run r21, **SIGNOFF PASS**, 28 checks passed and six
   not applicable (runs/r21_signoff.txt); under the release bars, **SIGNOFF
@@ -73,8 +78,9 @@ link_out word before reset, a fault of the RTL; see "Known weaknesses")
     spreads 80.5 ps (runs/r23_fold_guides.rst, section 3). The eighth
     attempt, the clock-route stage, met the budget in run r24: 53.8 ps
     (offsets store 19.9 ps, capture branch 36.9 ps, free tree 40.8 ps),
-    on a run that failed sign-off on other checks
-    (runs/r24_clock_route.rst).
+    on a run that failed sign-off on other checks, and in run r25 of
+    commit 94c7d6b, which passed sign-off: 52.9 ps
+    (runs/r24_clock_route.rst, section 6).
   - Slack correlation: 35 of the 200 worst endpoints differ by more than
     27 ps between global-route and extracted slack, largest -42.4 ps,
     mean +4.1 ps. Three attempts on the estimate have missed it: trial es
@@ -106,7 +112,7 @@ link_out word before reset, a fault of the RTL; see "Known weaknesses")
 | Setup, shift, 10 ns | slack >= 0 | +489.0 ps SS | r21 sign-off, e935b1c |
 | Clock-pin slew at TT | at most 60 ps | 44.1 ps | r21 sign-off, e935b1c |
 | Slew | Liberty's 0.32 ns | 0.293 ns at SS, none over | r21 sign-off, e935b1c |
-| tx_clk skew | at most 55 ps (specification 8.3) | 132.0 ps on the sign-off extraction (sign-off's own figure 124.1 ps); offsets store 99.6 ps, capture branch 77.0 ps, free tree 49.0 ps (**miss**; run r19 72.4 ps); run r24, not signed off: 53.8 ps | r21, e935b1c; r24, 3aae284 |
+| tx_clk skew | at most 55 ps (specification 8.3) | 132.0 ps on the sign-off extraction (sign-off's own figure 124.1 ps); offsets store 99.6 ps, capture branch 77.0 ps, free tree 49.0 ps (**miss**; run r19 72.4 ps); run r24, not signed off: 53.8 ps; run r25, SIGNOFF PASS: 52.9 ps | r21, e935b1c; r24, 3aae284; r25, 94c7d6b |
 | link_clk skew | at most 55 ps | 44.7 ps | r21, e935b1c |
 | Utilization of the routed design | 52% | 50.6% | r21 sign-off, e935b1c |
 | Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r21, e935b1c |
