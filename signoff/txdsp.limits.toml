@@ -1,7 +1,7 @@
 # txdsp: the specification's limits
 kind  = "block"
 kit   = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000 cells
+cells = 50000                      # planned size: about 50,000 standard cells
 
 [limits]
 ir_drop_pct = 2.0                  # static drop per rail
