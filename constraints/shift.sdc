@@ -86,6 +86,12 @@ set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports tx_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports link_rst_n]
 
+# link_rst_n also closes the link port at once through the port's open, as
+# in functional mode; its path to link_in_ready and link_out_valid has the
+# same bound of one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports link_rst_n] \
+    -to [get_ports {link_in_ready link_out_valid}]
+
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {tx_rst_n link_rst_n}]
 

@@ -5,6 +5,7 @@
 module link_port_control (
     input  logic clk,
     input  logic rst,
+    input  logic rst_n_pin,
     input  logic tx_close_request,
     input  logic tx_close_ack,
     output logic closed,
@@ -90,7 +91,10 @@ module link_port_control (
     assign fifo_clear = ((state == CLOSED) & ack_synced) | (state == FLUSH) | (state == RELEASE);
 
     // open falls in the same cycle as the reset or the synchronized request,
-    // which keeps the close inside its stated latency.
-    assign open = (state == OPEN) & ~request_synced & ~rst;
+    // which keeps the close inside its stated latency. The reset pin also
+    // acts on open directly, so that neither link_in_ready nor
+    // link_out_valid is 1 while it is low, from power-up on, whatever the
+    // start values of state and of the synchronizers.
+    assign open = (state == OPEN) & ~request_synced & ~rst & rst_n_pin;
 
 endmodule

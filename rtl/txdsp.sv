@@ -297,6 +297,7 @@ module txdsp #(
     link_port_control u_link_port (
         .clk              (link_clk),
         .rst              (link_rst),
+        .rst_n_pin        (link_rst_n),
         .tx_close_request (tx_close_request),
         .tx_close_ack     (tx_close_ack),
         .closed           (link_closed),
