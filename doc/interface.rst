@@ -140,7 +140,8 @@ Every packet is one word.
 link_in_ready is 1 while the link port is open (section 6) and each of the
 three inbound queues (reports, writes and reads) has room. The report queue
 drains faster than the link can fill it, so a stream of reports alone keeps
-link_in_ready at 1. The read queue fills while link_out is held off, and
+link_in_ready at 1, except during the accumulator clear after a transmit
+reset. The read queue fills while link_out is held off, and
 link_in_ready then stays 0 until responses move again.
 
 3.2 Inbound packets
@@ -213,7 +214,7 @@ is accepted when all of these hold:
 
 and dropped otherwise. The range follows from the history, which holds
 words N-263 to N-8 in a read cycle, while a report needs the words before
-and after its own. A dropped report changes nothing but the dropped count.
+and after its own. A dropped report changes nothing but the dropped count and LAST_AGE.
 
 The age of a report at link_in is the number of the word in the DAC register
 at the rising edge of link_clk at which the report moves, less the number of
@@ -272,7 +273,8 @@ bank, where the slice is p mod 8 and the transition uses the level before p
 (in the previous word for p = 0). Accumulators saturate at -32768 and +32767.
 
 Accepted reports with offset adaptation enabled are counted. When the count
-reaches SWAP_COUNT (not 0), the banks swap and the count restarts at 0 when
+reaches or passes SWAP_COUNT (not 0), also through a WRITE that lowers
+SWAP_COUNT, the banks swap and the count restarts at 0 when
 the swap takes place. The bank
 that has just become inactive is then drained in 256 cycles. For each entry
 the offset moves one code against the sign of its sum (down for a positive
@@ -293,12 +295,16 @@ TRIGGER while armed stops it after CAPTURE_POST more words, so the last word
 written has the tag of the trigger word plus CAPTURE_POST. The trigger word
 is the one on dac_code when the trigger takes effect, and the first word
 written after an ARM is the one on dac_code in the cycle after the ARM takes
-effect. Either takes effect between 2 and 16 transmit cycles after its WRITE
-moves on link_in. CAPTURE_LAST then holds the tag of the last word written,
+effect. Either takes effect at least 2 transmit cycles after its WRITE moves
+on link_in, and at most 16 after that or after the response to the last READ
+or CAPTURE READ accepted before it leaves link_out, whichever is later,
+unless a reset discards it (section 6). CAPTURE_LAST then holds the tag of the last word written,
 and the buffer is stopped. The buffer reads as armed until that last word
 has reached its SRAM, at most 4 cycles after it left dac_code, and then as
 stopped. A WRITE with both bits set arms the buffer and ignores the
-trigger.
+trigger. While armed, a second TRIGGER is ignored, and an ARM starts a new
+capture and cancels its trigger. The trigger takes CAPTURE_POST as it stands
+when it takes effect, and CAPTURE_LAST changes only when a capture stops.
 
 Entries read back only while the buffer is stopped. Segment g of an entry
 holds codes 3g, 3g+1 and 3g+2. A TRIGGER while not armed is ignored, so a
@@ -312,8 +318,9 @@ a transmit reset the buffer is idle (neither armed nor stopped).
 Each domain has its own reset pin, which passes through a three-stage
 synchronizer. tx_rst_n must be held low for at least 33 tx_clk cycles
 (29.8 ns) and link_rst_n for at least 8 link_clk cycles, and both clocks
-must run during either reset. In scan mode the pins act on the logic
-directly.
+must run during either reset. Outside a reset either clock may stop, and
+words and responses wait while it is stopped. In scan mode the pins act on
+the logic directly.
 
 A transmit reset alone clears the precoder state, the coefficients, tables
 and offsets, the registers, the counters and the capture state, and starts
@@ -335,9 +342,12 @@ reopen.
 
 The transmit logic enters reset only after the port has closed, so no word
 moves on link_in while it is in reset. Until then words are sent and
-equalized as before. Its first rising edge of tx_clk in reset comes 15.9 to
-20.9 ns after tx_rst_n falls (at most 9 tx_clk and 4 link_clk cycles), so a
-transmit reset takes effect only while link_clk runs. The logic stays in
+equalized as before, but the codes of the 6 words sampled before the first
+edge in reset are free. Its first rising edge of tx_clk in reset comes 15.9
+to 20.9 ns after tx_rst_n falls while the port is open (at most 9 tx_clk and
+4 link_clk cycles), so a transmit reset takes effect only while link_clk
+runs. While the port is still shut from an earlier reset it can come sooner,
+but not before the fifth rising edge of tx_clk after the fall. The logic stays in
 reset for at least 8 tx_clk cycles and up to the third rising edge of tx_clk
 after tx_rst_n rises. After a low time of at least the minimum the reset
 ends at that edge, and words are numbered as section 2.5 states. A shorter
@@ -347,14 +357,16 @@ and pcs_valid at the next rising edge of tx_clk.
 
 The transmit datapath is not affected by a link reset, and a transmit reset
 does not change the contents of the capture SRAMs, although they cannot be
-read back before the next capture.
+read back before the next capture. A scan shift can change the contents of
+every SRAM.
 
 7 Registers
 ===========
 
 Registers are in the transmit domain, 16 bits wide, at 12-bit addresses.
 Addresses not listed read 0 and ignore writes. Signed fields are sign
-extended on read. Every register is 0 after a transmit reset. The table below
+extended on read. Bits outside a field are not stored, and read 0 unless the
+field is signed. Every register is 0 after a transmit reset. The table below
 lists them.
 
 =============  ==========  ====  ===========================================
