@@ -47,7 +47,7 @@
       "+test=reports,windup",
       "+test=report_ages",
       "+test=tx_reset,reset_close",
-      "+test=link_reset",
+      "+test=powerup,link_reset",
       "+test=collisions",
       "+test=config",
       "+test=capture",

@@ -208,7 +208,7 @@ dac_code                        Zero words flush the pipeline for at least 8   U
                                 drive 0x7F in every position (TAPS = 6)
                                 until coefficients or offsets are written.
                                 Each code follows its word by 6 cycles.
-link_in_ready,                  0 within 5 link_clk edges of the fall.         0 within 3 link_clk edges of the fall.
+link_in_ready,                  0 within 5 link_clk edges of the fall.         0 from the fall, power-up included.
 link_out_valid                  Words queued in either direction and unsent    Queued words and unsent responses are
                                 responses are discarded. Both stay 0 until     discarded, as for tx_rst_n. The port
                                 the port reopens, within 24 link_clk cycles    reopens within 24 link_clk cycles of the

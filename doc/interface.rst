@@ -38,7 +38,9 @@ scan_out           out    8                scan chain outputs
 
 Symbol 0 and code 0 are first in time on the line. tx_clk and link_clk are
 asynchronous to each other. In functional operation scan_en and scan_mode are
-0. All inputs are sampled and all outputs change on the rising clock edge.
+0. All inputs are sampled and all outputs change on the rising clock edge,
+except that link_in_ready and link_out_valid fall as soon as link_rst_n
+falls (section 6).
 
 2 Transmit Datapath
 ===================
@@ -330,12 +332,15 @@ link_out_valid are 0, and every word accepted on link_in but not yet taken
 by the transmit domain, and every response not yet sent, is discarded. No
 word that was queued before the close appears on link_out after it.
 
-The port closes within 5 rising edges of link_clk after tx_rst_n falls, and
-within 3 after link_rst_n falls, counted up to the first edge after which
-link_in_ready and link_out_valid are both 0. The counts hold when every
-synchronizer passes a change on the first edge that samples it, as in RTL
-simulation. A synchronizer that resolves late can add one cycle to each. It
-reopens after both resets have ended and the two domains have completed
+The port closes within 5 rising edges of link_clk after tx_rst_n falls,
+counted up to the first edge after which link_in_ready and link_out_valid
+are both 0. The count holds when every synchronizer passes a change on the
+first edge that samples it, as in RTL simulation. A synchronizer that
+resolves late can add one cycle. link_rst_n closes the port at once:
+link_in_ready and link_out_valid fall with it and are 0 while it is low,
+from power-up on, whatever the logic held before. At the first rising edge
+of link_clk after the fall they can still read 1, and a word that moves
+there has an undefined effect. The port reopens after both resets have ended and the two domains have completed
 their handshake, within 24 link_clk cycles of the later of the two rising
 edges. A word offered on link_in while the port is closed waits for it to
 reopen.

@@ -413,9 +413,13 @@ register take at most 3.6 ns, and the link side needs at most one more
 link_clk edge to sample the request and two to pass it. The port output
 falls with the synchronized request, so the port is shut within 5 link_clk
 edges of the fall, the bound of the txdsp Interface Definition, section 6.
-After link_rst_n falls, the link reset synchronizer takes 3 edges and the
-port output falls with its output. The port is held shut for as long as
-either reset lasts.
+link_rst_n itself is ANDed into the link side's open, so the port output
+falls with the pin, from power-up on, whatever the port state and the
+synchronizers hold; the link reset synchronizer then puts the link side in
+CLOSED within 3 edges. The pin reaches the link side's queue enables
+unsynchronized, so an edge close to its fall can take a word in part; the
+port stays shut until the pointers have been cleared. The port is held shut
+for as long as either reset lasts.
 
 In REQ the port is shut once link_closed is seen high, or at once while
 close_ack is still high, because the link side reopens only after close_ack

@@ -46,6 +46,32 @@ stage  = "layout"
 reason = "scan chains are stitched in the layout, so the RTL ties scan_out low and leaves scan_in unread"
 
 # ----------------------------------------------------------------------------
+# Power-up starts
+# ----------------------------------------------------------------------------
+# The powerup test from random start values of every flop without reset
+# (seeds 1 to 11) and from all ones, since the bench's own runs start from
+# zeros: the link port must stay shut while link_rst_n is low whatever the
+# flops hold (the txdsp Interface Definition, section 6).
+
+[[extra_bench]]
+top      = "txdsp_tb"
+files    = ["tb/txdsp_tb.sv"]
+inc      = ["tb"]
+plusargs = [
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+1",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+2",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+3",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+4",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+5",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+6",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+7",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+8",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+9",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+10",
+             "+test=powerup +verilator+rand+reset+2 +verilator+seed+11",
+             "+test=powerup +verilator+rand+reset+1"]
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
@@ -57,6 +83,13 @@ reason = "every response kind (0x3, 0x4, 0x5) has bit 31 clear"
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["link_rst_n"]
+to     = ["u_link_rx.*", "u_link_tx.*", "u_fifo_report.*", "u_fifo_write.*", "u_fifo_read.*", "u_fifo_return.*"]
+modes  = ["func"]
+reason = "link_rst_n is ANDed into u_link_port's open, so that link_in_ready and link_out_valid are 0 while it is low, from power-up on (the txdsp Interface Definition, section 6); open enables the link side's queue pushes, the return queue's pops, the write count and out_valid, so the pin reaches those registers unsynchronized, and an edge near its fall can take a word in part. The queues and pointers are cleared through the three-stage synchronizer and the close handshake before the port reopens"
 
 [[crossing]]
 scheme = "reset"

@@ -26,7 +26,7 @@ module txdsp_tb;
   logic         link_in_ready;
   logic [31:0]  link_out_data;
   logic         link_out_valid;
-  logic         link_out_ready = 1'b0;
+  logic         link_out_ready = 1'b1;
   logic         scan_mode      = 1'b0;
   logic [7:0]   scan_out;
 
@@ -111,7 +111,9 @@ module txdsp_tb;
     -> bench::link_tick;
   end
 
+  // Read ahead of the design's flops, at the edge itself
   always @(posedge link_clk) begin
+    bench::reset_pin_monitor(link_rst_n, link_in_ready, link_out_valid, link_out_ready, link_out_data);
     bench::link_cycle++;
     bench::link_rise_ns = $realtime;
     bench::link_edge();

@@ -3,6 +3,44 @@
 // ============================================================================
 
     // ==========================================================================
+    // powerup: the link port from power-up (interface 3.3 and 6)
+    // ==========================================================================
+
+    // Both reset pins are low and link_out_ready is 1 from time 0, before
+    // either clock starts. Run with +verilator+rand+reset+2, the flops
+    // without reset start from random values. The reset pin monitor fails
+    // any link_in_ready or link_out_valid while link_rst_n is low and any
+    // word on link_out before the port first opens; here the READ that the
+    // test start posted at time 0 must get the first response, and READs
+    // after it must be answered in order.
+    static task test_powerup();
+      int          first_id;
+      int          addresses[$];
+      int          values[$];
+      logic [31:0] data;
+
+      if (link_cycle > 2)
+        fail($sformatf("powerup runs only as the first test of a run, not at link_clk cycle %0d", link_cycle));
+      first_id = next_id - 1;
+      wait_open();
+      wait_response(first_id, data);
+      if (responses_seen != 1)
+        fail($sformatf("the READ posted at power-up got response %0d on link_out, not the first", responses_seen));
+      if (int'(data[31:28]) != KIND_READ || int'(data[27:16]) != REG_CONTROL)
+        fail($sformatf("the first response 0x%08h does not answer the READ of CONTROL posted at power-up", data));
+      addresses = '{REG_POST, REG_CONTROL, REG_CAPTURE};
+      read_many(addresses, values);
+      if (responses_seen != 4)
+        fail($sformatf("%0d words moved on link_out for 4 READs", responses_seen));
+      if (first_edge_out_ready !== 1'b1)
+        fail("link_out_ready was not 1 at the first rising edge of link_clk");
+      if (pin_low_edges < START_LINK_RESET)
+        fail($sformatf("only %0d rising edges of link_clk were read with link_rst_n low at power-up", pin_low_edges));
+      if (!port_opened)
+        fail("the port never opened");
+    endtask
+
+    // ==========================================================================
     // link_order: WRITEs behind READs that wait for link_out (interface 3.4)
     // ==========================================================================
 

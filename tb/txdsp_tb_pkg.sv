@@ -354,7 +354,7 @@ package txdsp_tb_pkg;
     static logic        pcs_valid_pin   = 1'b0;
     static logic        in_valid_pin    = 1'b0;
     static logic [31:0] in_data_pin     = '0;
-    static logic        out_ready_pin   = 1'b0;
+    static logic        out_ready_pin   = 1'b1;
     static logic        ready_now       = 1'b0;
     static logic        out_valid_now   = 1'b0;
     static codes_t      dac_now         = '0;
@@ -936,6 +936,35 @@ package txdsp_tb_pkg;
                        edges, close_context, close_limit));
         close_reported = 1;
       end
+    endfunction
+
+    // ==========================================================================
+    // Reset pin monitor (interface sections 3.3 and 6)
+    // ==========================================================================
+
+    // Read at each rising edge of link_clk, before the design's flops take
+    // it. While link_rst_n is low neither link_in_ready nor link_out_valid
+    // is 1, from power-up on, and no word moves on link_out before the port
+    // has first opened, since each outbound word answers a request.
+    static bit     port_opened         = 0;
+    static int     pin_low_edges       = 0;
+    static logic   first_edge_out_ready = 1'bx;
+
+    static function void reset_pin_monitor(logic rst_n, logic in_ready, logic out_valid,
+                                           logic out_ready, logic [31:0] out_data);
+      if (link_cycle == 0)
+        first_edge_out_ready = out_ready;
+      if (rst_n === 1'b0) begin
+        pin_low_edges++;
+        if (in_ready !== 1'b0 || out_valid !== 1'b0)
+          fail($sformatf("link_in_ready %b and link_out_valid %b at a rising edge of link_clk while link_rst_n is low (interface 6: both 0 while it is low)",
+                         in_ready, out_valid));
+      end
+      if (!port_opened && out_valid === 1'b1 && out_ready === 1'b1)
+        fail($sformatf("link_out word 0x%08h moved before the port first opened (interface 3.3: each outbound word answers a request)",
+                       out_data));
+      if (in_ready === 1'b1)
+        port_opened = 1;
     endfunction
 
     // ==========================================================================
@@ -1766,6 +1795,7 @@ package txdsp_tb_pkg;
         "reports":      test_reports();
         "report_ages":  test_report_ages();
         "tx_reset":     test_tx_reset();
+        "powerup":      test_powerup();
         "link_reset":   test_link_reset();
         "collisions":   test_collisions();
         "config":       test_config();

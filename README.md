@@ -322,18 +322,15 @@ a closed port neither pushes nor pops, so no port shows it.
   branch and its second buffered nearly every other branch: 68 delay
   buffers, and the mean tx_clk arrival rose from 461.5 ps (run r21) to
   511.4 ps (runs/r24_clock_route.rst, section 5).
-- link_out can offer a word before reset reaches the link logic:
-  link_out_valid is out_valid AND open, both from flops without reset
-  pins, and the link reset reaches them through reset_sync's two-flop
-  synchronizer, which asserts synchronously, so their power-up values
-  decide for the first link_clk edges. The bench fails such a word. It
-  failed the RTL from seed 9 of 12 and run r24's final netlist from seed
-  1 of 12, which made run r24's sign-off fail gate-level simulation; run
-  r21's final netlist passed seeds 1 to 16. Which seed shows it depends
-  on how the simulator's random start values fall on the netlist, so any
-  new layout can fail sign-off on it. The RTL is frozen, and the fix (a
-  reset that asserts at once, or a valid gated by the reset pin) has not
-  been made (runs/r24_clock_route.rst, section 4.4).
+- link_rst_n reaches the link side's queue pushes, the return queue's
+  pops, the write count and out_valid through the port's open without a
+  synchronizer, so that link_in_ready and link_out_valid are 0 while it is
+  low from power-up on. A fall close to a rising edge of link_clk at which
+  a word moves can leave a queue entry or pointer of the link side partly
+  written, and the transmit domain can take that entry before the close
+  handshake clears the queues. The txdsp Interface Definition, section 6,
+  calls such a word's effect undefined. Found by reasoning; no simulation
+  of it was run, since the bench has no timing.
 - In a session that ends an incremental global route, the estimate of
   the clock nets routed in detail differs from a new session's: run
   r24's global-route stage recorded -47.6 ps of setup and -35.9 ps of
@@ -462,7 +459,10 @@ The test command, which CI runs, is
     make test
 
 It runs the model's tests, `signoff run signoff/txdsp.toml --only
-lock,design,bench,coverage` and `--only mutants`, the four-state reset check, the flow through global placement and scan stitching
+lock,design,bench,coverage` and `--only mutants` (the configuration's
+extra bench runs the powerup test from random start values of the flops,
+seeds 1 to 11, and from all ones, since the bench's own runs start from
+zeros), the four-state reset check, the flow through global placement and scan stitching
 with its checks (`make flow-ci`, which ends with `signoff --early` on the
 placed database), the floorplan check against broken copies, and the
 ECO route's reading of the router's DRT-1231 lines against broken ones
