@@ -774,8 +774,9 @@ shift simulation of a later database reads them.
 =========
 
 Measured results are recorded in the runs folder and the README. The RTL
-is frozen at commit 955f45b, which made the last changes that the design
-review cases called for (DR-12 and DR-15). A later RTL change needs a reason
+is frozen at commit 53eeef0. Its changes after the design review cases
+(DR-12 and DR-15, commit 955f45b) are listed in the README. A later RTL
+change needs a reason
 from a report, a review or a failing test, and is listed in the README.
 Any figure in this document that is not a requirement is a plan figure
 until a run measures it.

@@ -130,10 +130,12 @@ made.
 
 ## Status
 
-The RTL is frozen at commit 955f45b, which made the last changes that the
-second reading of the plan called for (design review rows DR-11 to DR-15):
-the transmit reset now waits for the link port to close, and the history
-reaches 256 cycles back at link_in. Coverage and mutants run in CI.
+The RTL is frozen at commit 53eeef0. The transmit reset waits for the
+link port to close, and the history reaches 256 cycles back at link_in
+(design review rows DR-11 to DR-15, commit 955f45b); the link_rst_n pin
+closes the link port at once, so neither link_in_ready nor link_out_valid
+is 1 while it is low, from power-up on (commit 53eeef0, which a failing
+gate-level simulation called for). Coverage and mutants run in CI.
 txdsp is the only level, so its timing is the flat timing.
 
 The layout has come through these runs (runs/run_table.rst and one record
