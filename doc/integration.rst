@@ -10,17 +10,17 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The figures below are those of release 1.1, run r21: `make signoff
-FLOW_THREADS=8` from a clean clone of commit e935b1c with build/ empty,
-whose RTL is that of commit 955f45b. Run r21 rebuilt the stage databases
-of run r20 (commit d601558) byte for byte, so a figure that names run r20
-is run r21's too. It passes `signoff run` (SIGNOFF PASS), and `signoff
-run --release` on its build. Two of the project's own checks fail on this
-layout, the tx_clk skew budget of section 5 and the correlation of
-global-route and extracted slack, so the block is not signed off as its
-specification asks. The views were written from run r21's final
-database. Release 1.0 was run r17, `make signoff` from a clean clone of
-commit 3932d5d. Each figure below names the run that made it. Where a
+The figures below are those of release 1.2, run r26: `make gds
+FLOW_THREADS=8` from a clean clone of commit 53eeef0 with build/ empty,
+then `make signoff` in that clone at commit 170f623, which changes no flow
+input. Its RTL is that of commit 53eeef0. It passes `signoff run` (SIGNOFF
+PASS) and `signoff run --release` on its build. Three of the project's own
+checks fail on this layout, the tx_clk skew budget of section 5, the
+placement row of the margin table and the correlation of global-route and
+extracted slack, so the block is not signed off as its specification
+asks. The views were written from run r26's final database. Release 1.1
+was run r21 (commit e935b1c) and release 1.0 run r17 (commit 3932d5d).
+Each figure below names the run that made it. Where a
 figure has not been measured, the tables say so.
 
 1 Outline
@@ -29,19 +29,19 @@ figure has not been measured, the tables say so.
 The outline is 2:1 with the long side south. The core is sized from the
 scan netlist for 52% utilization of the routed design (the txdsp Block
 Specification, section 7.1), and a margin of eight rows surrounds it. The
-table below gives the outline of run r20, which the floorplan settings
+table below gives the outline of run r26, which the floorplan settings
 have produced unchanged since run r10.
 
 =========================  ===================================  ==========
 Item                       Value                                Run
 =========================  ===================================  ==========
-die                        248.94 x 126.63 um (31,523 um2)      r20
-core                       244.62 x 122.31 um                   r20
-core origin                (2.16, 2.16) um                      r20
-die edge to core           2.16 um on each side                 r20
-rows                       453 of 0.27 um, cut into 1,510       r20
+die                        248.94 x 126.63 um (31,523 um2)      r26
+core                       244.62 x 122.31 um                   r26
+core origin                (2.16, 2.16) um                      r26
+die edge to core           2.16 um on each side                 r26
+rows                       453 of 0.27 um, cut into 1,510       r26
                            segments round the SRAMs
-utilization, routed        50.59%                               r20
+utilization, routed        50.47%                               r26
 =========================  ===================================  ==========
 
 The three capture SRAMs stand as columns flush with the north edge of the
@@ -82,7 +82,7 @@ link_in_data[0] to [31], link_in_ready, link_in_valid, link_out_data[0] to
 =========================
 
 The block has one supply, VDD and VSS, with its pins on M9. Each rail has
-12 vertical M9 stripes (run r20), 1.6 um wide at a pitch of 21.6 um, which
+12 vertical M9 stripes (run r26), 1.6 um wide at a pitch of 21.6 um, which
 run the height of the core (y = 2.15 to 124.48 um). The first VSS stripe
 spans x = 4.36 to 5.96 um and the first VDD stripe x = 6.36 to 7.96 um,
 and each repeats every 21.6 um. A top connects its grid to these stripes
@@ -129,26 +129,26 @@ mean insertion delay that sign-off reports at each corner, and the skew,
 where skew is the spread of the register clock-pin arrivals in the
 project's clock report (SS) and sign-off's own skew figure. The
 specification's skew budget is 55 ps for each clock at SS (the txdsp Block
-Specification, section 8.3). All figures are of run r20.
+Specification, section 8.3). All figures are of run r26.
 
 =========  ======  =====================  ===========================================
 Clock      Corner  Mean insertion ps      Skew ps
 =========  ======  =====================  ===========================================
-tx_clk     SS      433.0                  132.0 (clock report), 124.1 (sign-off)
-tx_clk     TT      312.4                  not reported
-tx_clk     FF      244.8                  not reported
-link_clk   SS      190.2                  44.7 (clock report)
-link_clk   TT      136.6                  not reported
-link_clk   FF      107.4                  not reported
+tx_clk     SS      463.7                  58.5 (clock report), 54.5 (sign-off)
+tx_clk     TT      334.3                  not reported
+tx_clk     FF      261.4                  not reported
+link_clk   SS      177.8                  36.3 (clock report)
+link_clk   TT      126.8                  not reported
+link_clk   FF      98.8                   not reported
 =========  ======  =====================  ===========================================
 
 The tx_clk skew is beyond the budget, and the link_clk skew is within
-it. Of the tx_clk skew of 132.0 ps, the offsets store's branch spreads
-99.6 ps, the capture branch 77.0 ps and the free tree 49.0 ps, and the
-branch means lie between 447.8 and 482.8 ps. No clock pin exceeds the
-60 ps clock-pin slew limit at TT (worst 44.1 ps). A top that balances its
+it. Of the tx_clk skew of 58.5 ps, the capture branch spreads 39.1 ps,
+the free tree 37.3 ps and the offsets store's branch 35.8 ps, and the
+branch means lie between 472.2 and 512.8 ps. No clock pin exceeds the
+60 ps clock-pin slew limit at TT (worst 51.3 ps). A top that balances its
 clock to this block should take the mean insertion above and treat
-register arrivals as spread from 417.8 to 549.8 ps at SS.
+register arrivals as spread from 469.5 to 527.9 ps at SS.
 
 6 Port Timing
 =============
@@ -166,11 +166,9 @@ port with the worst sign-off setup slack at SS and gives, at SS, TT and FF,
 the model's own figure (setup or hold constraint at an input,
 clock-to-output at an output), the slack that a top computes from it with
 the budget, and sign-off's slack at the same port. It is rebuilt with the
-views of each run and is not copied here. In run r21 every port met
+views of each run and is not copied here. In run r26 every port met
 setup and hold in both modes at every corner in the models, and at
-sign-off wherever sign-off reports the port. Sign-off gives
-no hold figure at SS for link_in_data[25], whose worst path there does not
-start at the port.
+sign-off, which reports every port listed there.
 
 7 Resets
 ========
@@ -246,8 +244,8 @@ fakeram7_128x64   5      1.5 mW        7.5 mW
 all               8                    19.5 mW
 ================  =====  ============  ============
 
-Run r20's power analysis of the sustained workload read 72.6 mW for the
-block, of which 44.4 mW in the SRAMs and 4.4 mW in the clock. Run r20's
+Run r26's power analysis of the sustained workload read 72.6 mW for the
+block, of which 44.4 mW in the SRAMs and 4.5 mW in the clock. Run r26's
 static IR drop analysis (section 8.2) took its instance power from that
 analysis, 72.6 mW in all with the SRAMs' 44.4 mW. The kit has no layout
 for the SRAMs, so their cells are empty in the block's GDS.
@@ -255,8 +253,8 @@ for the SRAMs, so their cells are empty in the block's GDS.
 8.2 IR drop
 -----------
 
-Static IR drop was 1.47% (10.3 mV) on VSS and 1.45% (10.1 mV) on VDD in
-run r20, within the specification's 2% on each rail. It was fed at the
+Static IR drop was 1.48% (10.3 mV) on VSS and 1.46% (10.2 mV) on VDD in
+run r26, within the specification's 2% on each rail. It was fed at the
 block's own M9 pins, 12 stripes a rail, with no bump plan, so inside a top
 it is a lower bound. The whole 2% was given to the block, because it is
 one flat level.
@@ -267,7 +265,7 @@ one flat level.
 Hold inside a block reads 4 to 6 ps worse when the top is timed flat, so
 the block keeps 6 ps of hold at FF in every mode on the sign-off
 extraction (the txdsp Block Specification, section 8.3). The ECO aims 8
-ps past zero, and run r20 left +8.2 ps at FF in func and +8.2 ps in shift
+ps past zero, and run r26 left +8.3 ps at FF in func and +8.3 ps in shift
 mode.
 
 9 Views
@@ -299,5 +297,5 @@ lists/                           technology lists of the platform, from `make te
 
 The timing models are written from a copy of each mode's SDC that leaves
 out the driving cell on the clock ports, so that their arcs count from the
-block's clock pin as a top times them. Run r21 built the 15 views from
+block's clock pin as a top times them. Run r26 built the 15 views from
 its final database and read each back.

@@ -82,7 +82,13 @@ stage on (every stage up to the tree was up to date, unchanged from run
 r21); its tx_clk spread 53.8 ps, within the budget, and its sign-off
 failed on the tap distance and on gate-level simulation from one seed
 (runs/r24_clock_route.rst). Run r25 is the same at commit 94c7d6b,
-which mended the tap fault; it passed sign-off with tx_clk at 52.9 ps. The DRC figures marked * are the router's own
+which mended the tap fault; it passed sign-off with tx_clk at 52.9 ps.
+Run r26 is release 1.2, `make gds` from a clean clone of commit 53eeef0
+with build/ empty, whose RTL closes the link port from the link_rst_n
+pin, then `make signoff` in the same clone at commit 170f623 with every
+stage up to date; its tree row is the tree stage's last figure, and its
+sign-off passed once runs/signoff.csv was recorded again
+(runs/r26_release.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -167,4 +173,9 @@ r24   global route repair      6     +26.2    0         +14.8     0          not
 r24   detailed route, extr.    6     -13.0    -35.9     +0.7      0          0 *        not run      3aae284
 r24   signoff, extracted       6     +7.3     0         +8.1      0          0          50.6%        3aae284
 r25   signoff, extracted       6     +9.6     0         +8.2      0          0          50.6%        94c7d6b
+r26   placement, offsets       6     +57.7    0         not run   not run    not run    not run      53eeef0
+r26   clock tree               6     -67.7    not read  not read  not run    not run    not run      53eeef0
+r26   global route repair      6     +25.1    0         +15.0     0          not run    not run      53eeef0
+r26   detailed route, extr.    6     +9.6     not read  not read  0          0 *        not run      53eeef0
+r26   signoff, extracted       6     +10.4    0         +8.3      0          0          50.5%        53eeef0
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

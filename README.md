@@ -23,78 +23,63 @@ of an earlier layout (run r16) are in runs/img/r16_layout.png.
 
 ## Release status
 
-**txdsp is not signed off.** Release 1.1 is run r21: `make signoff` from
-a clean clone of commit e935b1c with build/ empty (runs/r21_release.rst).
-It rebuilt run r20's layout byte for byte and passed sign-off by itself,
-and `signoff run signoff/txdsp.toml --release` on its build, with the
-locked limits compared, passed too. Two of the project's own targets,
-tx_clk skew and the slack correlation, miss after three or more attempts
-each, so the block is not signed off. Every figure in the targets table
-below comes from run r21. Release 1.0 was run r17, from a clean clone of
-commit 3932d5d (runs/r17_release.rst).
+**txdsp is not signed off.** Release 1.2 is run r26: `make gds` from a
+clean clone of commit 53eeef0 with build/ empty, then `make signoff` in
+that clone at commit 170f623, which changes no flow input, with every
+stage up to date (runs/r26_release.rst). Its RTL closes the link port
+from the link_rst_n pin, and its flow routes the clock nets in detail
+before any signal net. Its sign-off in the clone failed on the record
+check alone, since runs/signoff.csv held an earlier layout's figures;
+`signoff run signoff/txdsp.toml --record` on its build wrote that file
+again (SIGNOFF PASS, 28 checks), and `--release` on its build, with the
+locked limits compared, passed. Three of the project's own targets miss
+on this layout: tx_clk skew (58.5 ps against 55), the placement row of
+the margin table and the slack correlation, so the block is not signed
+off. Every figure in the targets table below comes from run r26.
+Release 1.1 was run r21 (commit e935b1c, runs/r21_release.rst) and
+release 1.0 run r17 (commit 3932d5d, runs/r17_release.rst).
 
-The committed flow is no longer the release flow: since commit e08ebfc a
-clock-route stage routes the clock nets in detail before any signal net
-and balances them on their own extraction. Its run r24 (commit 3aae284,
-in run r21's clone from that stage on) met the tx_clk skew budget, 53.8
-ps, but failed sign-off on the tap distance (a fault of the new stage,
-mended in commit 94c7d6b) and on gate-level simulation from one seed (a
-link_out word before reset, a fault of the RTL; see "Known weaknesses")
-(runs/r24_clock_route.rst). Run r25, commit 94c7d6b in the same clone
-from the clock route on (not a clean clone), passed sign-off, SIGNOFF
-PASS with 28 checks, with tx_clk at 52.9 ps and the margin table
-covered; only the slack correlation (25 misses) fails among its own
-checks. It is not a release: no clean-clone run of that commit has been
-made.
-
-- **Sign-off:** in run r21, **SIGNOFF PASS**, 28 checks passed and six
-  not applicable (runs/r21_signoff.txt); under the release bars, **SIGNOFF
-  PASS**, 29 checks passed, the lock check among them, and five not
-  applicable (runs/r21_release_signoff.txt).
+- **Sign-off:** in run r26, **SIGNOFF PASS** with --record, 28 checks
+  passed and six not applicable, and under the release bars **SIGNOFF
+  PASS**, 29 checks passed, lock and record among them, and five not
+  applicable (runs/r26_signoff.txt, runs/r26_release_signoff.txt).
+  Gate-level simulation passed all 12 runs on both netlists from three
+  random starts and from all ones; the size check read 52,144 cells
+  against the bar of 75,000 (58,202 synthesized).
 - **Closed on the same run:** setup and hold in both modes at SS, TT and
-  FF, with 6 ps of hold kept at FF for flat timing at the top (+8.2 ps
-  in func and in shift); clock-pin slew (44.1 ps worst against 60 ps);
+  FF, with 6 ps of hold kept at FF for flat timing at the top (+8.3 ps
+  in func and in shift); clock-pin slew (51.3 ps worst against 60 ps);
   slew; the outline goal (31,523 um2 against 31,600); link_clk skew; the
   own checks for four-state reset, SLVT share and routed utilization,
-  scan shift (8 of 8 chains) and layer capacitance; and every row of the
-  margin table (placement 53.8 ps lost against 55, tree -13.0 against 35,
-  global route 15.0 against 25, ECO -1.3 against 0, both hold rows).
+  scan shift (8 of 8 chains) and layer capacitance; and the tree, global
+  route, ECO and hold rows of the margin table.
 - **Open**, each in signoff/pending with its best figure and cause:
-  - tx_clk skew: 132.0 ps on the sign-off extraction against the 55 ps
-    budget of the txdsp Block Specification, section 8.3, worse than run
-    r19's 72.4 ps, the best so far. Five leaves of the offsets store, west
-    of capture SRAM 2, hang from one net driven from east of it. The leaf
-    balance read them on a route that crossed the SRAM on M6, and from
-    the branch balance on, every fresh route took that net round the
-    SRAM's north end, so they arrive about 70 ps late
-    (runs/r21_release.rst, section 6). Without them tx_clk would still
-    spread 72.6 ps. Seven attempts have missed the budget (run r12's tree
-    120.2 ps; trial pb; a leaf balance by retapping; run r14's pin bands
-    and early-leaf balance, 77.0 ps; run r15's leaf split, 100.4 ps on
-    the global route; trial m8, clock nets on M8, 58.1 ps on the global
-    route but no detailed route; run r23, trial m8's route folded to M6
-    for the detailed router, which stalled at 539 markers). On the clock
-    nets' own routes, with no signal net routed, run r21's balanced tree
-    spreads 80.5 ps (runs/r23_fold_guides.rst, section 3). The eighth
-    attempt, the clock-route stage, met the budget in run r24: 53.8 ps
-    (offsets store 19.9 ps, capture branch 36.9 ps, free tree 40.8 ps),
-    on a run that failed sign-off on other checks, and in run r25 of
-    commit 94c7d6b, which passed sign-off: 52.9 ps
-    (runs/r24_clock_route.rst, section 6).
-  - Slack correlation: 35 of the 200 worst endpoints differ by more than
-    27 ps between global-route and extracted slack, largest -42.4 ps,
-    mean +4.1 ps. Three attempts on the estimate have missed it: trial es
+  - tx_clk skew: 58.5 ps on the sign-off extraction against the 55 ps
+    budget of the txdsp Block Specification, section 8.3 (sign-off's own
+    figure 54.5 ps). The free tree and two table-engine branches arrive
+    first, at 469.5 ps, and the offsets store last, at 527.9 ps; each
+    branch stays within 39.1 ps. The clock-route stage's balance counts
+    a delay buffer at 20 ps where one gives about 27 ps, and its first
+    round overshot two branches by about 21 ps. Runs r24 and r25 met the
+    budget on run r21's tree with the same stage (53.8 and 52.9 ps), but
+    neither was a clean clone; release run r21 read 132.0 ps.
+  - Margin table, placement row: 94.7 ps lost from the placement repair
+    to the tree as built, against 55 ps, all of it on the enables of two
+    clock gates of the table engine (-37.0 and -29.9 ps); every register
+    endpoint stood at +2.6 ps or better, and the tree's repair closed
+    both.
+  - Slack correlation: 38 of the 200 worst endpoints differ by more than
+    27 ps between global-route and extracted slack, largest -51.2 ps,
+    mean +3.6 ps. Three attempts on the estimate have missed it: trial es
     (runs/trial_es_estimate.rst), the pin stubs, 19 misses at best; trial
     rt (runs/trial_rt_resistance.rst), the resistance between driver and
     sink, 17 at best; trial cu (runs/trial_cu_cugr.rst), the trees of a
     fresh FastRoute or CUGR route, 73 and 135.
   - DRC windows (RV-04, a 'tool:' row): sign-off's draws have never
-    judged every window of the die (13 draws left 83 of the release
-    GDS's 325; a further run of the drc check with signoff 1.6d drew the
-    same 65 windows as the first). The project's stand-in judged those 83 with 0 judged
-    markers, with the SRAMs drawn as their LEF pins as in sign-off's
-    windows; see "Known weaknesses".
-- The hand-off views were built from run r21's final database by `make
+    judged every window of the die; run r26's drew the same 65 of 325
+    windows as before. The project's stand-in covers the windows that no
+    draw judged; see "Known weaknesses".
+- The hand-off views were built from run r26's final database by `make
   views`, which `make signoff` runs, and each was read back by the tool
   that consumes it (15 of 15); section "Building and testing" says how to
   build them.
@@ -103,30 +88,30 @@ made.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r21 bench, e935b1c |
-| Symbol register to DAC register | at most 7 cycles | 6 | r21 bench, e935b1c |
-| Size | about 50,000 cells | 58,819 synthesized, 64,173 placed without taps and fill | r21, e935b1c |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +11.6 ps SS, +223.4 ps TT, +292.6 ps FF | r21 sign-off, e935b1c |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +26.8 ps SS, +19.0 ps TT, +8.2 ps FF | r21 sign-off, e935b1c |
-| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +26.8 ps SS, +19.0 ps TT, +8.2 ps FF | r21 sign-off, e935b1c |
-| Setup, shift, 10 ns | slack >= 0 | +489.0 ps SS | r21 sign-off, e935b1c |
-| Clock-pin slew at TT | at most 60 ps | 44.1 ps | r21 sign-off, e935b1c |
-| Slew | Liberty's 0.32 ns | 0.293 ns at SS, none over | r21 sign-off, e935b1c |
-| tx_clk skew | at most 55 ps (specification 8.3) | 132.0 ps on the sign-off extraction (sign-off's own figure 124.1 ps); offsets store 99.6 ps, capture branch 77.0 ps, free tree 49.0 ps (**miss**; run r19 72.4 ps); run r24, not signed off: 53.8 ps; run r25, SIGNOFF PASS: 52.9 ps | r21, e935b1c; r24, 3aae284; r25, 94c7d6b |
-| link_clk skew | at most 55 ps | 44.7 ps | r21, e935b1c |
-| Utilization of the routed design | 52% | 50.6% | r21 sign-off, e935b1c |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r21, e935b1c |
-| SLVT share | at most 32% of instances | 0% | r21, e935b1c |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r21, e935b1c |
-| Power on the sustained workload | (recorded) | 72.6 mW, of which 44.4 mW SRAMs | r21 sign-off, e935b1c |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r21 sign-off, e935b1c |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r21 sign-off, e935b1c |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 5.9% on M2 to M7 | r21, e935b1c |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 35 endpoints beyond, largest -42.4 ps, mean +4.1 ps (**miss**) | r21, e935b1c |
-| Margin of each stage against its shift | every margin covers its shift | every row covered: placement 53.8 / 55 ps, tree -13.0 / 35, global route 15.0 / 25, ECO -1.3 / 0, hold for the top +8.2 ps in both modes | r21, e935b1c |
-| Hold buffers after the ECO | (recorded by class) | 4,768: 2,856 SRAM inputs, 594 scan, 427 port, 438 functional, 453 in mixed classes | r21, e935b1c |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r21 sign-off, e935b1c |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r21 sign-off, e935b1c |
+| Throughput | 48 symbols per cycle | 48 | r26 bench, 53eeef0 |
+| Symbol register to DAC register | at most 7 cycles | 6 | r26 bench, 53eeef0 |
+| Size | about 50,000 cells; sign-off's bar 75,000 synthesized, buffers and ties aside | 58,202 synthesized, 52,144 without buffers and ties; 63,601 placed without taps and fill | r26, 53eeef0 |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +10.4 ps SS, +233.4 ps TT, +291.3 ps FF | r26 sign-off, 53eeef0 |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +22.5 ps SS, +13.5 ps TT, +8.3 ps FF | r26 sign-off, 53eeef0 |
+| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +22.5 ps SS, +13.5 ps TT, +8.3 ps FF | r26 sign-off, 53eeef0 |
+| Setup, shift, 10 ns | slack >= 0 | +514.7 ps SS | r26 sign-off, 53eeef0 |
+| Clock-pin slew at TT | at most 60 ps | 51.3 ps | r26 sign-off, 53eeef0 |
+| Slew | Liberty's 0.32 ns | 0.302 ns at SS, none over | r26 sign-off, 53eeef0 |
+| tx_clk skew | at most 55 ps (specification 8.3) | 58.5 ps on the sign-off extraction (sign-off's own figure 54.5 ps); each branch within 39.1 ps (**miss**); runs r24 and r25, not clean clones: 53.8 and 52.9 ps; release run r21: 132.0 ps | r26, 53eeef0; r24, 3aae284; r25, 94c7d6b |
+| link_clk skew | at most 55 ps | 36.3 ps | r26, 53eeef0 |
+| Utilization of the routed design | 52% | 50.5% | r26 sign-off, 53eeef0 |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r26, 53eeef0 |
+| SLVT share | at most 32% of instances | 0% | r26, 53eeef0 |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r26, 53eeef0 |
+| Power on the sustained workload | (recorded) | 72.6 mW, of which 44.4 mW SRAMs | r26 sign-off, 53eeef0 |
+| Static IR drop | within 2% per rail | 1.48% (10.3 mV), fed at the block's M9 pins | r26 sign-off, 53eeef0 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r26 sign-off, 53eeef0 |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 5.1% on M2 to M7 | r26, 53eeef0 |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 38 endpoints beyond, largest -51.2 ps, mean +3.6 ps (**miss**) | r26, 53eeef0 |
+| Margin of each stage against its shift | every margin covers its shift | placement 94.7 / 55 ps (**miss**, two clock-gate enables), tree -19.1 / 35, global route 15.5 / 25, ECO -1.0 / 0, hold for the top +8.3 ps in both modes | r26, 53eeef0 |
+| Hold buffers after the ECO | (recorded by class) | 4,280: 2,382 SRAM inputs, 625 scan, 426 port, 465 functional, 382 in mixed classes | r26, 53eeef0 |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r26 sign-off, 53eeef0 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r26 sign-off, 53eeef0 |
 
 ## Status
 
@@ -211,6 +196,14 @@ for each):
   gate-level simulation from seed 1 (a link_out word before reset); the
   slack correlation (30 misses) and the margin table's global-route row
   (39.2 ps lost against 25) fail too.
+- r25 (runs/r24_clock_route.rst, section 6): the same at commit 94c7d6b,
+  which mended the tap fault; SIGNOFF PASS, tx_clk 52.9 ps.
+- r26, release 1.2 (runs/r26_release.rst): `make gds` from a clean clone
+  of commit 53eeef0, whose RTL closes the link port from the link_rst_n
+  pin, then `make signoff` at commit 170f623 with every stage up to
+  date. SIGNOFF PASS once runs/signoff.csv was recorded again, and under
+  the release bars; tx_clk 58.5 ps (**miss**), the placement row of the
+  margin table and the slack correlation (38 misses) fail.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -323,7 +316,10 @@ a closed port neither pushes nor pops, so no port shows it.
   where one gave about 27 ps, so its first round overshot the capture
   branch and its second buffered nearly every other branch: 68 delay
   buffers, and the mean tx_clk arrival rose from 461.5 ps (run r21) to
-  511.4 ps (runs/r24_clock_route.rst, section 5).
+  511.4 ps (runs/r24_clock_route.rst, section 5). In release run r26 the
+  first round overshot the offsets store and the even history by about
+  21 ps, and tx_clk spread 58.5 ps, beyond the budget
+  (runs/r26_release.rst, section 6).
 - link_rst_n reaches the link side's queue pushes, the return queue's
   pops, the write count and out_valid through the port's open without a
   synchronizer, so that link_in_ready and link_out_valid are 0 while it is
