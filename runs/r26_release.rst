@@ -165,7 +165,19 @@ in the project's working tree at commit 170f623, with runs/signoff.csv as
 the --record run wrote it and build/ linked to run r26's build: **SIGNOFF
 PASS**, 29 checks passed and five not applicable (frozen, antenna,
 rebuilt, levels, faults); runs/r26_release_signoff.txt. Run r26 is release
-1.2. The scripts that read the new path and built the bench over the old
+1.2.
+
+Sign-off's drc check judged 0 markers on its draw of 65 windows, the
+--release run's draw among them, and `signoff run --only drc --seed N` for
+seeds 2 to 13 on the same build judged 0 markers on each; together they
+judged 238 of the die's 325 windows (`make drc-windows`). The stand-in
+`make drc-unjudged` ran the flow's deck on the other 87, in 16 minutes:
+0 judged markers in 85, 34,555 stock markers, and 751 markers of the
+SRAMs' own pins in the 12 windows that hold SRAM pins. Windows (1, 2) and
+(6, 2) read 2 latch-up markers (ACTIVE.LUP.1) each, as on run r21's GDS,
+the artefact of the 4 um halo; with a 12 um halo (--halo 12) they read 0
+judged markers each (runs/r26_drc_unjudged.txt). Spacing to the SRAMs'
+obstructions is judged by neither. The scripts that read the new path and built the bench over the old
 RTL are in runs/trials/power_up.
 
 8 What stands

@@ -77,8 +77,8 @@ release 1.0 run r17 (commit 3932d5d, runs/r17_release.rst).
     fresh FastRoute or CUGR route, 73 and 135.
   - DRC windows (RV-04, a 'tool:' row): sign-off's draws have never
     judged every window of the die; run r26's drew the same 65 of 325
-    windows as before. The project's stand-in covers the windows that no
-    draw judged; see "Known weaknesses".
+    windows as before, and 13 draws judged 238. The project's stand-in
+    judged the other 87 with 0 judged markers; see "Known weaknesses".
 - The hand-off views were built from run r26's final database by `make
   views`, which `make signoff` runs, and each was read back by the tool
   that consumes it (15 of 15); section "Building and testing" says how to
@@ -280,7 +280,10 @@ a closed port neither pushes nor pops, so no port shows it.
   apart the markers that the pins raise on their own. On the release GDS
   it judged the 83 windows with 0 judged markers, two of them again with
   a 12 um halo after a 4 um halo had cut off their taps for the 30 um
-  latch-up rule (runs/r21_release.rst, section 7). Spacing to the SRAMs'
+  latch-up rule (runs/r21_release.rst, section 7). On release run r26's
+  GDS the same 13 draws left 87 windows, and the stand-in judged them
+  with 0 judged markers, the same two with the 12 um halo
+  (runs/r26_drc_unjudged.txt). Spacing to the SRAMs'
   obstructions is checked by neither (RV-04, in signoff/pending as a
   'tool:' row).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
