@@ -27,6 +27,10 @@ section 4 says otherwise.
 Release 1.1 is run r21, `make signoff` from a clean clone of commit
 e935b1c (runs/r21_release.rst), which rebuilt run r20's stage databases
 byte for byte, so the figures below that name run r20 are run r21's too.
+Release 1.2 is run r26, `make gds` from a clean clone of commit 53eeef0
+with build/ empty and `make signoff` in that clone at commit 170f623, the
+first run of the clock-route stage from an empty build/
+(runs/r26_release.rst).
 
 1 Technology Set-up
 ===================

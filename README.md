@@ -287,7 +287,7 @@ a closed port neither pushes nor pops, so no port shows it.
   obstructions is checked by neither (RV-04, in signoff/pending as a
   'tool:' row).
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
-  bump plan, so 1.47% is a lower bound for the block inside a top.
+  bump plan, so 1.48% (run r26) is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
   derates instead of corner data.
 - The global route detours clock nets above the leaves round the SRAMs'
