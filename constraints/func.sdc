@@ -71,14 +71,21 @@ set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
 set_max_delay 903.3 -ignore_clock_latency -from [get_ports tx_rst_n]
 set_max_delay 3200  -ignore_clock_latency -from [get_ports link_rst_n]
 
-# link_rst_n also closes the link port at once: it is ANDed into the port's
-# open, so link_in_ready and link_out_valid are 0 while it is low, from
+# link_rst_n also closes the link port at once: it is ANDed into
+# link_in_ready and link_out_valid, so both are 0 while it is low, from
 # power-up on (the txdsp Interface Definition, section 6). Its path to those
 # two ports has the same bound of one link_clk period, less the host's
 # output budget of 1.4 ns, so both read 0 at every rising edge of link_clk
 # that comes a full period or more after the fall.
 set_max_delay 3200  -ignore_clock_latency -from [get_ports link_rst_n] \
     -to [get_ports {link_in_ready link_out_valid}]
+
+# The pin's two-stage synchronizer in the transmit domain halts the link
+# queues' reads. The halt comes before the pointer of any word taken after
+# the fall only while the pin reaches that synchronizer within one tx_clk
+# period (the txdsp Block Specification, section 5.2).
+set_max_delay 903.3 -ignore_clock_latency -from [get_ports link_rst_n] \
+    -to [get_clocks tx_clk]
 
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {tx_rst_n link_rst_n}]

@@ -86,9 +86,9 @@ set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports tx_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports link_rst_n]
 
-# link_rst_n also closes the link port at once through the port's open, as
-# in functional mode; its path to link_in_ready and link_out_valid has the
-# same bound of one shift period.
+# link_rst_n also closes the link port at once, as in functional mode. Its
+# path to link_in_ready and link_out_valid has the same bound of one shift
+# period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports link_rst_n] \
     -to [get_ports {link_in_ready link_out_valid}]
 

@@ -5,6 +5,7 @@
 module link_formatter (
     input  logic        clk,
     input  logic        open,
+    input  logic        port_open,
     input  logic        return_empty,
     input  logic [31:0] return_data,
     output logic        return_pop,
@@ -37,8 +38,8 @@ module link_formatter (
     end
 
     // A close drops the held word at once, so nothing queued before it is
-    // sent afterwards.
-    assign link_out_valid = out_valid & open;
+    // sent afterwards. A word that the reset pin hides is dropped as well.
+    assign link_out_valid = out_valid & port_open;
     assign link_out_data  = out_data;
 
 endmodule

@@ -5,6 +5,7 @@
 module link_parser (
     input  logic        clk,
     input  logic        open,
+    input  logic        port_open,
     input  logic [31:0] link_in_data,
     input  logic        link_in_valid,
     output logic        link_in_ready,
@@ -24,6 +25,7 @@ module link_parser (
     localparam logic [3:0] KIND_READ         = 4'h3;
     localparam logic [3:0] KIND_CAPTURE_READ = 4'h4;
 
+    logic        accepting;
     logic        transfer;
     logic [3:0]  kind;
     logic [11:0] address;
@@ -35,8 +37,11 @@ module link_parser (
     // Handshake
     // ------------------------------------------------------------------------
 
-    assign link_in_ready = open & ~report_full & ~write_full & ~read_full;
-    assign transfer      = link_in_valid & link_in_ready;
+    // A word is still taken while the reset pin holds link_in_ready low, so
+    // that the pin reaches no register here. The transmit side never uses it.
+    assign accepting     = open & ~report_full & ~write_full & ~read_full;
+    assign link_in_ready = accepting & port_open;
+    assign transfer      = link_in_valid & accepting;
     assign kind          = link_in_data[31:28];
     assign address       = link_in_data[27:16];
 

@@ -10,7 +10,8 @@ module link_port_control (
     input  logic tx_close_ack,
     output logic closed,
     output logic fifo_clear,
-    output logic open
+    output logic open,
+    output logic port_open
 );
 
     typedef enum logic [1:0] {
@@ -91,10 +92,14 @@ module link_port_control (
     assign fifo_clear = ((state == CLOSED) & ack_synced) | (state == FLUSH) | (state == RELEASE);
 
     // open falls in the same cycle as the reset or the synchronized request,
-    // which keeps the close inside its stated latency. The reset pin also
-    // acts on open directly, so that neither link_in_ready nor
-    // link_out_valid is 1 while it is low, from power-up on, whatever the
-    // start values of state and of the synchronizers.
-    assign open = (state == OPEN) & ~request_synced & ~rst & rst_n_pin;
+    // which keeps the close inside its stated latency.
+    assign open = (state == OPEN) & ~request_synced & ~rst;
+
+    // The reset pin shuts the port outputs at once, from power-up on,
+    // whatever state and the synchronizers start at. It gates nothing else,
+    // so no register of this domain samples it unsynchronized. Words that
+    // the queues still take while it is low are hidden from the transmit
+    // side by its own halt (tx_port_control) and cleared before reopening.
+    assign port_open = open & rst_n_pin;
 
 endmodule

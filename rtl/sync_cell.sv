@@ -1,19 +1,21 @@
 // ============================================================================
-// sync_cell.sv  Three-stage synchronizer for one bit
+// sync_cell.sv  Multi-stage synchronizer for one bit
 // ============================================================================
 
-module sync_cell (
+module sync_cell #(
+    parameter int STAGES = 3
+) (
     input  logic clk,
     input  logic d,
     output logic q
 );
 
-    logic [2:0] stage;
+    logic [STAGES-1:0] stage;
 
     always_ff @(posedge clk) begin
-        stage <= {stage[1:0], d};
+        stage <= {stage[STAGES-2:0], d};
     end
 
-    assign q = stage[2];
+    assign q = stage[STAGES-1];
 
 endmodule

@@ -6,6 +6,7 @@ module tx_port_control (
     input  logic clk,
     input  logic reset_request,
     input  logic scan_mode,
+    input  logic link_rst_n,
     input  logic link_closed,
     output logic rst,
     output logic close_request,
@@ -15,6 +16,7 @@ module tx_port_control (
 );
 
     logic       closed_synced;
+    logic       link_up_synced;
     logic       open_state;
     logic       port_shut;
     logic       reset_entered;
@@ -25,6 +27,15 @@ module tx_port_control (
         .clk (clk),
         .d   (link_closed),
         .q   (closed_synced)
+    );
+
+    // Two stages, so that the halt below always comes before the pointer of
+    // any word that the link queues take after link_rst_n falls. That
+    // pointer needs three stages to show and one more edge to be taken.
+    sync_cell #(.STAGES(2)) u_link_halt_sync (
+        .clk (clk),
+        .d   (link_rst_n),
+        .q   (link_up_synced)
     );
 
     // ------------------------------------------------------------------------
@@ -55,7 +66,10 @@ module tx_port_control (
     end
 
     assign fifo_clear = close_ack;
-    assign open       = open_state & ~reset_request;
+
+    // The link queues halt as soon as link_rst_n is seen low, and the
+    // handshake that follows clears what they hold.
+    assign open = open_state & ~reset_request & link_up_synced;
 
     // ------------------------------------------------------------------------
     // Transmit logic reset

@@ -281,11 +281,13 @@ module txdsp #(
     logic link_closed;
     logic link_fifo_clear;
     logic link_open;
+    logic link_port_open;
 
     tx_port_control u_tx_port (
         .clk           (tx_clk),
         .reset_request (tx_reset_request),
         .scan_mode     (scan_mode),
+        .link_rst_n    (link_rst_n),
         .link_closed   (link_closed),
         .rst           (tx_rst),
         .close_request (tx_close_request),
@@ -302,7 +304,8 @@ module txdsp #(
         .tx_close_ack     (tx_close_ack),
         .closed           (link_closed),
         .fifo_clear       (link_fifo_clear),
-        .open             (link_open)
+        .open             (link_open),
+        .port_open        (link_port_open)
     );
 
     // ------------------------------------------------------------------------
@@ -335,6 +338,7 @@ module txdsp #(
     link_parser u_link_rx (
         .clk           (link_clk),
         .open          (link_open),
+        .port_open     (link_port_open),
         .link_in_data  (link_in_data),
         .link_in_valid (link_in_valid),
         .link_in_ready (link_in_ready),
@@ -407,6 +411,7 @@ module txdsp #(
     link_formatter u_link_tx (
         .clk            (link_clk),
         .open           (link_open),
+        .port_open      (link_port_open),
         .return_empty   (return_empty),
         .return_data    (return_data),
         .return_pop     (return_pop),

@@ -85,11 +85,12 @@ reason = "every response kind (0x3, 0x4, 0x5) has bit 31 clear"
 # ----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from   = ["link_rst_n"]
-to     = ["u_link_rx.*", "u_link_tx.*", "u_fifo_report.*", "u_fifo_write.*", "u_fifo_read.*", "u_fifo_return.*"]
+to     = ["u_tx_port.u_link_halt_sync.*"]
+stages = 2
 modes  = ["func"]
-reason = "link_rst_n is ANDed into u_link_port's open, so that link_in_ready and link_out_valid are 0 while it is low, from power-up on (the txdsp Interface Definition, section 6); open enables the link side's queue pushes, the return queue's pops, the write count and out_valid, so the pin reaches those registers unsynchronized, and an edge near its fall can take a word in part. The queues and pointers are cleared through the three-stage synchronizer and the close handshake before the port reopens"
+reason = "link_rst_n enters the transmit domain through a two-stage sync_cell that halts the link queues' reads; two stages leave the halt ahead of the pointer of any word that the link queues take after the fall (three stages and one edge), and resolve for most of a tx_clk period"
 
 [[crossing]]
 scheme = "reset"
