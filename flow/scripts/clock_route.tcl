@@ -19,7 +19,7 @@
 #              and balances the clock on it: each tx_clk leaf more than
 #              $clock_route_band ps before the mean of its branch gets a
 #              delay buffer ahead of its driver, and each branch whose
-#              mean, counting those buffers at $balance_first_delay ps,
+#              mean, counting those buffers at $clock_route_buffer_delay ps,
 #              lies before the latest branch's by more than half that
 #              delay gets as many buffers ahead of its clock gate (or the
 #              free tree's root) as the delay rounds to. Only the new
@@ -115,7 +115,7 @@ switch $::env(PART) {
         set_route_resources
         set units [$block getDbUnitsPerMicron]
         set round $::env(ROUND)
-        set delay $balance_first_delay
+        set delay $clock_route_buffer_delay
 
         # Leaves
         set leaves [leaf_arrivals tx_clk]

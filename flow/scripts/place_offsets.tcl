@@ -3,9 +3,9 @@
 # ============================================================================
 # Loads the detailed placement as the placement stages time it (func mode
 # at SS, ideal clocks, clock gates modelled ahead of their registers) and
-# gives each register clock pin listed in OFFSETS (tree_offsets.tcl) its
-# arrival on the trial tree less its clock's mean as an ideal clock
-# latency. Setup is then repaired to the placement margin as resize.tcl
+# gives each register and clock gate clock pin listed in OFFSETS
+# (tree_offsets.tcl) its arrival on the trial tree less its clock's mean as
+# an ideal clock latency. Setup is then repaired to the placement margin as resize.tcl
 # repairs it (LVT and RVT), the cells are legalized, and the slack with the
 # offsets is recorded for the margin table. The latencies are constraints
 # of this session only; the database keeps none of them.
@@ -36,10 +36,11 @@ if {$count == 0} {
     error "place_offsets: no offsets in $::env(OFFSETS)"
 }
 set registers [llength [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]]
-if {$count != $registers} {
-    error "place_offsets: $count offsets for $registers register clock pins"
+set gates     [llength [get_cells *u_icg]]
+if {$count != $registers + $gates} {
+    error "place_offsets: $count offsets for $registers register and $gates clock gate clock pins"
 }
-puts "place_offsets: $count register clock pins given the trial tree's offsets"
+puts "place_offsets: $count register and clock gate clock pins given the trial tree's offsets"
 record_slack offsets
 puts [format "place_offsets: trial tree's offsets, worst setup slack %.1f ps" [sta::worst_slack -max]]
 report_checks -path_delay max -format end -group_path_count 5
