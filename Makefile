@@ -8,13 +8,13 @@ TAPS    ?= 6
 SIGNOFF ?= signoff
 CONFIG  := signoff/txdsp.toml
 
-.PHONY: test model-test cases floorplan-bad-input drt-pins-test bench mutants signoff own-checks clean
+.PHONY: test model-test cases floorplan-bad-input drt-pins-test bench mutants link-reset-gates signoff own-checks clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test xcheck bench mutants flow-ci floorplan-bad-input drt-pins-test
+test: model-test xcheck bench mutants link-reset-gates flow-ci floorplan-bad-input drt-pins-test
 
 # ----------------------------------------------------------------------------
 # Reference model and generated test cases
@@ -36,6 +36,12 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+# A link_rst_n fall swept over the 100 ps before a link_clk edge, on the
+# synthesized gates with three sets of gate and flop delays, since the RTL
+# bench has no delays to show a race.
+link-reset-gates:
+	bash tests/link_reset_gates/run.sh rtl build/link_reset_gates
 
 # ----------------------------------------------------------------------------
 # Flow

@@ -190,6 +190,23 @@ that test failed.
        engine accepts ages 9 to 262, which covers ages 6 to 256 at link_in
        (3.1, 3.2).
      - test=report_ages
+   * - DR-16 A link reset could execute a stale or unmoved WRITE
+     - In a simulation of the synthesized logic with two-input gates of
+       3 ps and flops of 12 ps, the write queue's eight entries held
+       earlier WRITEs and a ninth WRITE was offered. With link_rst_n
+       falling 7 to 21 ps before a link_clk edge, link_in_ready read 0 at
+       that edge, yet the queue took the WRITE and the transmit side, open
+       until the close handshake reached it, executed it, and again once it
+       moved after the reopen. Falls 22 to 24 ps before the edge left the
+       write pointer partly updated, so that it jumped over four stale
+       entries, whose earlier WRITEs were executed again.
+     - high
+     - The pin gates only link_in_ready and link_out_valid, and a
+       two-stage synchronizer of it in tx_port_control halts the transmit
+       side's queue reads before the pointer of any word taken after the
+       fall can be taken (5.2).
+     - make link-reset-gates (the fall swept over 100 ps before the edge,
+       three sets of gate delays), test=powerup,link_reset
    * - RV-01 Clock tree skew
      - In run r10, tx_clk skew was 138.7 ps at SS in sign-off, 15% of the
        903.3 ps period. The register arrivals spread 149 ps on global-route

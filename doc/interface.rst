@@ -338,9 +338,14 @@ are both 0. The count holds when every synchronizer passes a change on the
 first edge that samples it, as in RTL simulation. A synchronizer that
 resolves late can add one cycle. link_rst_n closes the port at once:
 link_in_ready and link_out_valid fall with it and are 0 while it is low,
-from power-up on, whatever the logic held before. At the first rising edge
-of link_clk after the fall they can still read 1, and a word that moves
-there has an undefined effect. The port reopens after both resets have ended and the two domains have completed
+from power-up on, whatever the logic held before. When the pin falls while
+link_clk runs, both can still read 1 at the first rising edge of link_clk
+after the fall. A word that moves on link_in there is discarded, and a
+response that moves on link_out there has been sent and is not sent again.
+At power-up the pin is low before link_clk starts, and both read 0 at every
+edge. A low pulse shorter than the minimum can execute a word that was
+offered while the pin was low, once for each edge at which it was offered,
+and can send a response that was queued before the fall. The port reopens after both resets have ended and the two domains have completed
 their handshake, within 24 link_clk cycles of the later of the two rising
 edges. A word offered on link_in while the port is closed waits for it to
 reopen.

@@ -399,7 +399,8 @@ Side   State     Outputs                                    Next state
 tx     REQ       close_request, pointers held, logic reset  CLEARED when the logic reset has ended
                  once the port is shut
 tx     CLEARED   close_ack, pointers cleared                OPEN when link_closed is seen low
-tx     OPEN      queues in use                              CLEARED when link_closed is seen high
+tx     OPEN      queues in use, halted while link_rst_n is  CLEARED when link_closed is seen high
+                 seen low
 link   CLOSED    link_closed, ports shut, pointers frozen   FLUSH when close_ack is seen high and
                  until close_ack is seen, then cleared      close_request low
 link   FLUSH     link_closed, ports shut, pointers cleared  RELEASE one cycle later
@@ -407,19 +408,44 @@ link   RELEASE   ports shut, pointers cleared               OPEN when close_ack 
 link   OPEN      ports open                                 CLOSED when close_request is seen high
 =====  ========  =========================================  ============================================
 
-Each crossing costs three synchronizer stages of the receiving clock. After
-tx_rst_n falls, the transmit reset synchronizer and the close_request
+Each crossing of the handshake costs three synchronizer stages of the
+receiving clock. After tx_rst_n falls, the transmit reset synchronizer and the close_request
 register take at most 3.6 ns, and the link side needs at most one more
 link_clk edge to sample the request and two to pass it. The port output
 falls with the synchronized request, so the port is shut within 5 link_clk
 edges of the fall, the bound of the txdsp Interface Definition, section 6.
-link_rst_n itself is ANDed into the link side's open, so the port output
-falls with the pin, from power-up on, whatever the port state and the
-synchronizers hold; the link reset synchronizer then puts the link side in
-CLOSED within 3 edges. The pin reaches the link side's queue enables
-unsynchronized, so an edge close to its fall can take a word in part; the
-port stays shut until the pointers have been cleared. The port is held shut
-for as long as either reset lasts.
+The port is held shut for as long as either reset lasts.
+
+link_rst_n itself gates link_in_ready and link_out_valid (port_open in
+link_port_control), so both fall with the pin, from power-up on, whatever
+the port state and the synchronizers hold. It reaches no register of the
+link domain except through the link reset synchronizer, which puts the link
+side in CLOSED 3 edges after the first edge that samples the fall. Until
+then the parser still takes the word offered at each edge, up to 4 words,
+which the host sees as not moved except perhaps at the first edge, and the
+formatter still counts a held response as sent when link_out_ready is 1.
+The transmit side never executes such a word. tx_port_control passes the
+pin through a two-stage synchronizer and drops the transmit side's open
+while it reads low, so the three inbound queues show as empty to the
+register file and the adaptation engine. The pointer of a word taken after
+the fall leaves its register at a link_clk edge after the fall, and the
+first tx_clk edge that can sample it comes after the fall. The queue shows
+the word after three stages, the entry is copied at the next edge, and it
+is taken one edge later at the earliest, 4 edges after that first sample.
+The pin reaches its first stage within one tx_clk period of the fall (a
+bound of the functional constraints), so that stage holds it from the next
+edge after the pointer's first sample at the latest, and a sample at an
+earlier edge, whichever way it resolves, can only bring the halt sooner.
+The halt then blocks the queues from the second edge after that, one edge
+before such a word could first be taken. The words that the transmit side
+took before the halt are executed, and the close handshake clears the rest
+on both sides before the port reopens. The link side's close reaches the
+transmit side within 20.5 ns of the fall, so with the minimum low time of 8
+link_clk cycles (25.6 ns) the transmit side has left OPEN before the halt
+lifts. A shorter pulse can lift the halt first, or pass the link reset
+synchronizer unseen, and the transmit side then executes the words that the
+parser took while the pin was low, one word as many times as it was
+offered.
 
 In REQ the port is shut once link_closed is seen high, or at once while
 close_ack is still high, because the link side reopens only after close_ack
