@@ -209,7 +209,11 @@ for each):
   (the placement row's loss), sc (the reset synchronizer clocked one level
   up), cu (fresh FastRoute and CUGR routes for the estimate) and tl
   (placement repaired with the tree's clock offsets, then the tree's
-  first steps again) read existing databases.
+  first steps again) read existing databases. The scripts of trial
+  power_up read run r26's databases (commit 53eeef0), and trial link_halt
+  runs RTL sweeps of link resets on the RTL of a commit that it is given
+  (results.txt: commits a8dfd44 and ed8a99d). None of them is part of the
+  flow or of CI.
 
 The own checks in run r21: the four-state reset check, the SLVT share
 and routed utilization, the scan shift simulation (on the chains as
@@ -323,15 +327,17 @@ a closed port neither pushes nor pops, so no port shows it.
   first round overshot the offsets store and the even history by about
   21 ps, and tx_clk spread 58.5 ps, beyond the budget
   (runs/r26_release.rst, section 6).
-- link_rst_n reaches the link side's queue pushes, the return queue's
-  pops, the write count and out_valid through the port's open without a
-  synchronizer, so that link_in_ready and link_out_valid are 0 while it is
-  low from power-up on. A fall close to a rising edge of link_clk at which
-  a word moves can leave a queue entry or pointer of the link side partly
-  written, and the transmit domain can take that entry before the close
-  handshake clears the queues. The txdsp Interface Definition, section 6,
-  calls such a word's effect undefined. Found by reasoning; no simulation
-  of it was run, since the bench has no timing.
+- A link_rst_n pulse shorter than the 8 link_clk cycles that the
+  txdsp Interface Definition, section 6, asks for can execute a word that
+  was offered while the pin was low, once for each edge at which it was
+  offered, and can send a response queued before the fall: the halt of
+  the transmit side lifts before the close reaches it, or the link reset
+  synchronizer misses the pulse. In the RTL trial runs/trials/link_halt
+  (results.txt, 6,912 phase combinations for each length), pulses of 1, 2,
+  3, 4 and 5 link_clk cycles executed a word twice in 6,912, 6,891, 6,020,
+  2,918 and 36 runs, and 8 cycles in none. The RTL of commit ed8a99d
+  executed no word twice at those lengths. The interface definition states
+  the outcome.
 - In a session that ends an incremental global route, the estimate of
   the clock nets routed in detail differs from a new session's: run
   r24's global-route stage recorded -47.6 ps of setup and -35.9 ps of
@@ -463,7 +469,11 @@ It runs the model's tests, `signoff run signoff/txdsp.toml --only
 lock,design,bench,coverage` and `--only mutants` (the configuration's
 extra bench runs the powerup test from random start values of the flops,
 seeds 1 to 11, and from all ones, since the bench's own runs start from
-zeros), the four-state reset check, the flow through global placement and scan stitching
+zeros), the four-state reset check, the link reset sweep on the
+synthesized gates (`make link-reset-gates`: a link_rst_n fall at each ps
+of the 100 ps before a link_clk edge with a WRITE offered, at three sets
+of gate and flop delays, every register read back and every executed
+WRITE counted), the flow through global placement and scan stitching
 with its checks (`make flow-ci`, which ends with `signoff --early` on the
 placed database), the floorplan check against broken copies, and the
 ECO route's reading of the router's DRT-1231 lines against broken ones
@@ -525,7 +535,7 @@ build/views/lists.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench and the SRAM simulation models |
 | model/ | bit-exact reference model and case generator |
-| tests/ | generated cases, floorplan bad-input test |
+| tests/ | generated cases, the link reset sweep on the synthesized gates, floorplan bad-input test |
 | checks/ | the project's own checks and their bad-input tests |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | platform set-up, layer RC fit, ORFS settings, stage settings, own Tcl stages, pin orders |
