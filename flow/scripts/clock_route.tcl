@@ -18,7 +18,9 @@
 # PART=balance reads CLOCK_SPEF, an extraction of STAGE_IN's clock wires,
 #              and balances the clock on it: each tx_clk leaf more than
 #              $clock_route_band ps before the mean of its branch gets a
-#              delay buffer ahead of its driver, and each branch whose
+#              delay buffer ahead of its driver, each register outside the
+#              leaves as many ahead of its clock pin as its lead rounds
+#              to, and each branch whose
 #              mean, counting those buffers at $clock_route_buffer_delay ps,
 #              lies before the latest branch's by more than half that
 #              delay gets as many buffers ahead of its clock gate (or the
@@ -38,6 +40,27 @@ source $::env(FLOW_SCRIPTS)/route_resources.tcl
 set ::clock_tree_built 1
 
 set stage [file rootname [file tail $::env(STAGE_OUT)]]
+
+# Registers of one clock port whose clock net also drives clock buffers,
+# so that they are no leaf's: the tree builder hangs a register there now
+# and then (u_capture.stage1_code[369] on a second-level net in run r27,
+# 47 ps before its branch's mean). Each entry: clock pin, branch, arrival.
+proc stray_registers {port leaves} {
+    set strays {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+        lassign [clock_branch $inst] root gate
+        if {$root ne $port} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        lappend strays [list $iterm $gate $arrival]
+    }
+    return $strays
+}
 
 proc clock_nets {} {
     set nets {}
@@ -133,6 +156,23 @@ switch $::env(PART) {
                 set added $delay
             }
             dict lappend arrivals $branch {*}[lmap value $values {expr {$value + $added}}]
+        }
+
+        # Stray registers, each with as many buffers ahead of its clock pin
+        # as its lead on its branch rounds to
+        foreach entry [stray_registers tx_clk $leaves] {
+            lassign $entry iterm branch arrival
+            set name [[$iterm getInst] getName]
+            if {![dict exists $targets $branch]} {
+                error "clock route: register $name in branch '$branch', which has no leaf"
+            }
+            set lead [expr {[dict get $targets $branch] - $arrival}]
+            puts [format "clock route: register %s off the leaves, %.1f ps early" $name $lead]
+            set count [expr {$lead > $clock_route_band ? max(1, int(round($lead / $delay))) : 0}]
+            for {set k 0} {$k < $count} {incr k} {
+                lappend loads [list $iterm [format "register %s, %.1f ps early" $name $lead]]
+            }
+            dict lappend arrivals $branch [expr {$arrival + $count * $delay}]
         }
 
         # Branches, counting the leaves' buffers
