@@ -800,7 +800,7 @@ shift simulation of a later database reads them.
 =========
 
 Measured results are recorded in the runs folder and the README. The RTL
-is frozen at commit 53eeef0. Its changes after the design review cases
+is frozen at commit a8dfd44. Its changes after the design review cases
 (DR-12 and DR-15, commit 955f45b) are listed in the README. A later RTL
 change needs a reason
 from a report, a review or a failing test, and is listed in the README.

@@ -115,12 +115,16 @@ release 1.0 run r17 (commit 3932d5d, runs/r17_release.rst).
 
 ## Status
 
-The RTL is frozen at commit 53eeef0. The transmit reset waits for the
+The RTL is frozen at commit a8dfd44. The transmit reset waits for the
 link port to close, and the history reaches 256 cycles back at link_in
 (design review rows DR-11 to DR-15, commit 955f45b); the link_rst_n pin
 closes the link port at once, so neither link_in_ready nor link_out_valid
 is 1 while it is low, from power-up on (commit 53eeef0, which a failing
-gate-level simulation called for). Coverage and mutants run in CI.
+gate-level simulation called for); and the pin gates nothing but those
+two outputs, while a two-stage synchronizer of it halts the transmit
+side's reads of the link queues (design review row DR-16, commit a8dfd44,
+which the link reset sweep on the synthesized gates called for). Coverage
+and mutants run in CI.
 txdsp is the only level, so its timing is the flat timing.
 
 The layout has come through these runs (runs/run_table.rst and one record
