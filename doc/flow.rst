@@ -30,7 +30,9 @@ byte for byte, so the figures below that name run r20 are run r21's too.
 Release 1.2 is run r26, `make gds` from a clean clone of commit 53eeef0
 with build/ empty and `make signoff` in that clone at commit 170f623, the
 first run of the clock-route stage from an empty build/
-(runs/r26_release.rst).
+(runs/r26_release.rst). Release 1.3 is run r27, a clean clone of commit
+9eaea47 continued at commit 592b6e3 from the clock-route stage
+(runs/r27_release.rst).
 
 1 Technology Set-up
 ===================

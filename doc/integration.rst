@@ -10,6 +10,14 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
+The current release is 1.3, run r27 (commit 592b6e3, runs/r27_release.rst),
+whose RTL halts the transmit side's link queue reads from a synchronizer
+of link_rst_n. Its views were written from run r27's final database. Its
+ports, outline, pins and power grid are those below. Its other figures
+differ from release 1.2's: tx_clk skew 75.0 ps, IR drop 1.47%, power
+72.9 mW on the workload, FF hold +8.4 ps in both modes, setup +0.9 ps at
+SS. The tables below have not yet been rewritten for it.
+
 The figures below are those of release 1.2, run r26: `make gds
 FLOW_THREADS=8` from a clean clone of commit 53eeef0 with build/ empty,
 then `make signoff` in that clone at commit 170f623, which changes no flow
@@ -18,7 +26,7 @@ PASS) and `signoff run --release` on its build. Three of the project's own
 checks fail on this layout, the tx_clk skew budget of section 5, the
 placement row of the margin table and the correlation of global-route and
 extracted slack, so the block is not signed off as its specification
-asks. The views were written from run r26's final database. Release 1.1
+asks. Release 1.1
 was run r21 (commit e935b1c) and release 1.0 run r17 (commit 3932d5d).
 Each figure below names the run that made it. Where a
 figure has not been measured, the tables say so.

@@ -178,4 +178,10 @@ r26   clock tree               6     -67.7    not read  not read  not run    not
 r26   global route repair      6     +25.1    0         +15.0     0          not run    not run      53eeef0
 r26   detailed route, extr.    6     +9.6     not read  not read  0          0 *        not run      53eeef0
 r26   signoff, extracted       6     +10.4    0         +8.3      0          0          50.5%        53eeef0
+r27   placement, offsets       6     +52.3    0         not run   not run    not run    not run      9eaea47
+r27   clock tree               6     -81.3    not read  not read  not run    not run    not run      9eaea47
+r27a  global route repair      6     -39.3    not read  not read  0          not run    not run      9eaea47
+r27   global route repair      6     +25.2    0         not read  0          not run    not run      592b6e3
+r27   detailed route, extr.    6     +0.2     0         not read  0          0 *        not run      592b6e3
+r27   signoff, extracted       6     +0.9     0         +8.4      0          0          50.9%        592b6e3
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

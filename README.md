@@ -10,10 +10,9 @@ the taps and the offsets, and a capture buffer records the DAC codes on a
 trigger. Eight SRAMs hold the capture buffer, the symbol history and the
 correction accumulators.
 
-![txdsp placement by unit, run r20](runs/img/r20_units.png)
+![txdsp placement by unit, run r27](runs/img/r27_units.png)
 
-The picture shows the placement of run r20, which the release run r21
-rebuilt byte for byte: the three capture SRAMs
+The picture shows the placement of run r27, release 1.3: the three capture SRAMs
 hanging from the west of the north edge, the history and accumulator
 SRAMs along its east half, the cells coloured by the unit they belong
 to, and the pins on their edges (PCS and DAC on the south edge with
@@ -23,95 +22,55 @@ of an earlier layout (run r16) are in runs/img/r16_layout.png.
 
 ## Release status
 
-**txdsp is not signed off.** Release 1.2 is run r26: `make gds` from a
-clean clone of commit 53eeef0 with build/ empty, then `make signoff` in
-that clone at commit 170f623, which changes no flow input, with every
-stage up to date (runs/r26_release.rst). Its RTL closes the link port
-from the link_rst_n pin, and its flow routes the clock nets in detail
-before any signal net. Its sign-off in the clone failed on the record
-check alone, since runs/signoff.csv held an earlier layout's figures;
-`signoff run signoff/txdsp.toml --record` on its build wrote that file
-again (SIGNOFF PASS, 28 checks), and `--release` on its build, with the
-locked limits compared, passed. Three of the project's own targets miss
-on this layout: tx_clk skew (58.5 ps against 55), the placement row of
-the margin table and the slack correlation, so the block is not signed
-off. Every figure in the targets table below comes from run r26.
-Release 1.1 was run r21 (commit e935b1c, runs/r21_release.rst) and
-release 1.0 run r17 (commit 3932d5d, runs/r17_release.rst).
-
-- **Sign-off:** in run r26, **SIGNOFF PASS** with --record, 28 checks
-  passed and six not applicable, and under the release bars **SIGNOFF
-  PASS**, 29 checks passed, lock and record among them, and five not
-  applicable (runs/r26_signoff.txt, runs/r26_release_signoff.txt).
-  Gate-level simulation passed all 12 runs on both netlists from three
-  random starts and from all ones; the size check read 52,144 cells
-  against the bar of 75,000 (58,202 synthesized).
-- **Closed on the same run:** setup and hold in both modes at SS, TT and
-  FF, with 6 ps of hold kept at FF for flat timing at the top (+8.3 ps
-  in func and in shift); clock-pin slew (51.3 ps worst against 60 ps);
-  slew; the outline goal (31,523 um2 against 31,600); link_clk skew; the
-  own checks for four-state reset, SLVT share and routed utilization,
-  scan shift (8 of 8 chains) and layer capacitance; and the tree, global
-  route, ECO and hold rows of the margin table.
-- **Open**, each in signoff/pending with its best figure and cause:
-  - tx_clk skew: 58.5 ps on the sign-off extraction against the 55 ps
-    budget of the txdsp Block Specification, section 8.3 (sign-off's own
-    figure 54.5 ps). The free tree and two table-engine branches arrive
-    first, at 469.5 ps, and the offsets store last, at 527.9 ps; each
-    branch stays within 39.1 ps. The clock-route stage's balance counts
-    a delay buffer at 20 ps where one gives about 27 ps, and its first
-    round overshot two branches by about 21 ps. Runs r24 and r25 met the
-    budget on run r21's tree with the same stage (53.8 and 52.9 ps), but
-    neither was a clean clone; release run r21 read 132.0 ps.
-  - Margin table, placement row: 94.7 ps lost from the placement repair
-    to the tree as built, against 55 ps, all of it on the enables of two
-    clock gates of the table engine (-37.0 and -29.9 ps); every register
-    endpoint stood at +2.6 ps or better, and the tree's repair closed
-    both.
-  - Slack correlation: 38 of the 200 worst endpoints differ by more than
-    27 ps between global-route and extracted slack, largest -51.2 ps,
-    mean +3.6 ps. Three attempts on the estimate have missed it: trial es
-    (runs/trial_es_estimate.rst), the pin stubs, 19 misses at best; trial
-    rt (runs/trial_rt_resistance.rst), the resistance between driver and
-    sink, 17 at best; trial cu (runs/trial_cu_cugr.rst), the trees of a
-    fresh FastRoute or CUGR route, 73 and 135.
-  - DRC windows (RV-04, a 'tool:' row): sign-off's draws have never
-    judged every window of the die; run r26's drew the same 65 of 325
-    windows as before, and 13 draws judged 238. The project's stand-in
-    judged the other 87 with 0 judged markers; see "Known weaknesses".
-- The hand-off views were built from run r26's final database by `make
-  views`, which `make signoff` runs, and each was read back by the tool
-  that consumes it (15 of 15); section "Building and testing" says how to
-  build them.
+**txdsp is not signed off.** Release 1.3 is run r27: `make gds` from a
+clean clone of commit 9eaea47 with build/ empty, continued in that clone
+at commit 592b6e3 from the clock-route stage on (that commit changes only
+that stage's script and settings), then `make signoff` there at commit
+56950c6 with every stage up to date (runs/r27_release.rst). Its RTL
+(commit a8dfd44) gates only link_in_ready and link_out_valid with the
+link_rst_n pin and halts the transmit side's link queue reads from a
+synchronizer of it. Its sign-off in the clone failed on the record check
+alone, since runs/signoff.csv held run r26's figures; `signoff run
+signoff/txdsp.toml --record` on its build wrote that file again (SIGNOFF
+PASS, 28 checks), and `--release` on its build, with the locked limits
+compared, passed (29 checks). Three of the project's own targets miss on
+this layout, each worse than on run r26: tx_clk skew (75.0 ps against
+55), the placement row of the margin table (76.9 ps lost against 55) and
+the slack correlation (99 endpoints), so the block is not signed off.
+Every figure in the targets table below comes from run r27 unless it
+names another run. Release 1.2 was run r26 (commit 53eeef0,
+runs/r26_release.rst), whose RTL has the link reset fault of design
+review row DR-16, release 1.1 run r21 (commit e935b1c) and release 1.0
+run r17 (commit 3932d5d).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r26 bench, 53eeef0 |
-| Symbol register to DAC register | at most 7 cycles | 6 | r26 bench, 53eeef0 |
-| Size | about 50,000 cells; sign-off's bar 75,000 synthesized, buffers and ties aside | 58,202 synthesized, 52,144 without buffers and ties; 63,601 placed without taps and fill | r26, 53eeef0 |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +10.4 ps SS, +233.4 ps TT, +291.3 ps FF | r26 sign-off, 53eeef0 |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +22.5 ps SS, +13.5 ps TT, +8.3 ps FF | r26 sign-off, 53eeef0 |
-| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +22.5 ps SS, +13.5 ps TT, +8.3 ps FF | r26 sign-off, 53eeef0 |
-| Setup, shift, 10 ns | slack >= 0 | +514.7 ps SS | r26 sign-off, 53eeef0 |
-| Clock-pin slew at TT | at most 60 ps | 51.3 ps | r26 sign-off, 53eeef0 |
-| Slew | Liberty's 0.32 ns | 0.302 ns at SS, none over | r26 sign-off, 53eeef0 |
-| tx_clk skew | at most 55 ps (specification 8.3) | 58.5 ps on the sign-off extraction (sign-off's own figure 54.5 ps); each branch within 39.1 ps (**miss**); runs r24 and r25, not clean clones: 53.8 and 52.9 ps; release run r21: 132.0 ps | r26, 53eeef0; r24, 3aae284; r25, 94c7d6b |
-| link_clk skew | at most 55 ps | 36.3 ps | r26, 53eeef0 |
-| Utilization of the routed design | 52% | 50.5% | r26 sign-off, 53eeef0 |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r26, 53eeef0 |
-| SLVT share | at most 32% of instances | 0% | r26, 53eeef0 |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r26, 53eeef0 |
-| Power on the sustained workload | (recorded) | 72.6 mW, of which 44.4 mW SRAMs | r26 sign-off, 53eeef0 |
-| Static IR drop | within 2% per rail | 1.48% (10.3 mV), fed at the block's M9 pins | r26 sign-off, 53eeef0 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r26 sign-off, 53eeef0 |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 5.1% on M2 to M7 | r26, 53eeef0 |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 38 endpoints beyond, largest -51.2 ps, mean +3.6 ps (**miss**) | r26, 53eeef0 |
-| Margin of each stage against its shift | every margin covers its shift | placement 94.7 / 55 ps (**miss**, two clock-gate enables), tree -19.1 / 35, global route 15.5 / 25, ECO -1.0 / 0, hold for the top +8.3 ps in both modes | r26, 53eeef0 |
-| Hold buffers after the ECO | (recorded by class) | 4,280: 2,382 SRAM inputs, 625 scan, 426 port, 465 functional, 382 in mixed classes | r26, 53eeef0 |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r26 sign-off, 53eeef0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r26 sign-off, 53eeef0 |
+| Throughput | 48 symbols per cycle | 48 | r27 bench, 592b6e3 |
+| Symbol register to DAC register | at most 7 cycles | 6 | r27 bench, 592b6e3 |
+| Size | about 50,000 cells; sign-off's bar 75,000 synthesized, buffers and ties aside | 58,692 synthesized, 52,450 without buffers and ties; 65,258 placed cells in sign-off's count | r27, 592b6e3 |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +0.9 ps SS, +225.7 ps TT, +289.3 ps FF | r27 sign-off, 592b6e3 |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +32.9 ps SS, +17.8 ps TT, +8.4 ps FF | r27 sign-off, 592b6e3 |
+| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +32.9 ps SS, +17.8 ps TT, +8.4 ps FF | r27 sign-off, 592b6e3 |
+| Setup, shift, 10 ns | slack >= 0 | +547.8 ps SS | r27 sign-off, 592b6e3 |
+| Clock-pin slew at TT | at most 60 ps | 45.1 ps | r27 sign-off, 592b6e3 |
+| Slew | Liberty's 0.32 ns | 0.316 ns at SS, none over | r27 sign-off, 592b6e3 |
+| tx_clk skew | at most 55 ps (specification 8.3) | 75.0 ps on the sign-off extraction (sign-off's own figure 71.8 ps), the capture branch about 27 ps after the free tree (**miss**); run r26: 58.5 ps; runs r24 and r25, not clean clones: 53.8 and 52.9 ps | r27, 592b6e3; r26, 53eeef0; r24, 3aae284; r25, 94c7d6b |
+| link_clk skew | at most 55 ps | 30.1 ps | r27, 592b6e3 |
+| Utilization of the routed design | 52% | 50.9% | r27 sign-off, 592b6e3 |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r27, 592b6e3 |
+| SLVT share | at most 32% of instances | 0% | r27, 592b6e3 |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r27, 592b6e3 |
+| Power on the sustained workload | (recorded) | 72.9 mW, of which 44.4 mW SRAMs | r27 sign-off, 592b6e3 |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r27 sign-off, 592b6e3 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r27 sign-off, 592b6e3 |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 3.2% on M2 to M7 | r27, 592b6e3 |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 99 endpoints beyond, largest +68.7 ps, mean +22.5 ps (**miss**); run r26: 38 | r27, 592b6e3 |
+| Margin of each stage against its shift | every margin covers its shift | placement 76.9 / 55 ps (**miss**, the clock derate between branches), tree 17.7 / 35, global route 25.0 / 25, ECO -0.8 / 0, hold for the top +8.4 ps in both modes | r27, 592b6e3 |
+| Hold buffers after the ECO | (recorded by class) | 5,583: 3,502 SRAM inputs, 616 scan, 454 port, 378 functional, 633 in mixed classes | r27, 592b6e3 |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r27 sign-off, a8dfd44 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r27 sign-off, a8dfd44 |
 
 ## Status
 
@@ -208,6 +167,14 @@ for each):
   date. SIGNOFF PASS once runs/signoff.csv was recorded again, and under
   the release bars; tx_clk 58.5 ps (**miss**), the placement row of the
   margin table and the slack correlation (38 misses) fail.
+- r27, release 1.3 (runs/r27_release.rst): a clean clone of commit
+  9eaea47 (the RTL of commit a8dfd44, clock gates timed at their
+  trial-tree arrivals in placement, delay buffers counted at 27 ps in the
+  clock route), stopped in its detailed route and continued at commit
+  592b6e3 from the clock-route stage, which buffers registers off the
+  leaves; SIGNOFF PASS once runs/signoff.csv was recorded again, and
+  under the release bars; tx_clk 75.0 ps, the placement row (76.9 ps
+  lost) and the slack correlation (99 misses) fail.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -231,11 +198,11 @@ tests/floorplan_bad_input.sh).
 
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
-run and each is read back by the tool that consumes it; in run r21 all
-15 were read back, and every port met setup and hold in the Liberty
+run and each is read back by the tool that consumes it; in run r27 all
+15 were read back, and in run r21 and every port met setup and hold in the Liberty
 models and at sign-off (build/views/port_timing.txt). The integration
 notes (doc/integration.rst) give the outline, clock, power, IR and hold
-figures of run r20's layout, which run r21 rebuilt; the flow bring-up record (doc/flow.rst) names the run of
+figures of run r26 and the main ones of run r27; the flow bring-up record (doc/flow.rst) names the run of
 each of its figures.
 
 One mutant survives (rtl/link_port_control.sv, the FLUSH term of
