@@ -199,7 +199,7 @@ tests/floorplan_bad_input.sh).
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
 run and each is read back by the tool that consumes it; in run r27 all
-15 were read back, and in run r21 and every port met setup and hold in the Liberty
+15 were read back, and in run r21 every port met setup and hold in the Liberty
 models and at sign-off (build/views/port_timing.txt). The integration
 notes (doc/integration.rst) give the outline, clock, power, IR and hold
 figures of run r26 and the main ones of run r27; the flow bring-up record (doc/flow.rst) names the run of
