@@ -268,6 +268,7 @@ $(FLOW_RUN)/$(1).odb: $(FLOW_RUN)/$(2).odb flow-force
 	    --in $$< $(FLOW_DIR)/scripts/eco_stage.sh $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_route.tcl \
 	        $(FLOW_DIR)/scripts/eco_edit.tcl $(FLOW_DIR)/scripts/eco_shift.tcl $(FLOW_DIR)/scripts/shift_liberty.tcl \
 	        $(FLOW_DIR)/scripts/drt_pins.tcl $(FLOW_DIR)/scripts/clock_slew.tcl $(FLOW_DIR)/scripts/route_resources.tcl \
+	        $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/clock_vt.tcl \
 	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_DIR)/platform/extract_routed.tcl \
 	        $(FLOW_COMMON) $(SETTINGS_ECO) \
 	    --out $$@ --log $(FLOW_LOGS)/$(1).log -- \

@@ -7,6 +7,8 @@ source $::env(FLOW_SCRIPTS)/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 source $::env(FLOW_SCRIPTS)/eco_edit.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+source $::env(FLOW_SCRIPTS)/clock_vt.tcl
 set ::clock_tree_built 1
 
 eco_load_extracted func $::env(ECO_SPEF)
@@ -31,6 +33,16 @@ file delete -force $unrouted [file rootname $::env(STAGE_OUT)]_reroute.txt
 # block keeps for the top.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set repair 1
+
+# ------------------------------------------------------------------ late clock branches
+# Signal wires routed beside a branch's clock nets slow it after the clock
+# route balanced it. The first round speeds such a branch by Vt before its
+# repair, which then times the new arrivals.
+if {$round == 1} {
+    speed_late_branches tx_clk $eco_clock_vt_band
+    puts "eco: after the clock buffers' Vt"
+    report_slacks
+}
 if {$round > 1} {
     # The fanout count is left out: OpenSTA's fanout check stopped this
     # session with a segmentation fault.

@@ -25,3 +25,13 @@ set eco_clock_sizes       {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75
 # read 222 ps.
 set eco_clock_net_slew    288
 set eco_clock_net_buffer  BUFx12_ASAP7_75t_L
+
+# ------------------------------------------------------------------ late clock branches
+# A tx_clk branch whose registers arrive more than this many ps after the
+# mean of all tx_clk registers, on the extraction of the routed design,
+# gets its clock buffers' SLVT twins, one level at a time from its gate
+# (flow/scripts/clock_vt.tcl). In run r27 the capture branch lay 28 ps
+# after that mean there, against 11 ps on the clock wires' own extraction;
+# its 44 buffers, swapped so, moved its mean from 520.5 to 492.6 ps and
+# the tx_clk spread from 75.3 to 56.0 ps.
+set eco_clock_vt_band     5
