@@ -68,3 +68,36 @@ proc speed_late_branches {port band} {
     puts [format "clock vt: %s registers %.1f to %.1f ps, mean %.1f, spread %.1f, %d buffers swapped" $port $early $late $mean [expr {$late - $early}] $swapped]
     return $swapped
 }
+
+# A leaf whose latest register arrives more than limit ps after the mean of
+# every register on the port gets the SLVT twin of its driver.
+proc speed_late_leaves {port limit} {
+    lassign [register_spread $port] early late mean
+    set latest [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[lindex [clock_branch $inst] 0] ne $port} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        set name [$driver getName]
+        if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+            dict set latest $name $arrival
+        }
+    }
+    set swapped 0
+    dict for {name arrival} $latest {
+        if {$arrival <= $mean + $limit} continue
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF*_ASAP7_75t_L $master]} continue
+        replace_cell $name [lindex [get_lib_cells */[regsub {_L$} $master _SL]] 0]
+        puts [format "clock vt: leaf %s latest %.1f ps" $name $arrival]
+        incr swapped
+    }
+    lassign [register_spread $port] early late mean
+    puts [format "clock vt: %s registers %.1f to %.1f ps, mean %.1f, spread %.1f, %d leaf drivers swapped" $port $early $late $mean [expr {$late - $early}] $swapped]
+    return $swapped
+}

@@ -36,10 +36,11 @@ set repair 1
 
 # ------------------------------------------------------------------ late clock branches
 # Signal wires routed beside a branch's clock nets slow it after the clock
-# route balanced it. The first round speeds such a branch by Vt before its
-# repair, which then times the new arrivals.
+# route balanced it. The first round speeds such a branch, and then the
+# latest leaves, by Vt before its repair, which then times the new arrivals.
 if {$round == 1} {
     speed_late_branches tx_clk $eco_clock_vt_band
+    speed_late_leaves tx_clk $eco_clock_vt_leaf
     puts "eco: after the clock buffers' Vt"
     report_slacks
 }
