@@ -37,7 +37,7 @@ set eco_clock_net_buffer  BUFx12_ASAP7_75t_L
 set eco_clock_vt_band     5
 # A leaf whose latest register then arrives more than this many ps after
 # that mean gets its driver's SLVT twin. In run r28 the free tree's latest
-# leaves, at 515 to 524 ps against a mean of 489.7 ps, set the upper end of
-# the 55.5 ps spread; tried on the routed extraction of runs r27 and r28, their five
-# drivers so swapped took the spread from 56.0 to 46.6 ps.
+# leaves, at 515 to 524 ps against a mean of 489.7 ps, set the upper end
+# of the 55.5 ps spread. Tried on the routed extraction of runs r27 and
+# r28, their five drivers so swapped took the spread from 56.0 to 46.6 ps.
 set eco_clock_vt_leaf     25
