@@ -88,7 +88,15 @@ with build/ empty, whose RTL closes the link port from the link_rst_n
 pin, then `make signoff` in the same clone at commit 170f623 with every
 stage up to date; its tree row is the tree stage's last figure, and its
 sign-off passed once runs/signoff.csv was recorded again
-(runs/r26_release.rst). The DRC figures marked * are the router's own
+(runs/r26_release.rst). Run r27 is release 1.3, `make gds` from a clean
+clone of commit 9eaea47, stopped in its detailed route (row r27a, its
+first global route) and continued in the same clone at commit 592b6e3
+from the clock-route stage (runs/r27_release.rst). Trial pt resized run
+r27's placement on its built tree and built the tree's first three steps
+again on it; its row is that tree's first figure
+(runs/trials/pt_placement_tree). Run r28 is run r27's clone continued at
+commit 2eb6f06 from the first ECO stage, which moves a late clock
+branch's buffers to SLVT (runs/r28_clock_vt.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -184,4 +192,6 @@ r27a  global route repair      6     -39.3    not read  not read  0          not
 r27   global route repair      6     +25.2    0         not read  0          not run    not run      592b6e3
 r27   detailed route, extr.    6     +0.2     0         not read  0          0 *        not run      592b6e3
 r27   signoff, extracted       6     +0.9     0         +8.4      0          0          50.9%        592b6e3
+r27   clock tree, trial pt     6     +30.8    not read  not read  not run    not run    not run      (scratch)
+r28   signoff, extracted       6     +0.9     0         +8.7      0          0          50.9%        2eb6f06
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========
