@@ -501,8 +501,12 @@ report              clock_report_stage.tcl                            .spef     
                                                                                                nets), checks antennas and places fill.
 5_3_eco, extract    extract_routed.tcl        5_2_route.odb           5_2_route.def, .spef     Writes the DEF and extracts with OpenRCX in a session of
                                                                                                its own, because extraction drops the router's patches.
-5_3_eco, repair     eco.tcl, clock_slew.tcl   5_2_route.odb           5_3_eco_unrouted.odb     Repairs design rules, sizes up the buffers of leaves whose
-                                                                                               clock pins are slow, buffers clock nets whose pins exceed
+5_3_eco, repair     eco.tcl, clock_slew.tcl,  5_2_route.odb           5_3_eco_unrouted.odb     Gives a tx_clk branch more than 5 ps after the registers'
+                    clock_vt.tcl                                                               mean, and then a leaf whose latest register is more than
+                                                                                               25 ps after it, the SLVT twins of their clock buffers
+                                                                                               (same footprint, no wire changed). Repairs design rules,
+                                                                                               sizes up the buffers of leaves whose clock pins are slow,
+                                                                                               buffers clock nets whose pins exceed
                                                                                                the slew limit, repairs setup and hold on the extraction,
                                                                                                legalizes the changed cells, removes their nets' wires and
                                                                                                routes those nets globally. A repair that changes no cell
