@@ -96,7 +96,9 @@ r27's placement on its built tree and built the tree's first three steps
 again on it; its row is that tree's first figure
 (runs/trials/pt_placement_tree). Run r28 is run r27's clone continued at
 commit 2eb6f06 from the first ECO stage, which moves a late clock
-branch's buffers to SLVT (runs/r28_clock_vt.rst). The DRC figures marked * are the router's own
+branch's buffers to SLVT (runs/r28_clock_vt.rst). Run r29 is release
+1.4, the same at commit 49da87c, which moves the latest leaves' drivers
+to SLVT too (runs/r29_clock_leaves.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -194,4 +196,5 @@ r27   detailed route, extr.    6     +0.2     0         not read  0          0 *
 r27   signoff, extracted       6     +0.9     0         +8.4      0          0          50.9%        592b6e3
 r27   clock tree, trial pt     6     +30.8    not read  not read  not run    not run    not run      (scratch)
 r28   signoff, extracted       6     +0.9     0         +8.7      0          0          50.9%        2eb6f06
+r29   signoff, extracted       6     +0.9     0         +8.7      0          0          50.9%        49da87c
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

@@ -10,9 +10,9 @@ the taps and the offsets, and a capture buffer records the DAC codes on a
 trigger. Eight SRAMs hold the capture buffer, the symbol history and the
 correction accumulators.
 
-![txdsp placement by unit, run r27](runs/img/r27_units.png)
+![txdsp placement by unit, run r29](runs/img/r29_units.png)
 
-The picture shows the placement of run r27, release 1.3: the three capture SRAMs
+The picture shows the placement of run r29, release 1.4: the three capture SRAMs
 hanging from the west of the north edge, the history and accumulator
 SRAMs along its east half, the cells coloured by the unit they belong
 to, and the pins on their edges (PCS and DAC on the south edge with
@@ -22,55 +22,55 @@ of an earlier layout (run r16) are in runs/img/r16_layout.png.
 
 ## Release status
 
-**txdsp is not signed off.** Release 1.3 is run r27: `make gds` from a
-clean clone of commit 9eaea47 with build/ empty, continued in that clone
-at commit 592b6e3 from the clock-route stage on (that commit changes only
-that stage's script and settings), then `make signoff` there at commit
-56950c6 with every stage up to date (runs/r27_release.rst). Its RTL
+**txdsp is not signed off.** Release 1.4 is run r29
+(runs/r29_clock_leaves.rst): the stages of release 1.3 (run r27, `make
+gds` from a clean clone of commit 9eaea47, continued in that clone at
+commit 592b6e3 from the clock-route stage) up to the detailed route,
+then the ECO stages of commit 49da87c in the same clone, whose first
+round moves the late capture branch's clock buffers and the five latest
+leaves' drivers to their SLVT twins, and `make signoff` there. Its RTL
 (commit a8dfd44) gates only link_in_ready and link_out_valid with the
 link_rst_n pin and halts the transmit side's link queue reads from a
-synchronizer of it. Its sign-off in the clone failed on the record check
-alone, since runs/signoff.csv held run r26's figures; `signoff run
-signoff/txdsp.toml --record` on its build wrote that file again (SIGNOFF
-PASS, 28 checks), and `--release` on its build, with the locked limits
-compared, passed (29 checks). Three of the project's own targets miss on
-this layout, each worse than on run r26: tx_clk skew (75.0 ps against
-55), the placement row of the margin table (76.9 ps lost against 55) and
-the slack correlation (99 endpoints), so the block is not signed off.
-Every figure in the targets table below comes from run r27 unless it
-names another run. Release 1.2 was run r26 (commit 53eeef0,
-runs/r26_release.rst), whose RTL has the link reset fault of design
-review row DR-16, release 1.1 run r21 (commit e935b1c) and release 1.0
-run r17 (commit 3932d5d).
+synchronizer of it. Sign-off passes in the clone (28 checks) and under
+the release bars with the locked limits compared (29 checks). tx_clk
+now spreads 46.3 ps, within its 55 ps budget, but two of the project's
+own targets still miss on this layout: the placement row of the margin
+table (76.9 ps lost against 55) and the slack correlation (99
+endpoints), both from run r27's stages, so the block is not signed off.
+Every figure in the targets table below comes from run r29 unless it
+names another run. Release 1.3 was run r27 (commit 592b6e3,
+runs/r27_release.rst), release 1.2 run r26 (commit 53eeef0), whose RTL
+has the link reset fault of design review row DR-16, release 1.1 run r21
+(commit e935b1c) and release 1.0 run r17 (commit 3932d5d).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r27 bench, 592b6e3 |
-| Symbol register to DAC register | at most 7 cycles | 6 | r27 bench, 592b6e3 |
-| Size | about 50,000 cells; sign-off's bar 75,000 synthesized, buffers and ties aside | 58,692 synthesized, 52,450 without buffers and ties; 65,258 placed cells in sign-off's count | r27, 592b6e3 |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +0.9 ps SS, +225.7 ps TT, +289.3 ps FF | r27 sign-off, 592b6e3 |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +32.9 ps SS, +17.8 ps TT, +8.4 ps FF | r27 sign-off, 592b6e3 |
-| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +32.9 ps SS, +17.8 ps TT, +8.4 ps FF | r27 sign-off, 592b6e3 |
-| Setup, shift, 10 ns | slack >= 0 | +547.8 ps SS | r27 sign-off, 592b6e3 |
-| Clock-pin slew at TT | at most 60 ps | 45.1 ps | r27 sign-off, 592b6e3 |
-| Slew | Liberty's 0.32 ns | 0.316 ns at SS, none over | r27 sign-off, 592b6e3 |
-| tx_clk skew | at most 55 ps (specification 8.3) | 75.0 ps on the sign-off extraction (sign-off's own figure 71.8 ps), the capture branch about 27 ps after the free tree (**miss**); run r26: 58.5 ps; runs r24 and r25, not clean clones: 53.8 and 52.9 ps | r27, 592b6e3; r26, 53eeef0; r24, 3aae284; r25, 94c7d6b |
-| link_clk skew | at most 55 ps | 30.1 ps | r27, 592b6e3 |
-| Utilization of the routed design | 52% | 50.9% | r27 sign-off, 592b6e3 |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r27, 592b6e3 |
-| SLVT share | at most 32% of instances | 0% | r27, 592b6e3 |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r27, 592b6e3 |
-| Power on the sustained workload | (recorded) | 72.9 mW, of which 44.4 mW SRAMs | r27 sign-off, 592b6e3 |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r27 sign-off, 592b6e3 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r27 sign-off, 592b6e3 |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 3.2% on M2 to M7 | r27, 592b6e3 |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 99 endpoints beyond, largest +68.7 ps, mean +22.5 ps (**miss**); run r26: 38 | r27, 592b6e3 |
-| Margin of each stage against its shift | every margin covers its shift | placement 76.9 / 55 ps (**miss**, the clock derate between branches), tree 17.7 / 35, global route 25.0 / 25, ECO -0.8 / 0, hold for the top +8.4 ps in both modes | r27, 592b6e3 |
-| Hold buffers after the ECO | (recorded by class) | 5,583: 3,502 SRAM inputs, 616 scan, 454 port, 378 functional, 633 in mixed classes | r27, 592b6e3 |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r27 sign-off, a8dfd44 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r27 sign-off, a8dfd44 |
+| Throughput | 48 symbols per cycle | 48 | r29 bench, 49da87c |
+| Symbol register to DAC register | at most 7 cycles | 6 | r29 bench, 49da87c |
+| Size | about 50,000 cells; sign-off's bar 75,000 synthesized, buffers and ties aside | 58,692 synthesized, 52,450 without buffers and ties; 65,252 placed cells in sign-off's count | r29, 49da87c |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +0.9 ps SS, +225.7 ps TT, +290.5 ps FF | r29 sign-off, 49da87c |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +29.2 ps SS, +15.7 ps TT, +8.7 ps FF | r29 sign-off, 49da87c |
+| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +29.2 ps SS, +15.7 ps TT, +8.7 ps FF | r29 sign-off, 49da87c |
+| Setup, shift, 10 ns | slack >= 0 | +547.8 ps SS | r29 sign-off, 49da87c |
+| Clock-pin slew at TT | at most 60 ps | 45.0 ps | r29 sign-off, 49da87c |
+| Slew | Liberty's 0.32 ns | 0.316 ns at SS, none over | r29 sign-off, 49da87c |
+| tx_clk skew | at most 55 ps (specification 8.3) | 46.3 ps on the sign-off extraction (sign-off's own figure 45.0 ps), after the first ECO round moved 49 clock buffers to SLVT; run r28: 55.5 ps; run r27, release 1.3: 75.0 ps (**miss**) | r29, 49da87c; r28, 2eb6f06; r27, 592b6e3 |
+| link_clk skew | at most 55 ps | 30.1 ps | r29, 49da87c |
+| Utilization of the routed design | 52% | 50.9% | r29 sign-off, 49da87c |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r29, 49da87c |
+| SLVT share | at most 32% of instances | 0.1% (the 49 clock buffers) | r29, 49da87c |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r29, 49da87c |
+| Power on the sustained workload | (recorded) | 73.0 mW, of which 44.4 mW SRAMs | r29 sign-off, 49da87c |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r29 sign-off, 49da87c |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r29 sign-off, 49da87c |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 3.2% on M2 to M7 | r29, 49da87c |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 99 endpoints beyond, largest +68.7 ps, mean +22.5 ps (**miss**), run r27's global route; run r26: 38 | r29, 49da87c; r27, 592b6e3 |
+| Margin of each stage against its shift | every margin covers its shift | placement 76.9 / 55 ps (**miss**, the clock derate between branches, run r27's stages), tree 17.7 / 35, global route 25.0 / 25, ECO -0.8 / 0, hold for the top +8.7 ps in both modes | r29, 49da87c; r27, 592b6e3 |
+| Hold buffers after the ECO | (recorded by class) | 5,577: 3,502 SRAM inputs, 616 scan, 454 port, 376 functional, 629 in mixed classes | r29, 49da87c |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r29 sign-off, a8dfd44 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r29 sign-off, a8dfd44 |
 
 ## Status
 
@@ -175,12 +175,24 @@ for each):
   leaves; SIGNOFF PASS once runs/signoff.csv was recorded again, and
   under the release bars; tx_clk 75.0 ps, the placement row (76.9 ps
   lost) and the slack correlation (99 misses) fail.
+- r28 (runs/r28_clock_vt.rst): run r27's clone continued at commit
+  2eb6f06 from the first ECO stage, whose first round moves a tx_clk
+  branch lying late on the routed extraction to SLVT clock buffers (the
+  capture branch, 44 buffers). SIGNOFF PASS and under the release bars;
+  tx_clk 55.5 ps, the placement row and the slack correlation unchanged.
+- r29, release 1.4 (runs/r29_clock_leaves.rst): the same at commit
+  49da87c, whose first ECO round also moves the drivers of the latest
+  leaves (five) to SLVT. SIGNOFF PASS and under the release bars; tx_clk
+  46.3 ps; the placement row (76.9 ps lost) and the slack correlation
+  (99 misses), from run r27's stages, fail.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
   up), cu (fresh FastRoute and CUGR routes for the estimate) and tl
   (placement repaired with the tree's clock offsets, then the tree's
-  first steps again) read existing databases. The scripts of trial
+  first steps again) read existing databases, as does trial pt (run r27's
+  placement resized on its built tree, then the tree's first steps again,
+  runs/trials/pt_placement_tree). The scripts of trial
   power_up read run r26's databases (commit 53eeef0), and trial link_halt
   runs RTL sweeps of link resets on the RTL of a commit that it is given
   (results.txt: commits a8dfd44 and ed8a99d). None of them is part of the
@@ -198,7 +210,7 @@ tests/floorplan_bad_input.sh).
 
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
-run and each is read back by the tool that consumes it; in run r27 all
+run and each is read back by the tool that consumes it; in run r29 all
 15 were read back, and in run r21 every port met setup and hold in the Liberty
 models and at sign-off (build/views/port_timing.txt). The integration
 notes (doc/integration.rst) give the outline, clock, power, IR and hold
@@ -260,7 +272,15 @@ a closed port neither pushes nor pops, so no port shows it.
   with 0 judged markers, the same two with the 12 um halo
   (runs/r26_drc_unjudged.txt). Spacing to the SRAMs'
   obstructions is checked by neither (RV-04, in signoff/pending as a
-  'tool:' row).
+  'tool:' row). On release run r29's GDS only sign-off's own draw of 65
+  windows ran (twice, 0 judged markers); no seed and no stand-in ran on
+  it.
+- The clock route balances tx_clk on the clock wires alone, and the
+  signal wires routed later slow some branches (the capture branch by
+  about 28 ps in run r27). The first ECO round corrects this by Vt on the
+  routed extraction, which can only speed a late branch or leaf, so an
+  early one is left as it is, and a branch already on SLVT buffers has
+  nothing left to give.
 - IR drop is fed at the block's own M9 pins (12 shapes a rail), with no
   bump plan, so 1.48% (run r26) is a lower bound for the block inside a top.
 - The SRAM timing views are typical only, so paths through them carry 10%
