@@ -32,7 +32,8 @@ with build/ empty and `make signoff` in that clone at commit 170f623, the
 first run of the clock-route stage from an empty build/
 (runs/r26_release.rst). Release 1.3 is run r27, a clean clone of commit
 9eaea47 continued at commit 592b6e3 from the clock-route stage
-(runs/r27_release.rst).
+(runs/r27_release.rst). Release 1.4 is run r29, run r27's clone continued at
+commit 49da87c from the first ECO stage (runs/r29_clock_leaves.rst).
 
 1 Technology Set-up
 ===================

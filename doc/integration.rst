@@ -10,13 +10,15 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The current release is 1.3, run r27 (commit 592b6e3, runs/r27_release.rst),
-whose RTL halts the transmit side's link queue reads from a synchronizer
-of link_rst_n. Its views were written from run r27's final database. Its
-ports, outline, pins and power grid are those below. Its other figures
-differ from release 1.2's: tx_clk skew 75.0 ps, IR drop 1.47%, power
-72.9 mW on the workload, FF hold +8.4 ps in both modes, setup +0.9 ps at
-SS. The tables below have not yet been rewritten for it.
+The current release is 1.4, run r29 (commit 49da87c,
+runs/r29_clock_leaves.rst): the layout of release 1.3 (run r27, commit
+592b6e3), whose RTL halts the transmit side's link queue reads from a
+synchronizer of link_rst_n, with 49 clock buffers moved to SLVT by the
+first ECO round. Its views were written from run r29's final database.
+Its ports, outline, pins and power grid are those below. Its other
+figures differ from release 1.2's: tx_clk skew 46.3 ps, IR drop 1.47%,
+power 73.0 mW on the workload, FF hold +8.7 ps in both modes, setup +0.9
+ps at SS. The tables below have not yet been rewritten for it.
 
 The figures below are those of release 1.2, run r26: `make gds
 FLOW_THREADS=8` from a clean clone of commit 53eeef0 with build/ empty,
