@@ -138,19 +138,23 @@ $(FLOW_RUN)/3_2_scan_stitch.odb: $(FLOW_RUN)/3_1_global_place.odb flow-force
 $(eval $(call flow_stage,3_3_resize,$(FLOW_RUN)/3_2_scan_stitch.odb,resize.tcl,$(SETTINGS_PLACE)))
 $(eval $(call flow_stage,3_4_detail_place,$(FLOW_RUN)/3_3_resize.odb,detail_place.tcl,$(SETTINGS_PLACE)))
 
-# Placement's last repair times each register with the clock offset that a
-# tree gives it. A trial tree is built on a copy of the placement by the
-# tree stage's first three steps, its offsets are read, and the copy is
-# dropped (kept under trial_tree/ for inspection, reports there too).
+# Placement's last repairs time the registers on trial trees. A trial tree
+# is built on a copy of the placement by the tree stage's first three
+# steps, its offsets are read, and the placement is repaired with them as
+# ideal latencies. A second trial tree is built on a copy of that repaired
+# placement, setup is repaired on it by sizing alone, and the new sizes go
+# to the placement. The copies are dropped (kept under trial_tree/ and
+# trial_tree/sized/ for inspection, reports there too).
 TRIAL_TREE := $(FLOW_RUN)/trial_tree
 $(FLOW_RUN)/3_5_tree_offsets.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
 	@$(RUN_STAGE) 3_5_tree_offsets --stamp $(FLOW_STAMPS)/3_5_tree_offsets \
 	    --in $< $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_leaf_balance.tcl $(FLOW_DIR)/scripts/cts_balance.tcl \
-	        $(FLOW_DIR)/scripts/tree_offsets.tcl $(FLOW_DIR)/scripts/place_offsets.tcl $(FLOW_COMMON) \
+	        $(FLOW_DIR)/scripts/tree_offsets.tcl $(FLOW_DIR)/scripts/place_offsets.tcl \
+	        $(FLOW_DIR)/scripts/tree_sizes.tcl $(FLOW_DIR)/scripts/apply_sizes.tcl $(FLOW_COMMON) \
 	        $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/scan_reorder.tcl $(FLOW_DIR)/scripts/route_resources.tcl \
 	        $(FLOW_RUN)/scan_chains.txt $(FLOW_RUN)/scan_parity.txt $(SETTINGS_CTS) $(FLOW_DIR)/settings/route.tcl \
-	    --out $@ $(FLOW_RUN)/tree_offsets.txt --log $(FLOW_LOGS)/3_5_tree_offsets.log -- \
-	    sh -c 'rm -rf $(TRIAL_TREE) && mkdir -p $(TRIAL_TREE) \
+	    --out $@ $(FLOW_RUN)/tree_offsets.txt $(FLOW_RUN)/tree_sizes.txt --log $(FLOW_LOGS)/3_5_tree_offsets.log -- \
+	    sh -c 'rm -rf $(TRIAL_TREE) && mkdir -p $(TRIAL_TREE)/sized \
 	        && env STAGE_IN=$< STAGE_TREE=$(TRIAL_TREE)/tree.odb STAGE_OUT=$(TRIAL_TREE)/cts.odb \
 	            STAGE_REPORTS=$(TRIAL_TREE)/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts.tcl \
 	        && env STAGE_IN=$(TRIAL_TREE)/tree.odb STAGE_OUT=$(TRIAL_TREE)/leaves.odb \
@@ -160,7 +164,17 @@ $(FLOW_RUN)/3_5_tree_offsets.odb: $(FLOW_RUN)/3_4_detail_place.odb flow-force
 	        && env STAGE_IN=$(TRIAL_TREE)/balanced.odb OFFSETS=$(FLOW_RUN)/tree_offsets.txt \
 	            STAGE_REPORTS=$(TRIAL_TREE)/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/tree_offsets.tcl \
 	        && env STAGE_IN=$< STAGE_OUT=$@ OFFSETS=$(FLOW_RUN)/tree_offsets.txt STAGE_REPORTS=$(FLOW_REPORTS) \
-	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/place_offsets.tcl'
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/place_offsets.tcl \
+	        && env STAGE_IN=$@ STAGE_TREE=$(TRIAL_TREE)/sized/tree.odb STAGE_OUT=$(TRIAL_TREE)/sized/cts.odb \
+	            STAGE_REPORTS=$(TRIAL_TREE)/sized/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts.tcl \
+	        && env STAGE_IN=$(TRIAL_TREE)/sized/tree.odb STAGE_OUT=$(TRIAL_TREE)/sized/leaves.odb \
+	            STAGE_REPORTS=$(TRIAL_TREE)/sized/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_leaf_balance.tcl \
+	        && env STAGE_IN=$(TRIAL_TREE)/sized/leaves.odb STAGE_OUT=$(TRIAL_TREE)/sized/balanced.odb \
+	            STAGE_REPORTS=$(TRIAL_TREE)/sized/reports $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_balance.tcl \
+	        && env STAGE_IN=$(TRIAL_TREE)/sized/balanced.odb PLACEMENT=$@ SIZES=$(FLOW_RUN)/tree_sizes.txt \
+	            STAGE_REPORTS=$(FLOW_REPORTS) $(OPENROAD_RUN) $(FLOW_DIR)/scripts/tree_sizes.tcl \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ SIZES=$(FLOW_RUN)/tree_sizes.txt STAGE_REPORTS=$(FLOW_REPORTS) \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/apply_sizes.tcl'
 
 # The tree, its leaf balance, its branch balance and its repair run in
 # sessions of their own, so that the later three read the SDC with the tree

@@ -71,8 +71,11 @@ proc stage_report {name} {
 }
 
 # Worst setup slack at SS for the margin table, one line per step
-proc record_slack {step} {
-    set name [file rootname [file tail $::env(STAGE_OUT)]]
+# (the record of the stage named, by default the stage that this session writes).
+proc record_slack {step {name ""}} {
+    if {$name eq ""} {
+        set name [file rootname [file tail $::env(STAGE_OUT)]]
+    }
     set mode [expr {[info exists ::slack_record_open] ? "a" : "w"}]
     set ::slack_record_open 1
     set record [open [stage_report ${name}_slack.txt] $mode]

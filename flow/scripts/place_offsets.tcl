@@ -7,8 +7,9 @@
 # (tree_offsets.tcl) its arrival on the trial tree less its clock's mean as
 # an ideal clock latency. Setup is then repaired to the placement margin as resize.tcl
 # repairs it (LVT and RVT), the cells are legalized, and the slack with the
-# offsets is recorded for the margin table. The latencies are constraints
-# of this session only; the database keeps none of them.
+# offsets is recorded ("repaired"). The latencies are constraints of this
+# session only; the database keeps none of them. The placement's last
+# figure for the margin table is the second trial tree's (tree_sizes.tcl).
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage
@@ -53,7 +54,7 @@ estimate_parasitics -placement
 puts [format "place_offsets: %d instances added" [expr {[llength [get_cells *]] - $before}]]
 report_worst_slack -max
 report_tns
-record_slack after
+record_slack repaired
 
 lassign [slvt_share] slvt total
 puts [format "place_offsets: %d of %d instances SLVT (cap %.0f%%)" $slvt $total [expr {100 * $slvt_cap}]]
