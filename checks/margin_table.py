@@ -9,9 +9,10 @@ Each stage's setup margin and its written reason are read from the flow
 settings. The worst setup slack that the stage left is compared with the
 worst setup slack that the next stage first measured, all from one run.
 A stage passes when the slack it lost to the next stage is no more than its
-margin. Placement's figure is the last placement repair's, timed with
-the trial tree's clock offsets. The global route is followed by the extraction of the routed
-design that the ECO stage reads, and the ECO by the sign-off extraction.
+margin. Placement's figure is its last repair's, a sizing repair timed on a
+second trial tree built on a copy of the placement. The global route is
+followed by the extraction of the routed design that the ECO stage reads,
+and the ECO by the sign-off extraction.
 The hold that sign-off reads at FF in each mode must also keep the margin
 left for flat timing at the top. A missing figure fails.
 """

@@ -462,8 +462,12 @@ platform            setup_platform.py         kit                     build/plat
                     cts_leaf_balance.tcl,                                                      (the tree stage's first three steps, under trial_tree/),
                     cts_balance.tcl,                                                           writes each register clock pin's late arrival at SS less
                     tree_offsets.tcl,                                                          its clock's mean, and repairs the placement's setup to
-                    place_offsets.tcl                                                          the placement margin with those offsets as ideal
-                                                                                               latencies, recording the slack with them.
+                    place_offsets.tcl,                                                         the placement margin with those offsets as ideal
+                    tree_sizes.tcl,                                                            latencies. Builds a second trial tree on a copy of that
+                    apply_sizes.tcl                                                            placement (under trial_tree/sized/), repairs setup on it
+                                                                                               to the placement margin by sizing alone, records that
+                                                                                               slack for the margin table, and gives the placement the
+                                                                                               new sizes, legalized.
 4_1_cts, tree       cts.tcl                   3_5_tree_offsets.odb    4_1_cts_tree.odb         Moves each clock gate to its registers, builds the trees,
                                                                                                splits leaves over 40 um and leaves that an SRAM parts,
                                                                                                moves clock gates and buffers above the leaves out of the

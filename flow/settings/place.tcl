@@ -18,10 +18,13 @@ set clock_gate_early      120
 # placement to the built tree in run r08 and 51.3 ps in run r10, where the
 # registers' arrivals spread over 82 and 92 ps. Timed with ideal clocks,
 # it fell 66.7 ps in run r19, 35.7 ps of it the clock network's derate on
-# the clock paths that launch and capture do not share. The last
-# placement repair therefore times each register with its offset on a
-# trial tree (3_5_tree_offsets), and with those offsets trial tl lost
-# 53.8 ps to the tree built on the repaired placement.
+# the clock paths that launch and capture do not share. Placement's last
+# repairs therefore time the registers on trial trees (3_5_tree_offsets).
+# Timed with one trial tree's offsets, trial tl lost 53.8 ps to the tree
+# built on the repaired placement and run r27 lost 76.9 ps. Trial pt
+# sized run r27's placement on its built tree and lost 24.0 ps to the
+# tree built again, so the stage ends with that sizing repair on a second
+# trial tree.
 set place_setup_margin    55
 
 # ------------------------------------------------------------------ scan chains
