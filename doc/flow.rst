@@ -500,8 +500,10 @@ report              clock_report_stage.tcl                            .spef     
                                                                                                repairs once when setup or hold is short, holding the
                                                                                                cells under clock wires in legalization.
 5_1_repair          route_repair.tcl,         5_1_global_route.odb    5_1_repair.odb           Repeats design, setup and hold repair while either is short,
-                    shift_hold.tcl,                                                            up to three rounds, writes the 200 worst endpoints, and
-                    clock_wires.tcl                                                            repairs hold with the shift constraints.
+                    shift_hold.tcl,                                                            up to three rounds, and repairs hold with the shift
+                    clock_wires.tcl,                                                           constraints; then, in a session of its own on the saved
+                    route_endpoints.tcl                                                        database, records the worst setup slack and writes the 200
+                                                                                               worst endpoints.
 5_2_route           detail_route.tcl          5_1_repair.odb          5_2_route.odb            Routes in detail every net without wires (all but the clock
                                                                                                nets), checks antennas and places fill.
 5_3_eco, extract    extract_routed.tcl        5_2_route.odb           5_2_route.def, .spef     Writes the DEF and extracts with OpenRCX in a session of

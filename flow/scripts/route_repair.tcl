@@ -35,8 +35,9 @@ for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
     puts "grt repair: after round $round"
     report_slacks
 }
-record_slack after
-write_endpoints [stage_report 5_1_repair_endpoints.txt] 200
+# The stage's "after" figure and its endpoints are timed on the saved
+# database (route_endpoints.tcl).
+record_slack session
 
 write_hold_classes [stage_report 5_1_repair_hold_classes.txt]
 save_stage
