@@ -15,20 +15,17 @@ for file in 3_5_tree_offsets.odb 4_1_cts_balanced.odb scan_chains.txt scan_parit
 done
 cp "$run/scan_chains.txt" "$run/scan_parity.txt" "$work"
 
-settings=""
-for stage in floorplan place cts clock_route route repair eco; do
-    settings="$settings $repo/flow/settings/$stage.tcl"
-done
-export FLOW_PLATFORM_TCL=$repo/build/platform/asap7/txdsp/platform.tcl FLOW_SCRIPTS=$repo/flow/scripts
-export FLOW_SETTINGS="$settings" FLOW_LAYER_RC=$repo/flow/platform/layer_rc.tcl FLOW_PIN_DIR=$repo/flow/pins
-export FLOW_SDC_FUNC=$repo/constraints/func.sdc FLOW_SDC_SHIFT=$repo/constraints/shift.sdc
-openroad="openroad -no_init -threads 4 -exit"
+THREADS=4 . "$trial/../flow_env.sh"
 
-# Sizing on the tree that the tree stage built, then on the placement
-env STAGE_IN="$run/4_1_cts_balanced.odb" SIZES="$work/sizes.txt" \
-    $openroad "$trial/size_on_tree.tcl" > "$work/size_on_tree.log" 2>&1
+# Sizing on the tree that the tree stage built, then on the placement, by
+# the flow's scripts for that step (flow/scripts/tree_sizes.tcl and
+# apply_sizes.tcl), which took over the trial's own two scripts (commit
+# b83d562); tree_sizes.tcl appends its figures to a slack record.
+echo "trial pt" > "$work/reports/sized_slack.txt"
+env STAGE_IN="$run/4_1_cts_balanced.odb" PLACEMENT="$work/sized.odb" SIZES="$work/sizes.txt" \
+    STAGE_REPORTS="$work/reports" $openroad "$repo/flow/scripts/tree_sizes.tcl" > "$work/size_on_tree.log" 2>&1
 env STAGE_IN="$run/3_5_tree_offsets.odb" STAGE_OUT="$work/sized.odb" SIZES="$work/sizes.txt" \
-    $openroad "$trial/apply_sizes.tcl" > "$work/apply_sizes.log" 2>&1
+    STAGE_REPORTS="$work/reports" $openroad "$repo/flow/scripts/apply_sizes.tcl" > "$work/apply_sizes.log" 2>&1
 
 # The tree stage's first three steps on the sized placement
 env STAGE_IN="$work/sized.odb" STAGE_TREE="$work/tree.odb" STAGE_OUT="$work/cts.odb" STAGE_REPORTS="$work/reports" \
@@ -39,4 +36,4 @@ env STAGE_IN="$work/leaves.odb" STAGE_OUT="$work/balanced.odb" STAGE_REPORTS="$w
     $openroad "$repo/flow/scripts/cts_balance.tcl" > "$work/balance.log" 2>&1
 env STAGE_IN="$work/balanced.odb" $openroad "$trial/measure.tcl" > "$work/measure.log" 2>&1
 
-grep -h "^size_on_tree:\|^apply_sizes:\|^measure:" "$work"/size_on_tree.log "$work"/apply_sizes.log "$work"/measure.log
+grep -h "^tree_sizes:\|^apply_sizes:\|^measure:" "$work"/size_on_tree.log "$work"/apply_sizes.log "$work"/measure.log
