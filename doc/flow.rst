@@ -34,6 +34,9 @@ first run of the clock-route stage from an empty build/
 9eaea47 continued at commit 592b6e3 from the clock-route stage
 (runs/r27_release.rst). Release 1.4 is run r29, run r27's clone continued at
 commit 49da87c from the first ECO stage (runs/r29_clock_leaves.rst).
+Release 1.5 is run r30, `make gds` from a clean clone of commit b655dac,
+started again in that clone at commit c7970bc from the tree stage, then
+`make signoff` there (runs/r30_release.rst).
 
 1 Technology Set-up
 ===================
@@ -693,8 +696,16 @@ its offset on a trial tree built on a copy of the  its 55 ps margin. Run r20: +5
 placement (stage 3_5_tree_offsets, commit          ps at the tree's first figure, 53.8 ps lost; the
 d601558)                                           row is covered. tx_clk's skew on the sign-off
                                                    extraction rose from 72.4 to 132.0 ps
+placement ends with a sizing repair on a second    r27: placement lost 76.9 ps to the tree against
+trial tree built on a copy of the repaired         its 55 ps margin. Run r30: +54.8 ps left on the
+placement, its sizes then given to the placement   second trial tree, +30.8 ps at the tree's first
+(tree_sizes.tcl, apply_sizes.tcl, commit 2e3551e)  figure, 24.0 ps lost; the row is covered
+the global route's figures are timed on its saved  r27: 99 of 200 endpoints beyond 27 ps in the
+database (route_endpoints.tcl, commit c7970bc)     slack correlation. Run r30: 51, largest +41.2
+                                                   ps; the global-route row lost 9.0 of 25 ps
 =================================================  ==================================================
 
 Run r18 (runs/r18_tree_rounds.rst) ran the first from the tree stage on;
 run r19 (runs/r19_eco_shift.rst) ran the first three from a clean clone,
-and run r20 (runs/r20_tree_offsets.rst) all four.
+run r20 (runs/r20_tree_offsets.rst) all four, and run r30
+(runs/r30_release.rst) the last two from a clean clone.

@@ -10,15 +10,16 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The current release is 1.4, run r29 (commit 49da87c,
-runs/r29_clock_leaves.rst): the layout of release 1.3 (run r27, commit
-592b6e3), whose RTL halts the transmit side's link queue reads from a
-synchronizer of link_rst_n, with 49 clock buffers moved to SLVT by the
-first ECO round. Its views were written from run r29's final database.
-Its ports, outline, pins and power grid are those below. Its other
-figures differ from release 1.2's: tx_clk skew 46.3 ps, IR drop 1.47%,
-power 73.0 mW on the workload, FF hold +8.7 ps in both modes, setup +0.9
-ps at SS. The tables below have not yet been rewritten for it.
+The current release is 1.5, run r30 (commit c7970bc,
+runs/r30_release.rst): `make gds` from a clean clone with build/ empty,
+with the RTL of commit a8dfd44, which halts the transmit side's link
+queue reads from a synchronizer of link_rst_n. Its views were written from
+run r30's final database. Its ports, outline, pins and power grid are
+those below. Its other figures differ from release 1.2's: tx_clk skew
+49.4 ps on the sign-off extraction (sign-off's own figure 47.6 ps),
+link_clk 33.1 ps, IR drop 1.47%, power 72.9 mW on the workload, FF hold
++9.6 ps in func and +9.2 ps in shift, setup +17.8 ps at SS. The tables
+below have not yet been rewritten for it.
 
 The figures below are those of release 1.2, run r26: `make gds
 FLOW_THREADS=8` from a clean clone of commit 53eeef0 with build/ empty,

@@ -10,9 +10,9 @@ the taps and the offsets, and a capture buffer records the DAC codes on a
 trigger. Eight SRAMs hold the capture buffer, the symbol history and the
 correction accumulators.
 
-![txdsp placement by unit, run r29](runs/img/r29_units.png)
+![txdsp placement by unit, run r30](runs/img/r30_units.png)
 
-The picture shows the placement of run r29, release 1.4: the three capture SRAMs
+The picture shows the placement of run r30, release 1.5: the three capture SRAMs
 hanging from the west of the north edge, the history and accumulator
 SRAMs along its east half, the cells coloured by the unit they belong
 to, and the pins on their edges (PCS and DAC on the south edge with
@@ -22,55 +22,56 @@ of an earlier layout (run r16) are in runs/img/r16_layout.png.
 
 ## Release status
 
-**txdsp is not signed off.** Release 1.4 is run r29
-(runs/r29_clock_leaves.rst): the stages of release 1.3 (run r27, `make
-gds` from a clean clone of commit 9eaea47, continued in that clone at
-commit 592b6e3 from the clock-route stage) up to the detailed route,
-then the ECO stages of commit 49da87c in the same clone, whose first
-round moves the late capture branch's clock buffers and the five latest
-leaves' drivers to their SLVT twins, and `make signoff` there. Its RTL
-(commit a8dfd44) gates only link_in_ready and link_out_valid with the
-link_rst_n pin and halts the transmit side's link queue reads from a
-synchronizer of it. Sign-off passes in the clone (28 checks) and under
-the release bars with the locked limits compared (29 checks). tx_clk
-now spreads 46.3 ps, within its 55 ps budget, but two of the project's
-own targets still miss on this layout: the placement row of the margin
-table (76.9 ps lost against 55) and the slack correlation (99
-endpoints), both from run r27's stages, so the block is not signed off.
-Every figure in the targets table below comes from run r29 unless it
-names another run. Release 1.3 was run r27 (commit 592b6e3,
-runs/r27_release.rst), release 1.2 run r26 (commit 53eeef0), whose RTL
-has the link reset fault of design review row DR-16, release 1.1 run r21
-(commit e935b1c) and release 1.0 run r17 (commit 3932d5d).
+**txdsp is not signed off.** Release 1.5 is run r30
+(runs/r30_release.rst): `make gds FLOW_THREADS=8` from a clean clone of
+commit b655dac with build/ empty, started again in that clone at commit
+c7970bc once the tree stage had begun (every earlier stage up to date),
+and `make signoff` there at commit 279a6ec. Its placement ends with a
+sizing repair on a second trial tree, and its first ECO round moves 13
+late clock buffers to SLVT. Its RTL (commit a8dfd44) gates only
+link_in_ready and link_out_valid with the link_rst_n pin and halts the
+transmit side's link queue reads from a synchronizer of it. Sign-off
+passes in the clone (28 checks) and under the release bars with the
+locked limits compared (29 checks). tx_clk spreads 49.4 ps, within its
+55 ps budget, and every row of the margin table is covered (placement
+24.0 ps lost against 55), but one of the project's own targets still
+misses: the slack correlation (51 endpoints beyond 27 ps, largest +41.2
+ps), so the block is not signed off. Every figure in the targets table
+below comes from run r30 unless it names another run. Release 1.4 was
+run r29 (commit 49da87c, runs/r29_clock_leaves.rst), release 1.3 run
+r27 (commit 592b6e3, runs/r27_release.rst), release 1.2 run r26 (commit
+53eeef0), whose RTL has the link reset fault of design review row
+DR-16, release 1.1 run r21 (commit e935b1c) and release 1.0 run r17
+(commit 3932d5d).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 48 symbols per cycle | 48 | r29 bench, 49da87c |
-| Symbol register to DAC register | at most 7 cycles | 6 | r29 bench, 49da87c |
-| Size | about 50,000 cells; sign-off's bar 75,000 synthesized, buffers and ties aside | 58,692 synthesized, 52,450 without buffers and ties; 65,252 placed cells in sign-off's count | r29, 49da87c |
-| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +0.9 ps SS, +225.7 ps TT, +290.5 ps FF | r29 sign-off, 49da87c |
-| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +29.2 ps SS, +15.7 ps TT, +8.7 ps FF | r29 sign-off, 49da87c |
-| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +29.2 ps SS, +15.7 ps TT, +8.7 ps FF | r29 sign-off, 49da87c |
-| Setup, shift, 10 ns | slack >= 0 | +547.8 ps SS | r29 sign-off, 49da87c |
-| Clock-pin slew at TT | at most 60 ps | 45.0 ps | r29 sign-off, 49da87c |
-| Slew | Liberty's 0.32 ns | 0.316 ns at SS, none over | r29 sign-off, 49da87c |
-| tx_clk skew | at most 55 ps (specification 8.3) | 46.3 ps on the sign-off extraction (sign-off's own figure 45.0 ps), after the first ECO round moved 49 clock buffers to SLVT; run r28: 55.5 ps; run r27, release 1.3: 75.0 ps (**miss**) | r29, 49da87c; r28, 2eb6f06; r27, 592b6e3 |
-| link_clk skew | at most 55 ps | 30.1 ps | r29, 49da87c |
-| Utilization of the routed design | 52% | 50.9% | r29 sign-off, 49da87c |
-| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r29, 49da87c |
-| SLVT share | at most 32% of instances | 0.1% (the 49 clock buffers) | r29, 49da87c |
-| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r29, 49da87c |
-| Power on the sustained workload | (recorded) | 73.0 mW, of which 44.4 mW SRAMs | r29 sign-off, 49da87c |
-| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r29 sign-off, 49da87c |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r29 sign-off, 49da87c |
-| Pre-route layer capacitance against extraction | within 8% per layer | within 3.2% on M2 to M7 | r29, 49da87c |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 99 endpoints beyond, largest +68.7 ps, mean +22.5 ps (**miss**), run r27's global route; run r26: 38 | r29, 49da87c; r27, 592b6e3 |
-| Margin of each stage against its shift | every margin covers its shift | placement 76.9 / 55 ps (**miss**, the clock derate between branches, run r27's stages), tree 17.7 / 35, global route 25.0 / 25, ECO -0.8 / 0, hold for the top +8.7 ps in both modes | r29, 49da87c; r27, 592b6e3 |
-| Hold buffers after the ECO | (recorded by class) | 5,577: 3,502 SRAM inputs, 616 scan, 454 port, 376 functional, 629 in mixed classes | r29, 49da87c |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r29 sign-off, a8dfd44 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r29 sign-off, a8dfd44 |
+| Throughput | 48 symbols per cycle | 48 | r30 bench, c7970bc |
+| Symbol register to DAC register | at most 7 cycles | 6 | r30 bench, c7970bc |
+| Size | about 50,000 cells; sign-off's bar 75,000 synthesized, buffers and ties aside | 58,692 synthesized, 52,450 without buffers and ties; 64,957 cells in the final netlist | r30, c7970bc |
+| tx_clk setup, func, 903.3 ps | slack >= 0 at SS | +17.8 ps SS, +227.4 ps TT, +292.2 ps FF | r30 sign-off, c7970bc |
+| Hold, func | slack >= 0, and 6 ps kept at FF for the top | +27.0 ps SS, +18.9 ps TT, +9.6 ps FF | r30 sign-off, c7970bc |
+| Hold, shift | slack >= 0, and 6 ps kept at FF for the top | +27.0 ps SS, +18.9 ps TT, +9.2 ps FF | r30 sign-off, c7970bc |
+| Setup, shift, 10 ns | slack >= 0 | +540.7 ps SS | r30 sign-off, c7970bc |
+| Clock-pin slew at TT | at most 60 ps | 45.7 ps | r30 sign-off, c7970bc |
+| Slew | Liberty's 0.32 ns | 0.287 ns at SS, none over | r30 sign-off, c7970bc |
+| tx_clk skew | at most 55 ps (specification 8.3) | 49.4 ps on the sign-off extraction (sign-off's own figure 47.6 ps), after the first ECO round moved 13 clock buffers to SLVT; run r29: 46.3 ps on run r27's stages; run r27: 75.0 ps (**miss**) | r30, c7970bc; r29, 49da87c; r27, 592b6e3 |
+| link_clk skew | at most 55 ps | 33.1 ps | r30, c7970bc |
+| Utilization of the routed design | 52% | 50.8% | r30 sign-off, c7970bc |
+| Outline | 2:1, long side south, die at most 31,600 um2 | die 248.9 x 126.6 um (31,523 um2), core 244.6 x 122.3 um | r30, c7970bc |
+| SLVT share | at most 32% of instances | 0.0% (13 clock buffers) | r30, c7970bc |
+| Scan | eight chains, one clock domain each | 8 chains, shift simulation passes on the final netlist | r30, c7970bc |
+| Power on the sustained workload | (recorded) | 72.9 mW, of which 44.4 mW SRAMs | r30 sign-off, c7970bc |
+| Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r30 sign-off, c7970bc |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r30 sign-off, c7970bc |
+| Pre-route layer capacitance against extraction | within 8% per layer | within 3.8% on M2 to M7 | r30, c7970bc |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 51 endpoints beyond, largest +41.2 ps, mean +11.6 ps (**miss**), timed on the saved global route; run r27: 99; release run r21: 35 | r30, c7970bc; r27, 592b6e3; r21, e935b1c |
+| Margin of each stage against its shift | every margin covers its shift | placement 24.0 / 55 ps, tree -82.0 / 35, global route 9.0 / 25, ECO -0.7 / 0, hold for the top +9.6 ps func and +9.2 ps shift | r30, c7970bc |
+| Hold buffers after the ECO | (recorded by class) | 5,416: 3,456 SRAM inputs, 630 scan, 456 port, 293 functional, 581 in mixed classes | r30, c7970bc |
+| RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r30 sign-off, a8dfd44 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r30 sign-off, a8dfd44 |
 
 ## Status
 
@@ -185,6 +186,14 @@ for each):
   leaves (five) to SLVT. SIGNOFF PASS and under the release bars; tx_clk
   46.3 ps; the placement row (76.9 ps lost) and the slack correlation
   (99 misses), from run r27's stages, fail.
+- r30, release 1.5 (runs/r30_release.rst): `make gds` from a clean clone
+  of commit b655dac, started again in that clone at commit c7970bc from
+  the tree stage, then `make signoff`. Its placement ends with a sizing
+  repair on a second trial tree (commit 2e3551e), and the global route's
+  figures are timed on its saved database (commit c7970bc). SIGNOFF PASS
+  and under the release bars; tx_clk 49.4 ps; every row of the margin
+  table is covered (placement 24.0 ps lost against 55); the slack
+  correlation fails with 51 misses, largest +41.2 ps.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -192,7 +201,9 @@ for each):
   (placement repaired with the tree's clock offsets, then the tree's
   first steps again) read existing databases, as does trial pt (run r27's
   placement resized on its built tree, then the tree's first steps again,
-  runs/trials/pt_placement_tree). The scripts of trial
+  runs/trials/pt_placement_tree) and trial ce (run r27's global route
+  timed three ways against sign-off, runs/trial_ce_clock_extraction.rst).
+  The scripts of trial
   power_up read run r26's databases (commit 53eeef0), and trial link_halt
   runs RTL sweeps of link resets on the RTL of a commit that it is given
   (results.txt: commits a8dfd44 and ed8a99d). None of them is part of the
@@ -210,11 +221,11 @@ tests/floorplan_bad_input.sh).
 
 The hand-off views (`make views`: GDS, LEF, Liberty per mode and corner,
 netlists, SPEF and SDC) are written from the final database of the latest
-run and each is read back by the tool that consumes it; in run r29 all
+run and each is read back by the tool that consumes it; in run r30 all
 15 were read back, and in run r21 every port met setup and hold in the Liberty
 models and at sign-off (build/views/port_timing.txt). The integration
 notes (doc/integration.rst) give the outline, clock, power, IR and hold
-figures of run r26 and the main ones of run r27; the flow bring-up record (doc/flow.rst) names the run of
+figures of run r26 and the main ones of run r30; the flow bring-up record (doc/flow.rst) names the run of
 each of its figures.
 
 One mutant survives (rtl/link_port_control.sv, the FLUSH term of
