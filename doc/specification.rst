@@ -753,8 +753,11 @@ setup is repaired to the placement margin with those latencies. With ideal
 clocks alone, placement could not see the arrival differences that the
 tree makes, nor the clock network's derate on the clock paths that launch
 and capture do not share, which together were the placement row's loss in
-run r19. The copy is dropped and the tree is built again on the repaired
-placement.
+run r19. The copy is dropped. A second trial tree is then built on a copy
+of the repaired placement, setup is repaired on it to the placement margin
+by sizing alone, and the new sizes go to the placement, legalized; the
+slack on that sized tree is placement's figure in the margin table. That
+copy is dropped too, and the tree is built again on the sized placement.
 
 Hold is repaired 15 ps past zero after the tree and on the first global
 route, in func and in shift mode, to zero in the further repair rounds on

@@ -421,9 +421,13 @@ a closed port neither pushes nor pops, so no port shows it.
   not share, 35.7 ps of that loss (trials pm, pd, sc and tl, each with
   its record in runs/). Since commit d601558 the flow builds a trial tree
   on a copy of the placement and repairs placement with its offsets,
-  which covered the row in run r20 (53.8 ps against 55). The tree is
-  built twice (7 minutes more), the offsets come from a tree built before
-  that repair, and 53.8 ps leaves 1.2 ps of the margin.
+  which covered the row in run r20 (53.8 ps against 55) but not in runs
+  r26 (94.7 ps) and r27 (76.9 ps). Since commit 2e3551e placement ends
+  with a sizing repair on a second trial tree built on the repaired
+  placement, which covered the row in run r30 (24.0 ps against 55). The
+  tree is now built three times (about 17 minutes in run r30), and the
+  sizes found on the second trial tree hold only as far as the tree built
+  again on the sized placement repeats it.
 - The tree builder and the clock gate placement put clock buffers above
   the leaves and a clock gate in the SRAMs' pin bands (twelve cells in
   runs r12 and r13), where the SRAM pin nets take the horizontal tracks.
