@@ -255,13 +255,20 @@ $(FLOW_RUN)/5_1_repair.odb: $(FLOW_RUN)/5_1_global_route.odb flow-force
 	@$(RUN_STAGE) 5_1_repair --stamp $(FLOW_STAMPS)/5_1_repair \
 	    --in $< $(FLOW_DIR)/scripts/route_repair.tcl $(FLOW_DIR)/scripts/clock_wires.tcl $(FLOW_SHIFT) \
 	        $(FLOW_DIR)/scripts/clock_report_stage.tcl $(FLOW_DIR)/scripts/route_endpoints.tcl \
+	        $(FLOW_DIR)/scripts/merge_clock_spef.py $(CLOCK_SPEF) \
 	        $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/hold_classes.tcl $(FLOW_COMMON) $(SETTINGS_REPAIR) \
 	    --out $@ --log $(FLOW_LOGS)/5_1_repair.log -- \
 	    sh -c 'env STAGE_IN=$< STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
 	            STAGE_SCRIPT=$(FLOW_DIR)/scripts/route_repair.tcl $(CLOCK_WIRES) \
 	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
 	            STAGE_SCRIPT=$(FLOW_DIR)/scripts/shift_hold.tcl $(CLOCK_WIRES) \
-	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) PART=estimate \
+	            ESTIMATE_SPEF=$(FLOW_RUN)/5_1_repair_estimate.spef \
+	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_endpoints.tcl \
+	        && python3 $(FLOW_DIR)/scripts/merge_clock_spef.py $(FLOW_RUN)/5_1_repair_estimate.spef \
+	            $(CLOCK_SPEF) $(FLOW_RUN)/5_1_repair.spef \
+	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) PART=time \
+	            SPEF=$(FLOW_RUN)/5_1_repair.spef \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_endpoints.tcl \
 	        && env STAGE_IN=$@ STAGE_OUT=$@ STAGE_REPORTS=$(FLOW_REPORTS) CLOCK_PARASITICS=global_routing \
 	            $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_report_stage.tcl'

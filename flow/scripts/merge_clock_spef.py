@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# merge_clock_spef.py  Trial ce: clock nets of one SPEF into another
+# merge_clock_spef.py  Clock nets of the clock route's extraction into an estimate
 # ============================================================================
 """Usage: merge_clock_spef.py ESTIMATE CLOCK OUT
 
-Trial code, not part of the flow. Copies ESTIMATE (the global-route
-estimate, PS, FF, KOHM, no name map) to OUT with each net that CLOCK (the
-clock route's extraction, NS, PF, OHM, with a name map and dots escaped)
-holds replaced by CLOCK's section for it, names expanded and values in
-ESTIMATE's units. Fails when a net of CLOCK is not in ESTIMATE or when a
-unit line differs from the ones expected.
+Copies ESTIMATE (a global-route estimate written by estimate_parasitics,
+PS, FF, KOHM, no name map) to OUT with each net that CLOCK (the clock
+route's extraction, NS, PF, OHM, with a name map and dots escaped) holds
+replaced by CLOCK's section for it, names expanded and values in
+ESTIMATE's units. Fails when a net of CLOCK is not in ESTIMATE, when a
+line of CLOCK's sections is not understood, or when a unit line differs
+from the ones expected. Used by flow/scripts/route_endpoints.tcl.
 """
 
 import re
