@@ -35,8 +35,9 @@ first run of the clock-route stage from an empty build/
 (runs/r27_release.rst). Release 1.4 is run r29, run r27's clone continued at
 commit 49da87c from the first ECO stage (runs/r29_clock_leaves.rst).
 Release 1.5 is run r30, `make gds` from a clean clone of commit b655dac,
-started again in that clone at commit c7970bc from the tree stage, then
-`make signoff` there (runs/r30_release.rst).
+started again in that clone at commit c7970bc from the tree stage, and
+at commit 44d10a3 from the global route's last step, which left every
+later stage up to date, then `make signoff` there (runs/r30_release.rst).
 
 1 Technology Set-up
 ===================
@@ -504,9 +505,11 @@ report              clock_report_stage.tcl                            .spef     
                                                                                                cells under clock wires in legalization.
 5_1_repair          route_repair.tcl,         5_1_global_route.odb    5_1_repair.odb           Repeats design, setup and hold repair while either is short,
                     shift_hold.tcl,                                                            up to three rounds, and repairs hold with the shift
-                    clock_wires.tcl,                                                           constraints; then, in a session of its own on the saved
-                    route_endpoints.tcl                                                        database, records the worst setup slack and writes the 200
-                                                                                               worst endpoints.
+                    clock_wires.tcl,                                                           constraints; then, in sessions of their own on the saved
+                    route_endpoints.tcl,                                                       database, writes its global-route estimate as SPEF, gives
+                    merge_clock_spef.py                                                        the clock nets their sections of the clock route's
+                                                                                               extraction, and on that records the worst setup slack and
+                                                                                               writes the 200 worst endpoints.
 5_2_route           detail_route.tcl          5_1_repair.odb          5_2_route.odb            Routes in detail every net without wires (all but the clock
                                                                                                nets), checks antennas and places fill.
 5_3_eco, extract    extract_routed.tcl        5_2_route.odb           5_2_route.def, .spef     Writes the DEF and extracts with OpenRCX in a session of
@@ -703,6 +706,9 @@ placement, its sizes then given to the placement   second trial tree, +30.8 ps a
 the global route's figures are timed on its saved  r27: 99 of 200 endpoints beyond 27 ps in the
 database (route_endpoints.tcl, commit c7970bc)     slack correlation. Run r30: 51, largest +41.2
                                                    ps; the global-route row lost 9.0 of 25 ps
+the global route's figures time the clock nets on  r30 at commit c7970bc: 51 misses, largest +41.2
+the clock route's extraction                       ps. The same route at commit 44d10a3: see
+(merge_clock_spef.py, commit 44d10a3)              runs/r30_release.rst, section 7
 =================================================  ==================================================
 
 Run r18 (runs/r18_tree_rounds.rst) ran the first from the tree stage on;

@@ -10,7 +10,7 @@ tx_clk (903.3 ps) and link_clk (3.2 ns), are asynchronous to each other.
 The ports and their behaviour are those of the txdsp Interface Definition,
 section 1.
 
-The current release is 1.5, run r30 (commit c7970bc,
+The current release is 1.5, run r30 (commits c7970bc and 44d10a3,
 runs/r30_release.rst): `make gds` from a clean clone with build/ empty,
 with the RTL of commit a8dfd44, which halts the transmit side's link
 queue reads from a synchronizer of link_rst_n. Its views were written from

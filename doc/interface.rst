@@ -345,7 +345,8 @@ response that moves on link_out there has been sent and is not sent again.
 At power-up the pin is low before link_clk starts, and both read 0 at every
 edge. A low pulse shorter than the minimum can execute a word that was
 offered while the pin was low, once for each edge at which it was offered,
-and can send a response that was queued before the fall. The port reopens after both resets have ended and the two domains have completed
+and can send a response that was queued before the fall. The port
+reopens after both resets have ended and the two domains have completed
 their handshake, within 24 link_clk cycles of the later of the two rising
 edges. A word offered on link_in while the port is closed waits for it to
 reopen.

@@ -6,8 +6,12 @@ Run r30 is `make gds FLOW_THREADS=8` from a clean clone of commit
 b655dac with build/ empty, stopped once the tree stage had begun and
 started again in the same clone at commit c7970bc, which found every
 stage up to the placement up to date, then `make signoff` in that clone
-at commit 279a6ec, which changes no flow input. Every stage's inputs are
-those of commit c7970bc. The RTL is that of commit a8dfd44.
+at commit 279a6ec, which changes no flow input. At commit 44d10a3 the
+global-route stage's last step times the saved database with the clock
+nets on the clock route's extraction: `make gds` in the same clone ran
+that stage again, wrote a database byte for byte the same (SHA-1
+cd68962f) and found every later stage up to date, and `make signoff` ran
+again there (section 7). The RTL is that of commit a8dfd44.
 
 1 Why
 =====
@@ -79,7 +83,8 @@ The first ECO round's Vt step, from 5_3_eco.log::
 `make signoff` in the clone at commit 279a6ec: **SIGNOFF PASS**, 28
 checks (six not applicable). `signoff run signoff/txdsp.toml --release`
 on the same build from the project's checkout at commit 279a6ec, with
-the locked limits compared: **SIGNOFF PASS**, 29 checks. Run r30 is
+the locked limits compared: **SIGNOFF PASS**, 29 checks. Both passed
+again at commit 44d10a3 (section 7). Run r30 at commit 44d10a3 is
 release 1.5.
 
 =======================================  ===================  ===================
@@ -142,13 +147,44 @@ correlation misses     99            51
 6 Not Run or Not Met
 ====================
 
-- The slack correlation misses (above). Trial ce, on run r27's stages,
-  read 30 misses (largest -52.6 ps) when the global route's estimate
-  takes the clock nets from the clock route's extraction; the flow does
-  not do that, and the repair would then time a SPEF, whose update
-  during repair was not tried.
+- The slack correlation misses (above, and with 13 endpoints at commit
+  44d10a3, section 7).
+- The global-route repair session times the clock nets routed in detail
+  with their pin loads alone after its incremental routes, so its repairs
+  work on another timing than the stage's recorded figure; repairs on a
+  SPEF with the clock route's extraction were not tried.
 - The drc check ran again alone on run r30's GDS (`signoff run --only
-  drc`, build/signoff/drc_retry): see the README's drc row. No seed and
+  drc`): PASS, the same 65 of 325 windows, 0 judged markers. No seed and
   no stand-in (make drc-unjudged) ran on this GDS.
 - runs/signoff.csv is the file recorded for run r27; the record check
   passed on it for run r30.
+
+7 Commit 44d10a3: Clock Nets on Their Extraction at the Global Route
+=====================================================================
+
+Trial ce (runs/trial_ce_clock_extraction.rst) read 13 misses on run
+r30's global route when the clock nets take their sections of the clock
+route's extraction (4_2_clock_route.spef). Commit 44d10a3 makes that the
+stage's timing of the saved database. `make gds FLOW_THREADS=8` in the
+clone ran 5_1_repair again (177 s); its database was byte for byte the
+one before, and 5_2_route to 6_gds were up to date. The record of
+5_1_repair now reads::
+
+    before   25.2
+    session  25.2
+    estimate 25.2
+    after    27.7
+
+`make signoff` in the clone at commit 44d10a3: **SIGNOFF PASS**, 28
+checks. `signoff run signoff/txdsp.toml --release` from the project's
+checkout at commit 44d10a3: **SIGNOFF PASS**, 29 checks. The sign-off
+figures of section 4 are unchanged. Own checks:
+
+- **Slack correlation: FAIL**, 13 of 200 endpoints beyond 27 ps, mean
+  -5.7 ps, largest -39.3 ps (release run r21: 35, largest -42.4 ps).
+- **Margin table: PASS**; the global-route row now reads +27.7 ps left,
+  +16.2 ps on the extraction, 11.5 ps lost against 25. The other rows
+  and the hold rows are those of section 5.
+- tx_clk skew 49.4 ps and link_clk 33.1 ps (PASS), layer capacitance,
+  SLVT share, scan shift and four-state reset pass; 15 of 15 views read
+  back.

@@ -102,7 +102,9 @@ to SLVT too (runs/r29_clock_leaves.rst). Run r30 is release 1.5, `make
 gds` from a clean clone of commit b655dac, started again in the same
 clone at commit c7970bc from the tree stage, whose placement ends with a
 sizing repair on a second trial tree; its global-route row is timed on
-the saved database (runs/r30_release.rst). The DRC figures marked * are the router's own
+the saved database; at commit 44d10a3 that timing gives the clock nets
+the clock route's extraction (row "global route, clk extr.", the same
+database) (runs/r30_release.rst). The DRC figures marked * are the router's own
 counts, not final ones: half way through its second pass when r07 was
 stopped, and after its second pass in r08, whose timing is that of its
 global route.
@@ -204,6 +206,7 @@ r29   signoff, extracted       6     +0.9     0         +8.7      0          0  
 r30   placement, sized tree    6     +54.8    not read  not run   not run    not run    not run      b655dac
 r30   clock tree               6     -111.2   not read  not read  not run    not run    not run      c7970bc
 r30   global route repair      6     +25.2    not read  +32.5     0          not run    not run      c7970bc
+r30   global route, clk extr.  6     +27.7    not read  not read  0          not run    not run      44d10a3
 r30   detailed route, extr.    6     +16.2    not read  +4.5      0          0 *        not run      c7970bc
 r30   signoff, extracted       6     +17.8    0         +9.2      0          0          50.8%        c7970bc
 ====  =======================  ====  =======  ========  ========  =========  =========  ===========  ==========

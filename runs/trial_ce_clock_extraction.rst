@@ -68,7 +68,22 @@ analysed.
 
 Commit c7970bc: the global route's "after" figure and its 200 endpoints
 are timed on the saved database in a session of their own
-(flow/scripts/route_endpoints.tcl), the second row above. The third row
-needs the clock nets' sections merged into the estimate as SPEF; the
-repair itself would then time the design on a SPEF, whose incremental
-update during repair was not tried. It is not in the flow.
+(flow/scripts/route_endpoints.tcl), the second row above. Run r30 ran
+with it: 51 misses, largest +41.2 ps (runs/r30_release.rst).
+
+5 On Run r30
+============
+
+run.sh ran again on run r30's global route and sign-off extraction from
+the project's checkout at commit b4ce727 (results.txt). The session and
+saved lists are the same there (51 misses, largest +41.2 ps, mean +11.6
+ps); with the clock nets from the clock route's extraction, 13 endpoints
+miss, largest -39.3 ps, mean -5.7 ps, and the worst setup slack reads
++27.7 ps where the estimate alone reads +25.2 ps.
+
+Commit 44d10a3 put that timing into the flow: route_endpoints.tcl writes
+the estimate as SPEF, flow/scripts/merge_clock_spef.py (moved from this
+trial) gives the clock nets their sections of 4_2_clock_route.spef, and
+the stage's "after" figure and endpoints are timed on the result. The
+repair session itself still times the global-route estimate alone; its
+repairs on a SPEF were not tried. run.sh runs at commits up to b4ce727.

@@ -26,8 +26,11 @@ of an earlier layout (run r16) are in runs/img/r16_layout.png.
 (runs/r30_release.rst): `make gds FLOW_THREADS=8` from a clean clone of
 commit b655dac with build/ empty, started again in that clone at commit
 c7970bc once the tree stage had begun (every earlier stage up to date),
-and `make signoff` there at commit 279a6ec. Its placement ends with a
-sizing repair on a second trial tree, and its first ECO round moves 13
+and at commit 44d10a3 the global-route stage's last step again (its
+database came out byte for byte the same and every later stage stayed
+up to date), then `make signoff` there. Its placement ends with a sizing
+repair on a second trial tree, the global route's figures time the clock
+nets on the clock route's extraction, and the first ECO round moves 13
 late clock buffers to SLVT. Its RTL (commit a8dfd44) gates only
 link_in_ready and link_out_valid with the link_rst_n pin and halts the
 transmit side's link queue reads from a synchronizer of it. Sign-off
@@ -35,14 +38,14 @@ passes in the clone (28 checks) and under the release bars with the
 locked limits compared (29 checks). tx_clk spreads 49.4 ps, within its
 55 ps budget, and every row of the margin table is covered (placement
 24.0 ps lost against 55), but one of the project's own targets still
-misses: the slack correlation (51 endpoints beyond 27 ps, largest +41.2
-ps), so the block is not signed off. Every figure in the targets table
-below comes from run r30 unless it names another run. Release 1.4 was
-run r29 (commit 49da87c, runs/r29_clock_leaves.rst), release 1.3 run
-r27 (commit 592b6e3, runs/r27_release.rst), release 1.2 run r26 (commit
-53eeef0), whose RTL has the link reset fault of design review row
-DR-16, release 1.1 run r21 (commit e935b1c) and release 1.0 run r17
-(commit 3932d5d).
+misses: the slack correlation (13 endpoints beyond 27 ps, largest -39.3
+ps, all in the FFE slices), so the block is not signed off. Every figure
+in the targets table below comes from run r30 unless it names another
+run. Release 1.4 was run r29 (commit 49da87c,
+runs/r29_clock_leaves.rst), release 1.3 run r27 (commit 592b6e3,
+runs/r27_release.rst), release 1.2 run r26 (commit 53eeef0), whose RTL
+has the link reset fault of design review row DR-16, release 1.1 run
+r21 (commit e935b1c) and release 1.0 run r17 (commit 3932d5d).
 
 ## Targets and results
 
@@ -67,8 +70,8 @@ DR-16, release 1.1 run r21 (commit e935b1c) and release 1.0 run r17
 | Static IR drop | within 2% per rail | 1.47% (10.3 mV), fed at the block's M9 pins | r30 sign-off, c7970bc |
 | DRC and LVS | no class of error beyond a stock block's | 0 judged markers in sign-off's draw; LVS passes | r30 sign-off, c7970bc |
 | Pre-route layer capacitance against extraction | within 8% per layer | within 3.8% on M2 to M7 | r30, c7970bc |
-| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 51 endpoints beyond, largest +41.2 ps, mean +11.6 ps (**miss**), timed on the saved global route; run r27: 99; release run r21: 35 | r30, c7970bc; r27, 592b6e3; r21, e935b1c |
-| Margin of each stage against its shift | every margin covers its shift | placement 24.0 / 55 ps, tree -82.0 / 35, global route 9.0 / 25, ECO -0.7 / 0, hold for the top +9.6 ps func and +9.2 ps shift | r30, c7970bc |
+| Global-route slack of 200 worst endpoints against extraction | within 27 ps | 13 endpoints beyond, largest -39.3 ps, mean -5.7 ps (**miss**), clock nets on the clock route's extraction; at commit c7970bc, the estimate alone: 51, largest +41.2 ps; release run r21: 35, largest -42.4 ps | r30, 44d10a3; r30, c7970bc; r21, e935b1c |
+| Margin of each stage against its shift | every margin covers its shift | placement 24.0 / 55 ps, tree -82.0 / 35, global route 11.5 / 25, ECO -0.7 / 0, hold for the top +9.6 ps func and +9.2 ps shift | r30, 44d10a3 |
 | Hold buffers after the ECO | (recorded by class) | 5,416: 3,456 SRAM inputs, 630 scan, 456 port, 293 functional, 581 in mixed classes | r30, c7970bc |
 | RTL coverage | 90% of lines and branches | 99.3% lines, 97.7% branches | r30 sign-off, a8dfd44 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | r30 sign-off, a8dfd44 |
@@ -190,10 +193,13 @@ for each):
   of commit b655dac, started again in that clone at commit c7970bc from
   the tree stage, then `make signoff`. Its placement ends with a sizing
   repair on a second trial tree (commit 2e3551e), and the global route's
-  figures are timed on its saved database (commit c7970bc). SIGNOFF PASS
-  and under the release bars; tx_clk 49.4 ps; every row of the margin
-  table is covered (placement 24.0 ps lost against 55); the slack
-  correlation fails with 51 misses, largest +41.2 ps.
+  figures are timed on its saved database (commit c7970bc), with the
+  clock nets on the clock route's extraction from commit 44d10a3, which
+  ran the global-route stage's last step again in the same clone.
+  SIGNOFF PASS and under the release bars at both commits; tx_clk 49.4
+  ps; every row of the margin table is covered (placement 24.0 ps lost
+  against 55); the slack correlation fails with 51 misses, largest +41.2
+  ps, at commit c7970bc and 13, largest -39.3 ps, at commit 44d10a3.
 - Trials at the tree or global route only: gc, pb, pb2, t1, cb, cb2 and es
   (the estimate's pin stubs); trials rt (the estimate's resistance), pd
   (the placement row's loss), sc (the reset synchronizer clocked one level
@@ -283,9 +289,17 @@ a closed port neither pushes nor pops, so no port shows it.
   with 0 judged markers, the same two with the 12 um halo
   (runs/r26_drc_unjudged.txt). Spacing to the SRAMs'
   obstructions is checked by neither (RV-04, in signoff/pending as a
-  'tool:' row). On release run r29's GDS only sign-off's own draw of 65
-  windows ran (twice, 0 judged markers); no seed and no stand-in ran on
+  'tool:' row). On release run r30's GDS only sign-off's own draw of 65
+  windows ran (three times, 0 judged markers); no seed and no stand-in ran on
   it.
+- The global route's recorded figures (the margin table's global-route
+  row and the slack correlation) time the clock nets, routed in detail
+  since the clock route, on the clock route's extraction, but the
+  repair sessions of the global-route stage time the global router's
+  estimate, which after an incremental route gives those nets their pin
+  loads alone (trial ce, runs/trial_ce_clock_extraction.rst). The
+  repairs therefore work on other clock arrivals than the figures that
+  judge them; in run r30 no repair round was needed.
 - The clock route balances tx_clk on the clock wires alone, and the
   signal wires routed later slow some branches (the capture branch by
   about 28 ps in run r27). The first ECO round corrects this by Vt on the
